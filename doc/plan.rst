@@ -1,0 +1,379 @@
+Photometric-stereo surface imager: specification
+=================================================
+
+The imager (level and top module ``psi``) takes the pixel stream of one
+line-scan camera whose lines are lit in turn by three strobes, and returns one
+row of surface height and albedo for every line it receives. It is one flat
+hard macro on IHP SG13G2 with seven 512x64 single-port SRAMs, timed at
+115 MHz (8.70 ns) at the slow corner. A configuration ring running on its own
+20 MHz clock loads the lighting matrix, the leak and the line length.
+
+Ports, registers, the ring frame and the outcome of every collision are in
+``interface.rst``. This page gives the function, the formats, the pipeline,
+the memories, the floorplan and the clocking.
+
+Lines and rows
+--------------
+
+Lines are numbered in arrival order. Line ``k`` carries a strobe ID ``s(k)``
+(0, 1 or 2), a 24-bit encoder stamp ``t(k)`` and ``N`` pixels ``I(k, x)``,
+where ``N`` is the configured line length. While line ``k`` arrives, the block
+produces the row for line ``k-2``. The three strobes of that row are taken as
+follows.
+
+========  ================  =============================================
+role      line(s)           intensity at pixel ``x``
+========  ================  =============================================
+a         ``k-2``           ``I(k-2, x)``
+b         ``k-4``, ``k-1``  ``interp(I(k-4, x), I(k-1, x), fb)``
+c         ``k-3``, ``k``    ``interp(I(k-3, x), I(k, x), fc)``
+========  ================  =============================================
+
+In rotation, ``s(k-1) = s(k-2)+1`` and ``s(k) = s(k-2)+2`` (modulo 3), so the
+three roles cover the three strobes. The intensity vector of the row is
+ordered by strobe ID: ``v[s(k-2)] = a``, ``v[s(k-1)] = b``, ``v[s(k)] = c``.
+
+Fractions
+~~~~~~~~~
+
+Stamp differences are taken as signed 24-bit numbers,
+``d(p, q) = ((t(p) - t(q)) mod 2^24)`` read as two's complement. Then
+
+* ``fb = frac(d(k-2, k-4), d(k-1, k-4))``
+* ``fc = frac(d(k-2, k-3), d(k, k-3))``
+* ``frac(n, m) = 0`` if ``m <= 0``, otherwise
+  ``min(255, max(0, floor(256 n / m)))``.
+
+For example stamps 1000, 990, 980, 970, 960 for lines ``k-4`` to ``k`` (a
+train backing up) give ``d(k-2, k-4) = -20`` and ``d(k-1, k-4) = -30``, so
+``fb = 0``. Equal stamps give ``fb = 0``. A stamp that wraps from 16,777,210
+to 6 is a difference of +12.
+
+Interpolation
+~~~~~~~~~~~~~
+
+``interp(old, new, f) = (old * (256 - f) + new * f + 128) >> 8``, with ``f``
+in 0 to 255. The result is 12-bit unsigned and never exceeds 4,095.
+
+Normal solve
+~~~~~~~~~~~~
+
+The coefficient matrix ``M`` holds nine signed 16-bit values with 12
+fractional bits, ``M[r][c]`` for row ``r`` (0 = x, 1 = y, 2 = z) and column
+``c`` (strobe ID). For each component,
+
+``acc[r] = M[r][0] * v[0] + M[r][1] * v[1] + M[r][2] * v[2]`` (exact, signed)
+
+``n[r] = sat16((acc[r] + 2048) >>> 12)``
+
+where ``>>>`` is an arithmetic shift (floor) and ``sat16`` clamps to
+-32,768 to 32,767. We write ``nx = n[0]``, ``ny = n[1]``, ``nz = n[2]``.
+
+Albedo and slopes
+~~~~~~~~~~~~~~~~~
+
+* ``S = nx^2 + ny^2 + nz^2``, unsigned 32-bit (at most 3 * 2^30).
+* ``albedo = min(4095, floor(sqrt(S)))``.
+* If ``nz <= 0``: ``p = q = 0``.
+* Otherwise ``p = sat16(trunc(256 * (-nx) / nz))`` and
+  ``q = sat16(trunc(256 * (-ny) / nz))``, where ``trunc`` rounds toward zero
+  and ``-nx`` is formed at 17 bits, so ``nx = -32768`` gives +32,768.
+
+``p`` and ``q`` are slopes with 8 fractional bits.
+
+Height
+~~~~~~
+
+``h(x) = sat16((L * (h_left + h_up) + 256 * (p + q) + 256) >>> 9)``
+
+with ``L`` the unsigned 8-bit leak, ``h_left = h(x-1)`` of the same row and
+``h_left = 0`` at ``x = 0``, and ``h_up`` the height at ``x`` in the previous
+row that the block produced. ``h_up = 0`` for the first row after a fill
+starts (see below). All sums are exact; the largest magnitude before the
+shift is below 2^25.
+
+The result row is ``(h(x), albedo(x))`` for ``x = 0 .. N-1``, in order, with
+``res_last`` on ``x = N-1``.
+
+Fills, breaks and flags
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A *fill* is a run of lines in rotation. Line ``k`` continues the fill when
+``s(k) = s(k-1)+1 (mod 3)``, neither ID is 3, line ``k-1`` was neither short
+nor long, no overrun restart is due, and ``k`` is not the first line after a
+reset or after a change of line length. Otherwise line ``k`` starts a new
+fill. The row for line ``k-2`` is produced when lines ``k-4`` to ``k`` all lie
+in one fill, so the first four lines of a fill produce no row. The last two
+lines before the input stops produce no row until more lines follow.
+
+A line whose strobe does not continue the rotation sets the sticky flag
+*rotation break* (ID 3 included). The first line after reset or after an
+apply that changed the line length starts a fill without a flag.
+
+The line length ``N`` is a multiple of 4 from 16 to 2,048. A line ends at the
+next ``pix_first``. A line with fewer than ``N`` pixels is *short*: it is read
+as if padded with zero pixels to ``N``, the flag *short line* is set, and the
+next line starts a new fill. Pixels after the ``N``-th are dropped; such a
+line is *long*, sets the flag *long line*, and the next line starts a new
+fill. The short or long line itself is still used by the row that was
+already queued with it (row ``k-2`` when line ``k`` is the bad one).
+
+``pix_valid`` may drop anywhere inside a line. Pixels are counted only when
+``pix_valid`` is high; ``pix_first`` counts only with ``pix_valid``.
+
+Overrun
+~~~~~~~
+
+Processing may fall behind the input while ``res_ready`` is low. An
+*overrun* is a write of a line into a word that a queued row, or the row in
+progress, has not read yet. On an overrun the flag *overrun* is set, the row
+in progress is finished with its full length (its pixel values are then
+undefined), the queued rows are discarded, and no row is queued until the
+row in progress has ended. The first line that starts after that starts a
+new fill. Rows that complete before the overrun are exact.
+
+Configuration in force
+~~~~~~~~~~~~~~~~~~~~~~
+
+The matrix, the leak and the line length form one configuration *set*. An
+apply on the ring copies the set to the core (see ``interface.rst``). The
+set in force for a line is the last one that the core captured before the
+line's first pixel. The row for line ``k-2`` uses the set in force for line
+``k``. A set whose line length differs from the previous one restarts the
+fill at its first line.
+
+Throughput
+~~~~~~~~~~
+
+With ``res_ready`` high and 2,048-pixel lines back to back, the last pixel
+of row ``k-2`` leaves at most 2,100 cycles after the first pixel of line
+``k`` enters. That is a latency of at most 52 cycles from a pixel's arrival
+to its row's output, prefetch and chase included, and carries 50 kHz lines.
+
+Pipeline
+--------
+
+Every processing stage moves one pixel slot per clock. A slot carries a
+valid bit, the row-start marker (first pixel), the row-end marker (last
+pixel), the configuration bank and the first-row flag. Each stage takes the
+row's values (fractions, strobe order, bank) when the row-start marker
+passes, so a row that lags the input by up to two lines keeps its own
+values.
+
+========================================  ======  ===========================
+stage                                     cycles  module
+========================================  ======  ===========================
+input register and framing                1       ``psi_linebuf``
+packing, held write, SRAM write           2       ``psi_linebuf``
+chase read, read register, prefetch       3       ``psi_linebuf``
+unpack (4 pixels per word)                1       ``psi_linebuf``
+interpolation                             2       ``psi_registration``
+normal solve                              3       ``psi_normal``
+squares, root, reciprocal, quotients      9       ``psi_albedo_slope``
+integrator input ``C``                    2       ``psi_integrator``
+integration loop                          1       ``psi_integrator``
+result FIFO, head register                2       ``psi_output``
+========================================  ======  ===========================
+
+From a word's fourth pixel at the pins to its first pixel leaving the
+unpack stage takes 6 cycles, and the fourth pixel leaves 3 cycles later. The
+slot then needs 19 more cycles to the output pins, so the last pixel of a
+row leaves about 29 cycles after the last pixel of its newest line arrives,
+against the 52 allowed. The margin absorbs arbitration waits (one cycle per
+word at most) and the prefetch refill.
+
+Integration loop
+~~~~~~~~~~~~~~~~
+
+``L(h_left + h_up)`` is split as ``L h_left + L h_up``, which is exact in
+integers. ``C = L h_up + 256 (p + q) + 256`` is formed in the two stages
+before the loop. The loop holds one 16-bit register ``h``. Inside it are the
+radix-4 Booth partial products of ``h`` with ``L`` (five of them, ``L``
+recoded once per configuration, so the selects are static registers), a
+carry-save tree of the five partial products and ``C``, a 26-bit adder, the
+shift by 9 and the saturation. ``h_left`` is zeroed at row start by forcing
+the partial-product selects to zero, so no multiplexer stands in the loop.
+The loop register loads only on valid slots. The loop carries no timing
+exception, and its slack at the slow corner is recorded for every run.
+
+Multipliers
+~~~~~~~~~~~
+
+The nine coefficients are static between applies, so each is recoded into
+eight radix-4 Booth digits once per configuration bank. Each intensity then
+drives partial-product selectors only. The three registered intensities
+would fan out to 9 multipliers x 8 partial products (about 48 loads a bit),
+so each multiplier takes its own registered copy. The recoding and the
+removal of the sign-extension bits follow *VHDL Based Modeling and Design of
+Parameterizable Multipliers for Testability*, sections 2.4 (Modified Booth
+Algorithm) and 2.5 (Removal of Sign-Bit Extension Circuitry). The partial
+products are summed by a carry-save tree and one carry-propagate adder, as in
+*A Novel Technique for Fast Multiplication*, section 2 (Basic Design).
+
+Albedo and slope unit
+~~~~~~~~~~~~~~~~~~~~~
+
+The root and the reciprocal each start from a seed table of
+``SEED_ENTRIES`` entries (a power of two from 64 to 1,024) and end with an
+exact correction step, so both results are the exact truncations defined
+above for every table size, and the depth (9 cycles) is the same for every
+size. Only ``S < 2^24`` needs a root; larger sums give 4,095.
+
+Backpressure
+~~~~~~~~~~~~
+
+``psi_output`` holds an eight-entry result FIFO ending in a head register
+that drives the ``res_`` pins. ``res_ready`` from the pin loads the head
+register directly (load when ``res_ready`` is high or ``res_valid`` is low),
+so a word moves on exactly the edge where valid and ready are both high. A
+registered copy of ``res_ready`` is used only to refill the FIFO and to
+compute the stall.
+
+The processing pipeline stalls as a whole while the FIFO is nearly full.
+The stall is a register, copied once more into one register per unit, so
+every unit sees it at the same edge. A stall holds every processing register
+(the unpack stage, the SRAM read consumption, all arithmetic stages and the
+integration loop) by clock gating. With the stall taking effect 3 edges after
+the push that crosses the threshold, the FIFO threshold is at most
+``8 - 3 - 1 = 4`` entries. The input side (framing, packing, SRAM writes,
+prefetch fills) never stalls.
+
+Memories
+--------
+
+All seven SRAMs are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` behind the wrapper
+``psi_sram_512x64``, which ties the BIST inputs low and ``A_DLY`` high, and
+has a positive write mask.
+
+* Line SRAMs 0 to 5 hold one line each, four 12-bit pixels per word
+  (pixel ``4w+j`` in bits ``12j+11 .. 12j``; bits 63 to 48 are zero). Line
+  ``k`` is written into SRAM ``k mod 6`` counted from the first line after
+  reset; buffers go round robin by arrival, so they always hold the last two
+  lines of each strobe while the rotation holds. The mask is tied to bits 47
+  to 0.
+* The previous-row SRAM holds four 16-bit heights per word (pixel ``4w+j``
+  in bits ``16j+15 .. 16j``). Its mask is tied to all ones.
+
+Every SRAM is arbitrated each cycle: a pending write goes first, and a read
+goes in a cycle with no write. A write never asserts ``A_REN``. The writer
+produces at most one word in four cycles and never stalls. Each read lane
+keeps a two-word prefetch buffer, so a read that is deferred by a write never
+reaches the pipeline. Line ``k`` is read by its row while it is written: the
+lane for line ``k`` reads word ``w`` only once word ``w`` is written, or once
+the line has ended short (the word then reads as zero). The previous-row
+SRAM is read for ``h_up`` ahead of the integrator, and each word is read for
+row ``r`` before row ``r`` overwrites it. SRAM read data is registered in the
+cycle after the read.
+
+Row descriptors
+~~~~~~~~~~~~~~~
+
+At the start of line ``k``, when lines ``k-4`` to ``k`` lie in one fill, a
+descriptor for row ``k-2`` is pushed into a three-deep queue. It holds the
+buffer of line ``k`` (the other four follow round robin), ``s(k-2)``, ``fb``,
+``fc``, the configuration bank, the line length and the first-row flag. The
+processing takes the next descriptor when the previous row has left the
+unpack stage. ``fc`` needs ``t(k)``, which arrives with the first pixel of
+line ``k``; its divider gives two quotient bits a cycle and finishes in 6
+cycles, before the first word of line ``k`` can be read.
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze from the measured cell area: a rectangle
+twice as wide as high at 53% utilization. The first cut below follows the
+estimate of 650,000 um2 of cells after scan, clock tree and repair, plus
+1,050,700 um2 of SRAMs. ``(650,000 + 1,050,700) / 0.53 = 3.21 mm2``, which
+gives a core of about 2,530 x 1,265 um.
+
+* The six line SRAMs (784.48 x 191.34 um each) stand in the west two thirds
+  in three tiers of two. The north tier faces south, the south tier faces
+  north, and the middle tier has one SRAM facing each way, so each of the two
+  horizontal channels between tiers holds three pin edges with their read
+  and write registers, address lines and hold buffers.
+* A 60 um column along the west edge joins the channels and holds the input
+  register and the packer, next to the ``pix_`` pins at mid-height.
+* Role select, interpolators and normal solve sit in the east halves of the
+  channels, next to the read registers. The channel height is sized for them.
+* The east region holds the root, reciprocal and quotient logic, the
+  integrator beside the previous-row SRAM (turned 90 degrees to stand
+  upright), the result FIFO against the east edge at mid-height beside the
+  ``res_`` pins, and the ring node against the north edge beside the
+  ``ring_`` pins.
+* Scan ports are on the south edge. Macro halos are at least 20 um.
+
+The three tiers take 3 x 191.34 = 574 um of height, which leaves about
+690 um for two channels and the edge margins at a core height of 1,265 um.
+
+Power
+~~~~~
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. TopMetal1 carries the block's supply pins, which the chip top reaches
+from TopMetal2. Metal5 straps cross the SRAMs' vertical Metal4 supply pins;
+VDD! is a 39 um band at the pin edge, so the strap pitch and offset cross it
+in every orientation. The upright previous-row SRAM has horizontal Metal4
+supply pins, parallel to the Metal5 straps, so it is fed by TopMetal1 straps
+through via stacks on Metal5 patches over each of its pins, one strap inside
+its VDD! band. Signals route on Metal2 to Metal5. The static drop is at most
+3% on each rail within the block; the chip top's own drop adds to it.
+
+Clocks and resets
+-----------------
+
+==============  ===========  =======================================
+clock           period       registers
+==============  ===========  =======================================
+``clk``         8.70 ns      every core register and the SRAMs
+``ring_clk``    50 ns        the ring node's ring-side registers
+==============  ===========  =======================================
+
+The two clocks are asynchronous. In mode ``shift`` both run at 20 MHz with
+``scan_en = 1`` and ``scan_mode = 1``.
+
+The clock tree of ``clk`` brings the ``pix_`` and ``res_`` port registers,
+at opposite ends of the die, within 300 ps of the mean register arrival
+(500 ps allowing for the SRAMs). The SRAM clock pins run about 0.3 ns ahead
+of their read registers, which gives the read path (6.3 to 6.7 ns from clock
+to data at the slow corner) the margin it needs.
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring side. Each is asserted
+asynchronously and released through a two-flop synchronizer in its own
+domain. In ``scan_mode`` the synchronizers are bypassed, so the reset ports
+drive the registers directly. What each reset does alone, and its minimum
+length, are in ``interface.rst``.
+
+Every register that holds its value is clock gated (``psi_clock_gate``, an
+``sg13g2_slgcp_1``), and ``scan_en`` opens every clock gate. The block has
+full scan: eight chains in ``clk`` and one in ``ring_clk``, stitched by
+placement.
+
+Unit boundaries
+---------------
+
+``psi`` instantiates the units below and the stall copies. Buses are
+little-endian; all signals are in ``clk`` unless named ``ring_``.
+
+``psi_linebuf`` (line-buffer manager) takes the pixel ports, frames lines,
+writes the six line SRAMs, keeps the descriptor queue and the fill count,
+reads and unpacks the five lines of the current row, and raises the flags
+rotation break, short line, long line and overrun. To the registration unit
+it gives ``line_start`` (one cycle, a line was accepted), ``line_stamp``
+and a ``row_queued`` strobe; it takes ``frac_valid``, ``frac_b`` and
+``frac_c`` for the descriptor just pushed. Its output slot is ``valid``,
+``first``, ``last``, ``bank``, ``first_row``, ``strobe_a`` (2 bits),
+``frac_b``, ``frac_c`` and five 12-bit pixels for lines ``k-4`` to ``k``.
+
+``psi_registration`` computes the fractions from the stamp history and
+interpolates; its slot carries ``v0``, ``v1``, ``v2`` ordered by strobe ID.
+
+``psi_normal`` gives ``nx``, ``ny``, ``nz``; ``psi_albedo_slope`` gives
+``albedo``, ``p``, ``q``; ``psi_integrator`` gives ``height`` and ``albedo``
+with ``last``, and owns the previous-row SRAM; ``psi_output`` holds the FIFO
+and the head register and makes ``stall``.
+
+``psi_config`` holds the two configuration banks in ``clk``, the Booth
+recoding of each bank, the capture from the ring side and the status send.
+``psi_ring_node`` holds the ring protocol, the registers, the applied set and
+the status in ``ring_clk``. The crossings between them use ``psi_sync`` and
+held data as described in ``interface.rst``.
