@@ -1,0 +1,291 @@
+"""Checks of the reference model against hand-computed values."""
+
+import contextlib
+import filecmp
+import io
+import os
+import sys
+import tempfile
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "model"))
+sys.path.insert(0, HERE)
+
+import psi_model as m  # noqa: E402
+
+UNIT = 4096
+
+
+def diagonal(value=UNIT):
+    return [value, 0, 0, 0, value, 0, 0, 0, value]
+
+
+def configured(coef, leak, length):
+    imager = m.Imager()
+    for address, word in enumerate(coef):
+        imager.write(address, word & 0xFFFF)
+    imager.write(m.ADDRESS_LEAK, leak)
+    imager.write(m.ADDRESS_LINE_LENGTH, length)
+    assert imager.apply()
+    return imager
+
+
+def feed(imager, strobes, length=16, start=0, step=10, value=1000):
+    rows = []
+    for i, strobe in enumerate(strobes):
+        rows.append(imager.line(strobe, start + step * i, [value] * length))
+    return rows
+
+
+# Fractions
+
+def test_stamp_examples():
+    stamps = [1000, 990, 980, 970, 960]
+    assert m.stamp_difference(980, 1000) == -20
+    assert m.stamp_difference(970, 1000) == -30
+    assert m.fractions(stamps) == (0, 0)
+    assert m.fractions([500] * 5) == (0, 0)
+    assert m.stamp_difference(6, 16777210) == 12
+    assert m.stamp_difference(16777210, 6) == -12
+    assert m.stamp_difference(0x900000, 0x100000) == -0x800000
+
+
+def test_frac():
+    assert m.fractions([0, 10, 20, 30, 40]) == (170, 85)
+    assert m.frac(5, 0) == 0
+    assert m.frac(5, -3) == 0
+    assert m.frac(-1, 30) == 0
+    assert m.frac(30, 30) == 255
+    assert m.frac(31, 30) == 255
+    assert m.frac(1, 3) == 85
+    assert m.frac(1, 256) == 1
+    assert m.frac(1, 257) == 0
+
+
+# Interpolation
+
+def test_interp():
+    assert m.interp(0, 4095, 255) == 4079
+    assert m.interp(4095, 0, 0) == 4095
+    assert m.interp(100, 200, 128) == 150
+    assert m.interp(100, 400, 170) == 299
+    assert m.interp(200, 500, 85) == 300
+    for fraction in range(256):
+        assert m.interp(4095, 4095, fraction) == 4095
+        assert 0 <= m.interp(0, 4095, fraction) <= 4095
+
+
+# Normal solve
+
+def test_normal_rounding():
+    coef = [[1, 0, 0], [-1, 0, 0], [0, 0, 0]]
+    assert m.solve_normal(coef, [2048, 0, 0]) == (1, 0, 0)
+    assert m.solve_normal(coef, [2047, 0, 0]) == (0, 0, 0)
+    assert m.solve_normal(coef, [2049, 0, 0]) == (1, -1, 0)
+    assert m.solve_normal(coef, [6144, 0, 0]) == (2, -1, 0)
+
+
+def test_normal_saturation():
+    coef = [[32767] * 3, [-32768] * 3, [UNIT, UNIT, UNIT]]
+    assert m.solve_normal(coef, [4095] * 3) == (32767, -32768, 12285)
+    coef = [[-32768, 0, 0], [0, 32767, 0], [0, 0, -UNIT]]
+    assert m.solve_normal(coef, [4095, 4095, 4095]) == (-32760, 32759, -4095)
+
+
+# Albedo and slopes
+
+def test_albedo():
+    assert m.albedo(3, 4, 0) == 5
+    assert m.albedo(2, 2, 2) == 3
+    assert m.albedo(0, 0, 0) == 0
+    assert m.albedo(4095, 0, 0) == 4095
+    assert m.albedo(0, 4096, 0) == 4095
+    assert m.albedo(-32768, -32768, -32768) == 4095
+    assert m.albedo(299, 300, 300) == 519
+
+
+def test_slopes():
+    assert m.slopes(100, 100, 0) == (0, 0)
+    assert m.slopes(100, 100, -5) == (0, 0)
+    assert m.slopes(100, -100, 300) == (-85, 85)
+    assert m.slopes(1, -1, 3) == (-85, 85)
+    assert m.slopes(-32768, 32767, 1) == (32767, -32768)
+    assert m.slopes(-128, 0, 1) == (32767, 0)
+    assert m.slopes(-127, 0, 1) == (32512, 0)
+    assert m.slopes(299, 300, 300) == (-255, -256)
+
+
+# Height
+
+def test_height():
+    assert m.height(0, 0, 0, 0, 0) == 0
+    assert m.height(0, 0, 0, 1, 0) == 1
+    assert m.height(0, 0, 0, -1, 0) == 0
+    assert m.height(0, 0, 0, -1, -1) == -1
+    assert m.height(200, 100, -50, 10, 20) == 35
+    assert m.height(0, 0, 0, -255, -256) == -255
+    assert m.height(255, 32767, 32767, 32767, 32767) == 32767
+    assert m.height(255, -32768, -32768, -32768, -32768) == -32768
+    assert m.height(255, 1000, 1000, 0, 0) == 996
+
+
+def test_result_word():
+    assert m.result_word(-1, 4095, True) == 0x8FFFFFFF
+    assert m.result_word(0x1234, 0xABC, False) == 0x01234ABC
+    assert m.result_word(-32768, 0, False) == 0x08000000
+
+
+# Line-level machine
+
+def test_first_row():
+    imager = configured(diagonal(), 0, 16)
+    lines = [(0, 0, 100), (1, 10, 200), (2, 20, 300), (0, 30, 400), (1, 40, 500)]
+    rows = [imager.line(strobe, stamp, [value] * 16) for strobe, stamp, value in lines]
+    assert rows[:4] == [None] * 4
+    assert rows[4] == [(-255, 519)] * 16
+
+
+def test_h_up_follows_previous_row():
+    imager = configured(diagonal(), 130, 16)
+    rows = feed(imager, [0, 1, 2, 0, 1, 2], value=1500)
+    first, second = rows[4], rows[5]
+    assert second == m.solve_row(imager.fill, imager.core_set, [h for h, _ in first])
+    assert second != m.solve_row(imager.fill, imager.core_set, [0] * 16)
+
+
+def test_rotation_break():
+    imager = configured(diagonal(), 0, 16)
+    rows = feed(imager, [0, 1, 2, 0, 1, 0, 1, 2, 0, 1])
+    assert [row is not None for row in rows] == [False] * 4 + [True] + [False] * 4 + [True]
+    assert imager.take_flags() == m.FLAG_ROTATION
+    feed(imager, [2, 3])
+    assert imager.take_flags() == m.FLAG_ROTATION
+    assert imager.previous_row is None
+
+
+def test_short_and_long_lines():
+    imager = configured(diagonal(), 0, 16)
+    feed(imager, [0, 1, 2, 0])
+    row = imager.line(1, 40, [1000] * 10)
+    assert row is not None
+    assert imager.open_short_line
+    assert imager.take_flags() == 0
+    assert imager.line(2, 50, [1000] * 16) is None
+    assert imager.take_flags() == m.FLAG_SHORT
+    assert len(imager.fill) == 1
+    feed(imager, [0, 1, 2], start=60)
+    row = imager.line(0, 90, [1000] * 20)
+    assert row is not None and len(row) == 16
+    assert imager.take_flags() == m.FLAG_LONG
+    assert imager.line(1, 100, [1000] * 16) is None
+    assert imager.take_flags() == 0
+
+
+def test_short_line_padding():
+    imager = configured(diagonal(), 0, 16)
+    feed(imager, [0, 1, 2, 0])
+    row = imager.line(1, 40, [1000] * 8)
+    full = configured(diagonal(), 0, 16)
+    feed(full, [0, 1, 2, 0])
+    padded = full.line(1, 40, [1000] * 8 + [0] * 8)
+    assert row == padded
+    assert row[0] != row[15]
+
+
+def test_length_change_restarts_without_flag():
+    imager = configured(diagonal(), 0, 16)
+    feed(imager, [0, 1, 2, 0, 1])
+    imager.write(m.ADDRESS_LINE_LENGTH, 20)
+    assert imager.apply()
+    assert imager.line(0, 100, [1000] * 20) is None
+    assert imager.take_flags() == 0
+    assert len(imager.fill) == 1
+
+
+def test_same_length_apply_keeps_fill():
+    imager = configured(diagonal(), 0, 16)
+    feed(imager, [0, 1, 2, 0, 1])
+    imager.write(0, 2 * UNIT)
+    imager.write(m.ADDRESS_LEAK, 0x1F40)
+    assert imager.apply()
+    assert imager.core_set.leak == 0x40
+    row = imager.line(2, 50, [1000] * 16)
+    assert row is not None
+    assert imager.core_set.coef[0][0] == 2 * UNIT
+
+
+def test_refused_apply():
+    imager = configured(diagonal(), 0, 16)
+    before = imager.core_set
+    for length in (10, 0, 18, 2052, 4092):
+        imager.write(m.ADDRESS_LINE_LENGTH, length)
+        assert not imager.apply()
+        assert imager.core_set is before
+    imager.write(m.ADDRESS_LINE_LENGTH, 2048)
+    assert imager.apply()
+    assert imager.core_set.line_length == 2048
+
+
+def test_writes_wait_for_apply():
+    imager = configured(diagonal(), 0, 16)
+    imager.write(0, 0x8000)
+    assert imager.core_set.coef[0][0] == UNIT
+    assert imager.apply()
+    assert imager.core_set.coef[0][0] == -32768
+
+
+def test_resets():
+    imager = configured(diagonal(), 0, 16)
+    feed(imager, [0, 1, 2, 0, 1])
+    imager.reset_core()
+    assert imager.core_set is imager.applied
+    assert imager.line(2, 50, [1000] * 16) is None
+    assert imager.take_flags() == 0
+
+    kept = imager.core_set
+    imager.reset_ring()
+    assert imager.core_set is kept
+    assert imager.registers == [0] * m.REGISTER_COUNT
+    feed(imager, [0, 1, 2, 0], start=60)
+    assert imager.previous_row is not None
+
+    imager.reset_core()
+    assert imager.core_set is None
+    assert imager.line(0, 0, [0] * 16) is None
+
+
+# Generated cases
+
+def test_cases_match_generator():
+    import gen_cases
+
+    with tempfile.TemporaryDirectory() as scratch:
+        saved = gen_cases.CASE_DIR
+        gen_cases.CASE_DIR = scratch
+        try:
+            with contextlib.redirect_stdout(io.StringIO()):
+                gen_cases.main()
+        finally:
+            gen_cases.CASE_DIR = saved
+        names = sorted(os.listdir(scratch))
+        assert len(names) == 2 * len(gen_cases.CASES)
+        _, mismatch, errors = filecmp.cmpfiles(
+            scratch, gen_cases.CASE_DIR, names, shallow=False)
+        assert not mismatch and not errors, mismatch + errors
+        for name in names:
+            with open(os.path.join(scratch, name)) as handle:
+                words = [int(text, 16) for text in handle]
+            assert words[0] == len(words) - 1 < (1 << 20)
+
+
+if __name__ == "__main__":
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {test.__name__}: {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
