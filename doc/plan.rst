@@ -125,12 +125,15 @@ Overrun
 ~~~~~~~
 
 Processing may fall behind the input while ``res_ready`` is low. An
-*overrun* is a write of a line into a word that a queued row, or the row in
-progress, has not read yet. On an overrun the flag *overrun* is set, the row
-in progress is finished with its full length (its pixel values are then
-undefined), the queued rows are discarded, and no row is queued until the
-row in progress has ended. The first line that starts after that starts a
-new fill. Rows that complete before the overrun are exact.
+*overrun* is a write of a line into a word that a queued row, or a row in
+progress, has not read yet. A row is in progress from the cycle its read
+lanes take it, so up to two rows (one in the unpack stage, one being
+prefetched) can be in progress. On an overrun the flag *overrun* is set, the
+rows in progress are finished with their full length (their pixel values are
+then undefined), the queued rows that no lane has taken are discarded, and
+no row is queued until the rows in progress have ended. The first line that
+starts after that starts a new fill. Rows that complete before the overrun
+are exact.
 
 Configuration in force
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -272,8 +275,12 @@ At the start of line ``k``, when lines ``k-4`` to ``k`` lie in one fill, a
 descriptor for row ``k-2`` is pushed into a three-deep queue. It holds the
 buffer of line ``k`` (the other four follow round robin), ``s(k-2)``, ``fb``,
 ``fc``, the configuration bank, the line length and the first-row flag. The
-processing takes the next descriptor when the previous row has left the
-unpack stage. ``fc`` needs ``t(k)``, which arrives with the first pixel of
+read lanes start on the next descriptor as soon as they have issued every
+read of the current row, so the prefetch buffers are full when the row
+changes. The unpack stage takes the row when the previous row has left it and
+the row's fractions have arrived. Without that overlap the refill after each
+row change would add about 4 cycles of lag per row with lines back to back,
+and the lag would grow until an overrun. ``fc`` needs ``t(k)``, which arrives with the first pixel of
 line ``k``; its divider gives two quotient bits a cycle and finishes in 6
 cycles, before the first word of line ``k`` can be read.
 

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each row gives the failing case, its
+severity, what changed, and the test or run that covers it. Bench runs are
+named by their plusargs (``test=NAME``); layout runs are in ``runs/``.
+
+Findings on the first plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``res_ready`` registered before the pop. With ready 1, 1, 0, 1 the head
+       moves one edge late, so a word is lost at each falling edge of ready
+       and sent twice at each rising edge. Rows lose their length and
+       ``res_last`` moves.
+     - high
+     - The pin ``res_ready`` loads the head register directly (load when ready
+       is high or valid is low). A registered copy only refills the FIFO and
+       feeds the stall. The path has 2.79 ns at the east pins.
+     - ``test=ready_random`` (single-cycle drops, bit-exact, pixels counted per
+       row); routed slack of ``res_ready`` to the head register in ``runs/``.
+   * - R2
+     - Line SRAM with a fixed slot plan: word ``w`` written at ``4w+5`` and read
+       at ``4w+6``. A 3-cycle stall moves every later read onto the write slot,
+       so a write or a read is lost for the rest of the row. Gaps in
+       ``pix_valid`` move the writer the same way.
+     - high
+     - Every SRAM is arbitrated each cycle: a pending write first, a read in a
+       cycle without a write, a two-word prefetch per read lane, ``A_REN`` low
+       on writes. The previous-row SRAM works the same way.
+     - ``test=stalls`` (every stall length modulo 4, pixel gaps); the
+       assertion in ``psi_sram_512x64`` that no cycle holds a read and a write.
+   * - R3
+     - At 50 kHz lines a 300-cycle ready drop makes row ``k-3`` end about 70
+       cycles into line ``k``. Fractions, buffer roles and a new matrix or
+       leak switched at line ``k``'s start corrupt its last pixels, and a new
+       line length cuts the row short.
+     - high
+     - A three-deep row descriptor queue (buffer, strobe, fractions, bank, line
+       length, first-row flag), taken at the processing's row start. A
+       row-start marker switches each stage. Two configuration banks.
+     - ``test=lag_apply`` (long ready drops across line starts, apply while a
+       row lags), bit-exact.
+   * - R4
+     - Stall copies of different depth. Downstream stops one edge before
+       upstream, so a pixel is lost when the stall starts and repeated when it
+       ends.
+     - medium
+     - One stall register, copied once into every unit (same depth
+       everywhere, SRAM enables and loop included). FIFO threshold at most
+       ``8 - 3 - 1 = 4``.
+     - ``test=ready_random``; the FIFO overflow assertion in ``psi_output``.
+   * - R5
+     - Throughput measured from a line's first pixel to its own row's last
+       pixel. Row ``k-2`` is output during line ``k``, so that reads about
+       6,700 cycles and fails a correct design.
+     - medium
+     - Measured from the first pixel of line ``k`` to the last pixel of row
+       ``k-2``, lines back to back, ready high; at most 52 cycles of latency.
+     - ``test=workload`` prints ``FIGURE line_cycles``, held to 2,100 by the
+       specification's goal.
+   * - R6
+     - A ring-only reset in mid-traffic re-sent the ring's reset values, so the
+       core took a zero matrix at the next line. An asynchronous ring reset in
+       the core's capture cycle could mix old and reset values.
+     - medium
+     - The core's set changes only on an apply. The ring keeps a configured
+       bit. After a core reset the core asks, and the ring answers only if
+       configured. The core captures only on its synchronized request.
+     - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``; the unit
+       test of the ring node and configuration (reset swept over a transfer).
+   * - R7
+     - Stamps 1,000, 990, 980, 970, 960 (reversing train). Unsigned modulo
+       differences give ``f = 255`` in place of 0; equal stamps give 0/0.
+     - medium
+     - Signed 24-bit differences, clamp to 0..255, ``f = 0`` for a zero or
+       negative denominator, in the model and the RTL alike.
+     - ``test=stamps``.
+   * - R8
+     - With interpolators and normal solve in the east region, that region
+       held about 87% of the logic at about 65% local density, while the
+       channels between the SRAM tiers held 8%.
+     - medium
+     - Role select, interpolators and normal solve in the east halves of the
+       channels next to the read registers, channels sized for them, the
+       previous-row SRAM upright in the east region.
+     - Trial placement: density picture and utilization by region in the
+       floorplan run record.
+   * - R9
+     - SRAM data and mask hold is 0.99 to 1.08 ns at the slow corner, not
+       0.85. One delay cell sized for 0.85 leaves about -0.11 ns on about 700
+       endpoints, and a repair at the fast corner alone never sees it.
+     - medium
+     - Hold repaired at both corners. The write mask is tied constant, so it
+       needs no delay.
+     - First routed run: hold at both corners on the SRAM inputs.
+
+Smaller points taken into the plan: albedo saturates at 4,095 and the sum of
+squares is unsigned 32-bit; ``-nx`` is formed at 17 bits; the line length is a
+multiple of four from 16 to 2,048, short lines are padded and long lines cut,
+both flagged; bubbles carry a valid bit; the strobe-c divider gives two
+quotient bits a cycle; every multiplier has its own copy of its intensity;
+the seed correction covers 64 entries and the depth does not depend on the
+table size; ``scan_en`` is the clock gates' test enable and ``scan_mode`` the
+reset bypass; Metal5 straps cross each SRAM's 39 um VDD! band; the block's 3%
+drop excludes the chip top's.
+
+Not taken: sizing the seed tables to the smallest that meets timing. The table
+size is the block's sizing parameter, set after trial synthesis to come
+nearest the planned cell count.
+
+Second review
+-------------
+
+A second reading of the plan, after the specification was written, found the
+cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After an overrun, later rows were built from overwritten lines and still
+       left as valid. At 2,048-pixel lines back to back the lag never shrinks,
+       so every later row was wrong, and a stall beyond 9,200 cycles brought a
+       fourth descriptor to the three-deep queue.
+     - high
+     - On an overrun the row in progress is finished, the queued descriptors
+       are discarded, none is queued until that row ends, and the next line
+       starts a new fill. A fourth descriptor can no longer arise.
+     - ``test=overrun`` (framing, flag, exact rows after the refill).
+   * - S2
+     - A ring-only reset during an apply: the request is already in the
+       core's synchronizer when the ring registers clear, so the core loads
+       zeros or a mixture as one set. Status had the same fault in the other
+       direction.
+     - high
+     - Both directions send from a held register without reset, loaded only
+       while the handshake is idle. The minimum reset length covers the far
+       side's completion of the old request.
+     - Unit test of the ring node and configuration (reset swept over every
+       cycle of a transfer, bank checked old or new); ``test=reset_ring``.
+   * - S3
+     - The core could receive register values that were written but never
+       applied (a core reset while software was part way through a new set),
+       and a second apply while no bank was free left the outcome open.
+     - medium
+     - Each apply copies the registers into an applied set on the ring side,
+       which alone is sent, also after a core reset. An apply while a
+       transfer is pending is refused and flagged in status.
+     - ``test=ring`` (writes after an apply do not reach the core; refused
+       apply flagged); ``test=reset_core``.
+   * - S4
+     - Horizontal Metal5 straps run parallel to the supply pins of the
+       upright previous-row SRAM, so no regular pitch crosses all its pin
+       strips.
+     - medium
+     - The upright SRAM is fed by TopMetal1 straps through via stacks on
+       Metal5 patches over each pin, one strap inside its VDD! band.
+     - Power grid check and static drop in the first routed sign-off run.
