@@ -153,7 +153,7 @@ kind of handshake, from a held register without reset that it loads only
 while the handshake is idle. The flags that the core raised since the last
 load are sent and then cleared in the core; the ring side ORs them into its
 sticky bits and copies the count. A status change reaches ``status`` within
-about 8 ``ring_clk`` cycles.
+about 10 ``ring_clk`` cycles.
 
 Resets
 ------

@@ -379,8 +379,10 @@ interpolates; its slot carries ``v0``, ``v1``, ``v2`` ordered by strobe ID.
 with ``last``, and owns the previous-row SRAM; ``psi_output`` holds the FIFO
 and the head register and makes ``stall``.
 
-``psi_config`` holds the two configuration banks in ``clk``, the Booth
-recoding of each bank, the capture from the ring side and the status send.
+``psi_config`` holds the two configuration banks in ``clk``, the capture
+from the ring side and the status send. The Booth recoding of a bank's
+coefficients and leak is done in ``psi_normal`` and ``psi_integrator`` when a
+row of that bank starts.
 ``psi_ring_node`` holds the ring protocol, the registers, the applied set and
 the status in ``ring_clk``. The crossings between them use ``psi_sync`` and
 held data as described in ``interface.rst``.
