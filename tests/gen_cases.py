@@ -61,6 +61,51 @@ def coefficients(elevation_degrees=45.0, azimuth_offset=0.0, gain=1.0):
     return words
 
 
+# Booth coverage
+
+BOOTH_PATTERNS = [0x4924, 0x9249, 0x2492, 0xAAAA, 0x5555, 0x8000, 0x7FFF,
+                  0xFFFF, 0x0001, 0xB6DB, 0x6DB6, 0xDB6D, 0x3333, 0xCCCC]
+
+
+def booth_digits(word):
+    """Radix-4 recoding triples of a 16-bit word, digit 0 first."""
+    padded = (word & 0xFFFF) << 1
+    return [(padded >> (2 * digit)) & 7 for digit in range(8)]
+
+
+def booth_sweep(rng, times=2, candidates=48):
+    """Coefficient sets that place each recoding triple at each digit of each coefficient."""
+    wanted = []
+    for _ in range(9):
+        need = {(digit, triple): times for digit in range(8) for triple in range(8)
+                if digit > 0 or triple % 2 == 0}
+        wanted.append(need)
+
+    def gain(need, word):
+        return sum(1 for key in enumerate(booth_digits(word)) if need.get(key, 0) > 0)
+
+    sets = []
+    while any(need for need in wanted):
+        coef = []
+        for need in wanted:
+            pool = [rng.randrange(1 << 16) for _ in range(candidates)]
+            gains = [gain(need, word) for word in pool]
+            word = pool[gains.index(max(gains))]
+            for key in enumerate(booth_digits(word)):
+                if need.get(key, 0) > 1:
+                    need[key] -= 1
+                else:
+                    need.pop(key, None)
+            coef.append(word)
+        sets.append(coef)
+
+    # Each pattern once in each coefficient slot
+    count = len(BOOTH_PATTERNS)
+    for shift in range(count):
+        sets.append([BOOTH_PATTERNS[(shift + slot) % count] for slot in range(9)])
+    return sets
+
+
 # Scene
 
 class Scene:
@@ -423,6 +468,8 @@ def extremes():
             return [4095] * length
         if style == "zero":
             return [0] * length
+        if style == "graded":
+            return [min(4095, int(2 ** rng.uniform(0, 12))) for _ in range(length)]
         return [rng.choice((0, 4095, rng.randrange(4096), rng.randrange(64),
                             4095 - rng.randrange(64))) for _ in range(length)]
 
@@ -471,6 +518,20 @@ def extremes():
     extreme_z = words([4096, -4096, 0, 0, 4096, -4096, 32767, -32768, 32767])
     case.configure(extreme_z, 255, 2048)
     lines(6, 2048)
+
+    # Booth digits of all nine coefficients, intensities from 1 to full scale
+    for coef in booth_sweep(rng):
+        case.configure(coef, rng.randrange(256), 16)
+        lines(4, 16, ("graded", "mixed"))
+
+    # Root seeds. With M = 4096 I the normal is the intensity itself, and
+    # equal stamps make both fractions zero, so each row squares the pixels
+    # of lines k-4 to k-2 as sent.
+    case.configure(words([4096, 0, 0, 0, 4096, 0, 0, 0, 4096]), 0, 2048)
+    for _ in range(20):
+        pixels = [rng.choice((0, min(4095, int(2 ** rng.uniform(0, 12)))))
+                  for _ in range(2048)]
+        case.line(case.next_strobe(), stamp[0], pixels)
 
     case.check_flags(0)
     return case
