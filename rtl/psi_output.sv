@@ -124,13 +124,15 @@ module psi_output (
   always_ff @(posedge head_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
+      res_last  <= 1'b0;
     end else begin
       res_valid <= offer;
+      res_last  <= offer && entry[front][28];
     end
   end
 
   always_ff @(posedge head_clk) begin
-    {res_last, res_albedo, res_height} <= entry[front];
+    {res_albedo, res_height} <= entry[front][27:0];
   end
 
   // Overflow check
