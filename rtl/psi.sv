@@ -3,7 +3,7 @@
 // configuration ring runs on its own clock along the north edge. The units
 // below form one pipeline that stalls as a whole from the result FIFO.
 module psi #(
-  parameter int unsigned SEED_ENTRIES = 256
+  parameter int unsigned SEED_ENTRIES = 1024
 ) (
   input  logic        clk,
   input  logic        rst_n,
