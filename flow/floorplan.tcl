@@ -1,0 +1,108 @@
+# Floorplan of the imager: outline, rows, tracks, macros, pins, scan cells and power grid
+source flow/settings.tcl
+source scripts/outline.tcl
+source flow/scan.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $results/1_synth.v
+link_design psi
+read_sdc $sdc_func
+source $rc_script
+set_dont_use $dont_use_cells
+
+# Outline from the synthesized area
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set outline [psi_outline $cell_area $macro_area $growth $target_utilization $core_margin]
+utl::report "Outline: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, $outline"
+set report [open $results/2_floorplan_outline.txt w]
+puts $report "cell_area_um2 [format %.1f $cell_area]"
+puts $report "macro_area_um2 [format %.1f $macro_area]"
+puts $report $outline
+close $report
+initialize_floorplan -die_area [dict get $outline die] -core_area [dict get $outline core] -site $site
+
+# Tracks
+foreach layer $track_layers {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Macros
+# Line SRAMs in three tiers of two in the west, flush with the north and south
+# edges of the core. The north tier faces south, the south tier north, and the
+# middle tier one each way, so each channel between tiers gets three pin edges.
+# The previous-row SRAM stands upright in the east, its pins facing east.
+lassign [dict get $outline core] core_left core_bottom core_right core_top
+set srams {}
+set upright ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  if {[string match u_integrator* [$inst getName]]} {
+    set upright $inst
+  } else {
+    lappend srams $inst
+  }
+}
+set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
+set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+
+set west_x [expr {ceil(($core_left + $west_column + $macro_halo) / $track_pitch_x) * $track_pitch_x}]
+set east_x [expr {ceil(($west_x + $sram_width + $tier_gap) / $track_pitch_x) * $track_pitch_x}]
+set middle_rows [expr {round(($core_top - $core_bottom - $sram_height) / 2.0 / $row_height)}]
+set north_y [expr {$core_top - $sram_height}]
+set middle_y [expr {$core_bottom + $middle_rows * $row_height}]
+set south_y $core_bottom
+set slots [list \
+  $west_x $north_y R0  $east_x $north_y R0 \
+  $west_x $middle_y MX $east_x $middle_y R0 \
+  $west_x $south_y MX  $east_x $south_y MX]
+foreach inst $srams {x y orient} $slots {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# The upright SRAM stands so that a VDD strap on TopMetal1 runs down the middle
+# of its VDD! band, which is the east edge once it is turned by R90.
+set band_middle [expr {$sram_height - $sram_vdd_band / 2.0}]
+set strap [expr {floor(($core_right - $upright_east_room - $sram_height + $band_middle - $core_left - $tm1_strap_offset) / $tm1_strap_pitch)}]
+set upright_x [expr {$core_left + $tm1_strap_offset + $strap * $tm1_strap_pitch - $band_middle}]
+set upright_x [expr {round($upright_x / $track_pitch_x) * $track_pitch_x}]
+set upright_y [expr {$core_bottom + round(($core_top - $core_bottom - $sram_width) / 2.0 / $row_height) * $row_height}]
+place_macro -macro_name [$upright getName] -location [list $upright_x $upright_y] -orientation R90 -exact
+$upright setPlacementStatus FIRM
+
+# Rows stop a halo short of every macro, which keeps cells off their pins
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+source flow/pins.tcl
+
+# Scan cells and ties
+# The flops take their scan twins before the grid is built. The tie cells of
+# synthesis serve up to a hundred pins each, so each load gets its own.
+swap_scan_cells
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# Power grid
+source flow/pdn.tcl
+
+write_db $results/2_floorplan.odb
+write_def $results/2_floorplan.def

@@ -1,0 +1,78 @@
+# Layout settings of the imager, by stage
+
+# Kit
+set platform $::env(PLATFORM_DIR)
+set tech_lef $platform/lef/sg13g2_tech.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $sram_views/lef/$sram_master.lef]
+# The SRAM's Liberty comes from the kit, because the platform's copy limits its
+# outputs to 6.4e-14 pF, which no load can meet.
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
+set rc_script $platform/setRC.tcl
+set site CoreSite
+set results $::env(RESULTS)
+set sdc_func $::env(SDC_FUNC)
+set_thread_count $::env(THREADS)
+
+# Outline
+set growth 1.16
+set target_utilization 0.53
+set core_margin {10.08 11.34}
+
+# Tracks
+# The platform's tracks miss the cells' grid, so Metal1 to Metal5 get one
+# pitch in each direction.
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Macros
+set macro_halo 20.0
+set west_column 60.0
+set tier_gap 40.0
+set line_orients {R0 MX}
+set upright_orients {R90 R270}
+set upright_east_room 300.0
+set sram_vdd_band 38.825
+
+# Pins
+set pin_hor_layers {Metal3 Metal5}
+set pin_ver_layers {Metal2 Metal4}
+set pin_band 300.0
+
+# Power grid
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_pitch 75.6
+set m5_strap_offset 20.79
+set m5_sram_strap_pitch 28.0
+set m5_sram_strap_offset 4.0
+set tm1_strap_width 4.0
+set tm1_strap_pitch 75.6
+set tm1_strap_offset 13.6
+
+# Scan
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set clock_gate_master sg13g2_slgcp_1
+set chain_counts {clk 8 ring_clk 1}
+set scan_buffer sg13g2_buf_4
+set scan_fanout 8
+
+# Placement
+set routing_layers Metal2-Metal5
+set loop_registers u_integrator.height*
+set place_density 0.62
+set repair_cap_margin 20
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*}
+
+# Global routing
+# Adjustments for a flat IHP block at size: Metal2 is kept clear because a
+# crowded Metal2 slows the detailed router most.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
