@@ -33,3 +33,26 @@ reason = "scan flops, clock-gate test enables and chains are inserted after the 
 
 [power]
 workload = "test=workload"
+
+# Crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_ack", "u_config.cfg_want", "u_config.stat_req", "u_ring_node.cfg_req", "u_ring_node.stat_ack"]
+reason = "request and acknowledge levels of the two four-phase handshakes and the core's request for a set, each into a psi_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.cfg_data"]
+reason = "the applied set is held from before the request rises until the acknowledge returns; the core loads its bank only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.stat_data"]
+reason = "the status word is held from before the request rises until the acknowledge returns; the ring loads it only on the synchronized request"
+
+# Resets: asserted at any time, released through a two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "outside pins, released through psi_reset_sync in their own clock"
