@@ -35,7 +35,7 @@ export QT_QPA_PLATFORM := offscreen
 
 .DEFAULT_GOAL := place
 .PHONY: elab synth floorplan place ci-flow equiv picture check-floorplan check-floorplan-selftest \
-        model-test signoff-rtl signoff-early ci FORCE
+        model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest ci FORCE
 FORCE:
 
 elab:
@@ -119,6 +119,23 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
 equiv: $(BUILD)/3_place.odb
 	$(call EQUIV_RUN,$(BUILD)/equivalence,$(BUILD)/3_place.v)
 
+# Every supply strip of every SRAM fed by a via of its own net
+check-sram-supply: $(BUILD)/3_place.odb
+	CHECK_DB=$(BUILD)/3_place.odb $(PNR_RUN) flow/check_sram_supply.tcl > $(BUILD)/3_sram_supply.log 2>&1 \
+	  || { grep -E '^(FAULT|SRAM)' $(BUILD)/3_sram_supply.log | tail -5; exit 1; }
+	@tail -1 $(BUILD)/3_sram_supply.log
+
+# The same check on a copy whose upright SRAM lost its VDD vias must fail
+check-sram-supply-selftest: $(BUILD)/3_place.odb
+	@mkdir -p build/checks
+	CHECK_DB=$(BUILD)/3_place.odb BROKEN_DB=build/checks/sram_supply_broken.odb \
+	  $(PNR_RUN) tests/sram_supply/break.tcl > build/checks/sram_supply_break.log 2>&1
+	@if CHECK_DB=build/checks/sram_supply_broken.odb $(PNR_RUN) flow/check_sram_supply.tcl \
+	  > build/checks/sram_supply_selftest.log 2>&1; then echo "the supply check passed a broken grid"; exit 1; fi; \
+	grep -q -F -f tests/sram_supply/break.expected build/checks/sram_supply_selftest.log \
+	  || { echo "the broken strips were not reported"; exit 1; }; \
+	tail -1 build/checks/sram_supply_selftest.log; echo "the supply check failed the broken grid, as it should"
+
 # Model and its cases
 model-test:
 	python3 tests/test_model.py
@@ -137,6 +154,7 @@ include tools/checks.mk
 # Continuous integration: every check above, each counted, the last line
 # giving the totals
 CI_CHECKS := model-test signoff-rtl check-floorplan-selftest ci-flow equiv signoff-early \
+             check-sram-supply check-sram-supply-selftest \
              xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest
 
 ci:
