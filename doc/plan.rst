@@ -312,6 +312,13 @@ gives a core of about 2,530 x 1,265 um.
 The three tiers take 3 x 191.34 = 574 um of height, which leaves about
 690 um for two channels and the edge margins at a core height of 1,265 um.
 
+``scripts/outline.tcl`` fixes the outline from the synthesized cell area:
+that area times 1.16 (scan flops, ties and repair), plus the SRAMs, divided
+by 0.53, on a 2:1 rectangle. At 1,024 seed entries the cells take
+496,189 um2, which gives a die of 2,509.92 x 1,254.96 um and a core of
+2,489.76 x 1,232.28 um. Each channel is then about 310 um high, and the
+placed design reaches 53.7% (``runs/002-placement.rst``).
+
 Power
 ~~~~~
 
