@@ -172,4 +172,7 @@ cases below.
      - medium
      - The upright SRAM is fed by TopMetal1 straps through via stacks on
        Metal5 patches over each pin, one strap inside its VDD! band.
-     - Power grid check and static drop in the first routed sign-off run.
+     - ``make check-sram-supply`` counts every Metal4 supply strip of every
+       SRAM and fails on one without a via of its own net (all 200 strips of
+       each SRAM fed on the placed design; seen to fail with the upright
+       SRAM's VDD vias removed); static drop in the routed sign-off run.
