@@ -62,3 +62,19 @@ scan-sim-selftest: $(SCAN_DIR)/chains.f
 	@echo "SCAN FAIL chain $(SCAN_BROKEN_CHAIN):" > $(SCAN_DIR)/broken.expected
 	$(call SIM_SELFTEST,psi_scan_tb,-f $(SCAN_DIR)/chains.f tb/psi_scan_tb.sv $(SCAN_DIR)/broken.v $(CELL_MODELS),$(SCAN_DIR)/scan_sim_selftest.log,$(SCAN_DIR)/broken.expected)
 	@if [ $$(grep -c '^SCAN FAIL' $(SCAN_DIR)/scan_sim_selftest.log) -ne 1 ]; then echo "chains other than $(SCAN_BROKEN_CHAIN) failed"; exit 1; fi
+
+# The same checks on the final netlist, for sign-off
+FINAL_NETLIST := $(BUILD)/6_final.v
+FINAL_SCAN_DIR := $(CHECKS_DIR)/scan_final
+
+.PHONY: xcheck-final scan-sim-final
+
+xcheck-final: $(BUILD)/6_final.odb
+	$(call SIM_CHECK,psi_xcheck_tb,tb/psi_xcheck_tb.sv $(FINAL_NETLIST) $(CELL_MODELS),$(CHECKS_DIR)/xcheck_final.log,XCHECK)
+
+$(FINAL_SCAN_DIR)/chains.f: $(BUILD)/6_final.odb scripts/scan_chains.py
+	@mkdir -p $(FINAL_SCAN_DIR)
+	python3 scripts/scan_chains.py lengths $(FINAL_NETLIST) --models $(CELL_MODELS) --table $(FINAL_SCAN_DIR)/chains.txt --plusargs $@
+
+scan-sim-final: $(FINAL_SCAN_DIR)/chains.f
+	$(call SIM_CHECK,psi_scan_tb,-f $(FINAL_SCAN_DIR)/chains.f tb/psi_scan_tb.sv $(FINAL_NETLIST) $(CELL_MODELS),$(FINAL_SCAN_DIR)/scan_sim.log,SCAN)
