@@ -1,12 +1,14 @@
-# Imager: synthesis, floorplan, placement and their checks
+# Imager: synthesis, layout to GDS, and their checks
 DESIGN_TOP := psi
 BUILD := build/$(DESIGN_TOP)
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC_FUNC := constraints/psi_func.sdc
 SDC_SHIFT := constraints/psi_shift.sdc
 
-# Runs use four threads, so that results repeat and other jobs keep their cores
+# Runs use four threads, so that results repeat and other jobs keep their cores.
+# Detailed routing, the longest step, takes eight.
 THREADS := 4
+ROUTE_THREADS := 8
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -15,6 +17,13 @@ SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_SLOW_LIB := $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_FAST_LIB := $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib
+CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(SRAM_VIEWS)/gds/$(SRAM).gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+PYTHON_EXE ?= /opt/eda/bin/python3
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(SRAM_VIEWS)/verilog/$(SRAM).v \
@@ -22,7 +31,7 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
 
 include tools/tools.mk
 
-export DESIGN_TOP THREADS PDK_ROOT PLATFORM_DIR SLOW_LIB MACRO_SLOW_LIB SDC_FUNC
+export DESIGN_TOP THREADS ROUTE_THREADS PDK_ROOT PLATFORM_DIR SLOW_LIB MACRO_SLOW_LIB SDC_FUNC
 export RESULTS := $(BUILD)
 export RTL_FILES := $(RTL)
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -34,8 +43,9 @@ export QT_QPA_PLATFORM := offscreen
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := place
-.PHONY: elab synth floorplan place ci-flow equiv picture check-floorplan check-floorplan-selftest \
-        model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest ci FORCE
+.PHONY: elab synth floorplan place cts route final gds layout clock-report signoff ci-flow equiv picture \
+        check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
+        check-sram-supply-final signoff ci FORCE
 FORCE:
 
 elab:
@@ -44,6 +54,11 @@ elab:
 synth: $(BUILD)/1_synth.v $(BUILD)/1_synth_units.txt
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.odb $(BUILD)/6_final_shift_timing.txt
+gds: $(BUILD)/6_final.gds
+layout: final $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # Stamps
 # Each stage depends on a stamp that holds a hash of its inputs and options.
@@ -58,6 +73,14 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SDC_FUNC) flow/settings.tcl flow/floorp
                     flow/pdn.tcl flow/scan.tcl scripts/outline.tcl tools/tools.mk $(KIT_VIEWS)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/settings.tcl flow/place.tcl flow/pins.tcl \
                 flow/scan.tcl tools/tools.mk $(KIT_VIEWS)
+FAST_VIEWS := $(FAST_LIB) $(MACRO_FAST_LIB)
+CTS_INPUTS := $(BUILD)/3_place.odb $(SDC_FUNC) flow/settings.tcl flow/cts.tcl flow/clocks.tcl \
+              flow/timing_report.tcl tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
+ROUTE_INPUTS := $(BUILD)/4_cts.odb $(SDC_FUNC) flow/settings.tcl flow/route.tcl flow/timing_report.tcl \
+                tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
+FINAL_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) flow/settings.tcl flow/finish.tcl flow/timing_report.tcl \
+                tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
+GDS_INPUTS := $(BUILD)/6_final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) $(KIT_VIEWS)
 
 $(BUILD)/synth.stamp: FORCE
 	@$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_OPTIONS))
@@ -67,6 +90,18 @@ $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
 
 $(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
 	@$(call stamp,$@,$(PLACE_INPUTS),$(PNR_OPTIONS))
+
+$(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
+	@$(call stamp,$@,$(CTS_INPUTS),$(PNR_OPTIONS))
+
+$(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
+	@$(call stamp,$@,$(ROUTE_INPUTS),$(PNR_OPTIONS) $(ROUTE_THREADS))
+
+$(BUILD)/final.stamp: $(BUILD)/5_route.odb FORCE
+	@$(call stamp,$@,$(FINAL_INPUTS),$(PNR_OPTIONS))
+
+$(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
+	@$(call stamp,$@,$(GDS_INPUTS),$(GDS_MERGE))
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
@@ -84,6 +119,52 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 $(BUILD)/3_place.odb: $(BUILD)/place.stamp
 	$(PNR_RUN) flow/place.tcl > $(BUILD)/3_place.log 2>&1 || { tail -20 $(BUILD)/3_place.log; exit 1; }
 	@cat $(BUILD)/3_place_timing.txt
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(PNR_RUN) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 || { tail -20 $(BUILD)/4_cts.log; exit 1; }
+	@cat $(BUILD)/4_cts_sram_taps.txt $(BUILD)/4_cts_timing.txt
+
+# Global routing must end without overflow, so a congested run stops there
+$(BUILD)/5_route.odb: $(BUILD)/route.stamp
+	$(PNR_RUN) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || { tail -20 $(BUILD)/5_route.log; exit 1; }
+	@cat $(BUILD)/5_1_global_timing.txt
+	@echo "router violations $$(grep -c -i 'violation type' $(BUILD)/5_route_drc.rpt)"
+
+$(BUILD)/6_final.odb: $(BUILD)/final.stamp
+	$(PNR_RUN) flow/finish.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
+	@cat $(BUILD)/6_final_func_timing.txt
+
+$(BUILD)/6_final_shift_timing.txt: $(BUILD)/6_final.odb $(SDC_SHIFT) flow/report.tcl flow/timing_report.tcl
+	REPORT_SDC=$(SDC_SHIFT) REPORT_MODE=shift $(PNR_RUN) flow/report.tcl > $(BUILD)/6_report_shift.log 2>&1 \
+	  || { tail -20 $(BUILD)/6_report_shift.log; exit 1; }
+	@cat $@
+
+# GDS
+# The technology file gets the LEFs by their full paths. KLayout would look
+# for relative ones from the DEF's folder, and a via it can't find is left out
+# of the GDS with only a warning. The merge fails when no routed via is left.
+GDS_MERGE = klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD)/6_final.def \
+  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd out_file=$(BUILD)/6_final.gds \
+  -rd tech_file=$(BUILD)/6_final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+# The SRAM's layout holds empty placeholder cells
+export GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.stamp
+	sed -e 's|<lef-files></lef-files>|<lef-files>$(TECH_LEF)</lef-files><lef-files>$(SC_LEF)</lef-files><lef-files>$(MACRO_LEF)</lef-files>|' \
+	    -e 's|<map-file>sg13g2.map</map-file>|<map-file>$(LAYER_MAP)</map-file>|' $(KLAYOUT_TECH) > $(BUILD)/6_final.lyt
+	$(GDS_MERGE) > $(BUILD)/6_gds.log 2>&1 || { tail -20 $(BUILD)/6_gds.log; exit 1; }
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  vias = sum(1 for cell in layout.each_cell() if cell.name.startswith("VIA_")); \
+	  print(f"{vias} via cells in {sys.argv[1]}"); sys.exit(0 if vias else 1)' $@
+
+# Picture of the routed layout, from its DEF
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/final_picture.tcl
+	openroad -gui -no_splash -exit flow/final_picture.tcl > $(BUILD)/6_picture.log 2>&1
+
+# Clock latency, skew, SRAM lead and port registers of the final layout
+clock-report: $(BUILD)/6_final.odb
+	$(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/6_clock_report.log 2>&1 || { tail -20 $(BUILD)/6_clock_report.log; exit 1; }
+	@cat $(BUILD)/6_final_clock_report.txt
 
 # Checks on the placed design
 # The flow check fails on an unconstrained endpoint, a constraint that matches
@@ -144,12 +225,33 @@ model-test:
 signoff-rtl:
 	signoff run signoff/psi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rtl
 
+# Whole sign-off of the final layout
+# Sign-off: the command on the final layout, then the project's own checks
+# on it. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report handoff
+
+signoff: layout
+	@status=0; \
+	signoff run signoff/psi.toml --out build/signoff/psi $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+check-sram-supply-final: $(BUILD)/6_final.odb
+	CHECK_DB=$(BUILD)/6_final.odb $(PNR_RUN) flow/check_sram_supply.tcl > $(BUILD)/6_sram_supply.log 2>&1 \
+	  || { grep -E '^(FAULT|SRAM)' $(BUILD)/6_sram_supply.log | tail -5; exit 1; }
+	@tail -1 $(BUILD)/6_sram_supply.log
+
 # Sign-off of the constraints and taps on the placed design
 signoff-early: $(BUILD)/3_place.odb
 	signoff run signoff/psi.toml --early $(BUILD)/3_place.def --out build/signoff/ci_early
 
 # Reset and scan checks in simulation
 include tools/checks.mk
+
+# Views for the chip top
+include flow/handoff.mk
 
 # Continuous integration: every check above, each counted, the last line
 # giving the totals

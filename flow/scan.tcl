@@ -110,6 +110,45 @@ proc source_of {pin} {
   return ""
 }
 
+# A flop has a reset unless a tie cell holds its reset pin
+proc has_reset {flop} {
+  set pin [$flop findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { return 0 }
+  set driver [driver_of [$pin getNet]]
+  if {$driver eq "" || [string match *dbBTerm* $driver]} { return 1 }
+  return [expr {![string match *tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# A flop is known from reset on when every flop in its data cone has a reset
+# and no SRAM output lies in that cone. Cones larger than limit count as
+# unknown.
+proc known_after_reset {flop {limit 4000}} {
+  set seen [dict create]
+  set pending [list $flop]
+  while {[llength $pending]} {
+    set inst [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    if {[dict size $seen] > $limit || [[$inst getMaster] isBlock]} { return 0 }
+    if {[$inst findITerm SCD] ne "NULL"} {
+      if {![has_reset $inst]} { return 0 }
+      set inputs [list [$inst findITerm D]]
+    } else {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { lappend inputs $iterm }
+      }
+    }
+    foreach input $inputs {
+      if {[$input getNet] eq "NULL"} continue
+      set driver [driver_of [$input getNet]]
+      if {$driver ne "" && ![string match *dbBTerm* $driver]} { lappend pending [$driver getInst] }
+    }
+  }
+  return 1
+}
+
 # Serpentine over bands of rows, upward or downward, each band in turn
 # running the other way
 proc serpentine {flops band up} {
@@ -206,9 +245,50 @@ proc stitch_scan_chains {} {
       }
     }
 
+    # The last flop drives scan_out in functional use as well. One that is
+    # not known from reset on (no reset, or fed by flops or SRAMs without
+    # one) leaves scan_out unknown. Few flops are known, and some strips
+    # have none, so each chain ends on the known flop of its clock domain
+    # that stands nearest its own last flop, taken from whichever chain
+    # held it.
+    set paired {}
+    dict for {first second} $second_of {
+      dict set paired $first 1
+      dict set paired [$second getName] 1
+    }
+    set known {}
+    foreach key [lsort [array names chains $domain,*]] {
+      lassign [[lindex $chains($key) end] getLocation] end_x end_y
+      set ranked {}
+      foreach other [array names chains $domain,*] {
+        foreach flop $chains($other) {
+          lassign [$flop getLocation] x y
+          lappend ranked [list [expr {abs($x - $end_x) + abs($y - $end_y)}] $other $flop]
+        }
+      }
+      set found ""
+      foreach entry [lsort -integer -index 0 $ranked] {
+        lassign $entry distance other flop
+        set name [$flop getName]
+        if {[dict exists $paired $name]} continue
+        if {![dict exists $known $name]} { dict set known $name [known_after_reset $flop] }
+        if {[dict get $known $name]} {
+          set found $flop
+          break
+        }
+      }
+      if {$found eq ""} {
+        utl::error FLW 102 "Scan: no flop of $domain is known from reset on to end chain $key"
+      }
+      set at [lsearch -exact $chains($other) $found]
+      set chains($other) [lreplace $chains($other) $at $at]
+      lappend chains($key) $found
+      dict set paired [$found getName] 1
+    }
+
     for {set chain 0} {$chain < $count} {incr chain} {
       connect_chain $chains($domain,$chain) $port
-      utl::report "Scan: chain $port in $domain, [llength $chains($domain,$chain)] flops"
+      utl::report "Scan: chain $port in $domain, [llength $chains($domain,$chain)] flops, last [[lindex $chains($domain,$chain) end] getName]"
       incr port
     }
   }

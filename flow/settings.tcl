@@ -10,6 +10,8 @@ set cell_lefs [list $platform/lef/sg13g2_stdcell.lef $sram_views/lef/$sram_maste
 # outputs to 6.4e-14 pF, which no load can meet.
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                     $sram_views/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib]
 set rc_script $platform/setRC.tcl
 set site CoreSite
 set results $::env(RESULTS)
@@ -66,13 +68,44 @@ set scan_buffer sg13g2_buf_4
 set scan_fanout 8
 
 # Placement
-set routing_layers Metal2-Metal5
+set bottom_routing_layer Metal2
+set top_routing_layer Metal5
+set routing_layers $bottom_routing_layer-$top_routing_layer
 set loop_registers u_integrator.height*
 set place_density 0.62
 set repair_cap_margin 20
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*}
 
+# Clock tree
+# The Liberty fanout limit of 8 holds for clock nets too, so no cluster of
+# sinks is larger. Buffer distance and cluster span are left to the tree
+# builder: a fixed distance of 150 to 300 um or a span of 60 um made the
+# tree of clk 2.5 to 3.5 ns deep, against 1.9 ns on its own.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# The SRAM clock pins run this far ahead of their read registers, which
+# the read path needs.
+set sram_clock_lead 0.3
+set sram_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Hold is repaired with a margin, for the SRAM inputs above all, whose hold
+# times reach 0.9 ns at the slow corner.
+set hold_margin 0.1
+
 # Global routing
 # Adjustments for a flat IHP block at size: Metal2 is kept clear because a
-# crowded Metal2 slows the detailed router most.
+# crowded Metal2 slows the detailed router most. Routing gives Metal2 this
+# cut over the rows only (see flow/route.tcl).
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Extraction
+# The kit's rules are nominal. Sign-off spreads the capacitance by 12% to
+# its slow and fast corners, and the flow's reports do the same.
+set rcx_rules $platform/IHP_rcx_patterns.rules
+set rc_spread {slow 1.12 fast 0.88}

@@ -1,0 +1,202 @@
+# Clock trees of the imager, SRAM clock taps, timing repair at both corners
+source flow/settings.tcl
+source flow/clocks.tcl
+source flow/timing_report.tcl
+
+define_corners slow fast
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $results/3_place.odb
+read_sdc $sdc_func
+source $rc_script
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Port buffers
+# Every input that switches gets a buffer of its own ahead of the logic. The
+# clocks and the inputs held by case analysis are left out, and scan_en
+# keeps its tree from placement.
+buffer_ports -inputs
+detailed_placement
+
+# SRAM clock pins off the tree
+# The tree would balance the SRAMs with the registers. They are taken off
+# and hung on earlier taps once the tree stands.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
+}
+set clock_net [[$block findBTerm clk] getNet]
+foreach sram $srams {
+  [$sram findITerm A_CLK] disconnect
+}
+
+# Trees
+# The limit on skew keeps the builder from spending skew on timing, which
+# would move the port registers off the mean arrival that the port budgets
+# count from. Clock gates are not copied, so they stay as synthesized.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -no_gate_clones
+report_cts -out_file $results/4_cts_tree.txt
+
+# A clock whose few sinks hang on its port still gets a root buffer
+foreach clock {clk ring_clk} {
+  set net [[$block findBTerm $clock] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] in $cts_buffers} { set buffered 1 }
+  }
+  if {!$buffered} {
+    utl::report "Clock $clock has no tree, so its port gets a buffer"
+    insert_buffer -buffer_cell $cts_root_buffer -net [$net getName] -buffer_name ${clock}_root
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM clock taps
+# Each SRAM gets its own buffer beside its clock pin, fed from the tree net
+# and of the size whose arrival puts the pin sram_clock_lead ahead of the
+# mean of its read registers at the slow corner. A tap is a tree net with a
+# load to spare under the fanout limit, never behind a clock gate, and
+# serves one SRAM.
+set taps {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$net ne $clock_net && $loads < $cts_cluster_size} { lappend taps $net }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni $cts_buffers} continue
+    lappend pending [[$inst findITerm X] getNet]
+  }
+}
+utl::report "SRAM taps: [llength $taps] tree nets with a load to spare"
+
+# Hangs an SRAM's buffer on the best of the sixteen taps whose arrival comes
+# nearest the target, trying each buffer size, and returns the tap
+proc hang_sram_clock {sram buffer target taps} {
+  global sram_clock_buffers
+  set block [ord::get_db_block]
+  set sram_pin [sta::find_pin "[$sram getName]/A_CLK"]
+  lassign [[$sram findITerm A_CLK] getAvgXY] found pin_x pin_y
+  set ranked {}
+  foreach tap $taps {
+    set driver ""
+    foreach iterm [$tap getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set tap_arrival [clock_arrival [sta::find_pin "[[$driver getInst] getName]/X"] slow]
+    if {$tap_arrival eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+    lappend ranked [list [expr {abs($tap_arrival + 0.15 - $target) + $distance / 2000.0}] $tap]
+  }
+  set best ""
+  set best_error 1e30
+  set input [$buffer findITerm A]
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 15] {
+    set tap [lindex $entry 1]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $tap
+    foreach size $sram_clock_buffers {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set error [expr {abs([clock_arrival $sram_pin slow] - $target)}]
+      if {$error < $best_error} {
+        set best [list $tap $size]
+        set best_error $error
+      }
+    }
+  }
+  lassign $best tap size
+  $input disconnect
+  $input connect $tap
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  return $tap
+}
+
+set buffer_master [[ord::get_db] findMaster [lindex $sram_clock_buffers 0]]
+foreach sram $srams {
+  set readers [lmap register [read_registers $sram] { sta::find_pin "[$register getName]/CLK" }]
+  dict set targets $sram [expr {[mean [lmap pin $readers { clock_arrival $pin slow }]] - $sram_clock_lead}]
+  dict set reader_counts $sram [llength $readers]
+
+  set clock_pin [$sram findITerm A_CLK]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set name [string map {. _} [$sram getName]]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  set leaf [odb::dbNet_create $block ${name}_clock]
+  [$buffer findITerm X] connect $leaf
+  $clock_pin connect $leaf
+  $buffer setLocation [expr {$pin_x - [$buffer_master getWidth] / 2}] $pin_y
+  $buffer setPlacementStatus PLACED
+  dict set buffers $sram $buffer
+}
+detailed_placement
+
+# A buffer on an upper tree net delays the SRAMs whose taps lie below it,
+# so a second pass tunes each SRAM again with all the others hung.
+set used {}
+foreach pass {1 2} {
+  foreach sram $srams {
+    set buffer [dict get $buffers $sram]
+    set free $taps
+    dict for {other tap} $used {
+      if {$other ne $sram} { set free [lsearch -all -inline -not -exact $free $tap] }
+    }
+    dict set used $sram [hang_sram_clock $sram $buffer [dict get $targets $sram] $free]
+  }
+}
+
+estimate_parasitics -placement
+set report [open $results/4_cts_sram_taps.txt w]
+puts $report [format "%-36s %8s %8s %8s %-28s %s" sram readers target_ns arrival_ns tap buffer]
+foreach sram $srams {
+  set buffer [dict get $buffers $sram]
+  puts $report [format "%-36s %8d %8.3f %8.3f %-28s %s" [$sram getName] [dict get $reader_counts $sram] \
+    [dict get $targets $sram] [clock_arrival [sta::find_pin "[$sram getName]/A_CLK"] slow] \
+    [[dict get $used $sram] getName] [[$buffer getMaster] getName]]
+}
+close $report
+
+# Repairs would size the tap buffers again and lose the lead
+dict for {sram buffer} $buffers {
+  set_dont_touch [$buffer getName]
+}
+
+# Repair with the tree's latencies
+# The port delays count from the mean register arrival, so the constraints
+# are read again once the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# Repair sizes and buffers but keeps the logic of synthesis, which the
+# equivalence check follows more easily.
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+timing_report $results/4_cts
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
