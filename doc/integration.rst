@@ -1,0 +1,209 @@
+Integrating the imager
+======================
+
+The imager ``psi`` is one flat hard macro on IHP SG13G2, 2,509.92 um wide
+and 1,254.96 um high, with seven 512x64 SRAMs among its logic. It
+runs on two asynchronous clocks, ``clk`` at 8.70 ns and ``ring_clk`` at
+50 ns, and is fed from TopMetal1 supply straps that the chip top reaches from
+TopMetal2. This page is for whoever places it in the chip top. The function
+and the ports are in ``plan.rst`` and ``interface.rst``.
+
+Views
+-----
+
+``make handoff`` writes the views below from the final layout database into
+``build/psi/handoff/`` and checks them.
+
+==============================================  ===========================================
+file                                            contents
+==============================================  ===========================================
+``psi.lef``                                     abstract: outline, pins, supply straps,
+                                                obstructions
+``psi.gds``                                     layout with the cells and SRAMs merged
+``psi.v``                                       netlist without supply connections or
+                                                fillers, for timing and simulation
+``psi_pg.v``                                    netlist with ``VDD`` and ``VSS`` on every
+                                                cell, for LVS
+``psi_slow.lib``                                timing model at 1.08 V, 125 C
+``psi_typ.lib``                                 timing model at 1.20 V, 25 C
+``psi_fast.lib``                                timing model at 1.32 V, -40 C (SRAMs at
+                                                -55 C, the kit's fast view)
+``psi_slow.spef``, ``psi_typ.spef``,            parasitics for flat timing, max, nominal
+``psi_fast.spef``                               and min
+``psi.sdc``                                     the functional constraints as the block was
+                                                timed, clock tree built
+``psi.pins``                                    the pins by edge, layer and position
+==============================================  ===========================================
+
+Each timing model is written in a separate session with only its corner
+loaded. With a second corner in the session the fast model would carry the
+slow clock-to-output delay and hide hold misses at the top. The models are
+made from a copy of the functional constraints without ``set_driving_cell``
+and without derates. A driver on the clock port would enter every arc, and
+the top applies its 5% derates to the model's arcs as well, so the block's
+delays must come in bare. The models carry the clock insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and
+``ring_clk``.
+
+The platform's extraction rules are nominal only. ``psi_typ.spef`` is that
+extraction, and the slow and fast files are the same parasitics with the
+capacitance unit scaled by 1.12 and 0.88, the spread of the kit's max and min
+rule sets, as the block's sign-off scales its extraction. Flat timing at the
+top reads ``psi.v`` and the corner's SPEF (``read_spef -path`` with the
+instance name).
+
+In ``psi.sdc`` each port delay refers to the clock pin of the register
+nearest the mean clock arrival (``-reference_pin``), which is how the budgets
+below are meant.
+
+Outline and pins
+----------------
+
+The abstract is a ``CLASS BLOCK`` macro with its origin at the lower left
+corner of the die. Signal pins sit on the die edge and are reached from
+outside on their own layer. Pins on the east and west edges are on Metal3 and
+Metal5, those on the north and south edges on Metal2 and Metal4. Each pin
+carries the antenna gate, diffusion and metal areas of its net inside the
+block, so the top's antenna check and repair count the block's share.
+
+==============  ===================================  ====  ===========================================
+group           ports                                edge  placement
+==============  ===================================  ====  ===========================================
+pixel input     ``clk``, ``rst_n``, ``pix_*``        W     300 um band at mid-height (y from 477.48 to
+                                                           777.48 um), next to the input registers
+result output   ``res_*``                            E     the same band, next to the result FIFO
+ring            ``ring_*``                           N     east of the line SRAMs, above the ring node
+scan            ``scan_*``                           S     anywhere along the edge
+==============  ===================================  ====  ===========================================
+
+The position and layer of each pin are listed in ``doc/pin_order.txt``.
+``make handoff`` writes the same list from the database and fails if the two
+differ, so a pin never moves without the top hearing of it. A pin that has
+to move is moved in the floorplan, and the new list is committed once the
+top agrees.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps. They run the full height of
+the die, 4.0 um wide, with ``VDD`` and ``VSS`` alternating every 37.8 um, so
+each net repeats at 75.6 um. The first ``VDD`` strap is centred at
+x = 23.68 um and the first ``VSS`` strap at x = 61.48 um, and each net has 33
+straps. The top joins them from TopMetal2 by TopVia2, for example with a
+macro grid of horizontal TopMetal2 stripes and ``add_pdn_connect`` between
+TopMetal2 and TopMetal1.
+
+TopMetal2 belongs to the top. The block draws nothing on it, and the abstract
+leaves it open over the whole die. Metal1 to Metal5 and TopMetal1 are
+obstructed over the whole die, so nothing of the top may cross the block
+below TopMetal2.
+
+The block's grid is Metal1 rails, horizontal Metal5 straps and the vertical
+TopMetal1 straps, with Metal5 crossing the SRAMs' Metal4 supply pins. The
+static IR drop is held to 3% of the supply on each rail, counted from the
+TopMetal1 straps to the cells. The drop in the top's grid, its TopVia2 cuts
+and its pads adds to that, so a cell in the block sees both.
+The top must therefore budget its own share on top of the block's 3%. The
+block's drop is measured in run NNN.
+
+Routing layers
+--------------
+
+Signals in the block are routed on Metal2 to Metal5. Metal1 carries the cell
+pins and the supply rails, and the SRAMs use Metal1 to Metal4 inside their
+outlines. TopMetal1 carries only the supply straps.
+
+Clocks
+------
+
+==============  ===========  ===============================================
+clock           period       registers
+==============  ===========  ===============================================
+``clk``         8.70 ns      every core register and the SRAMs
+``ring_clk``    50 ns        the ring node's ring-side registers
+==============  ===========  ===============================================
+
+The two clocks are asynchronous. The crossings between them are synchronized
+inside the block, so the top may source them from unrelated oscillators and
+needs no timing between them.
+
+Each clock has a tree inside the block. Its insertion delay, from the
+clock pin to the registers, is what the top must allow for when it balances
+the block's clock against its own registers. ``make handoff`` prints the
+range from each timing model.
+
+==============  ======================  ======================  ======================
+clock           slow                    typical                 fast
+==============  ======================  ======================  ======================
+``clk``         measured in run NNN     measured in run NNN     measured in run NNN
+``ring_clk``    measured in run NNN     measured in run NNN     measured in run NNN
+==============  ======================  ======================  ======================
+
+Port timing
+-----------
+
+Each port has a budget, the part of the cycle that belongs to the top. It
+counts from the clock's mean arrival at the block's registers, not from the
+clock pin. An input with 3.90 ns may arrive up to 3.90 ns after that
+arrival. An output with 5.65 ns is stable 5.65 ns before the next such edge,
+which leaves the top those 5.65 ns for its wire and its register's setup.
+Every minimum is 0 ns, so an input must hold until the mean arrival, and an
+output changes no earlier than it. The block is timed with its inputs driven
+by ``sg13g2_buf_4`` and 20 fF on each output.
+
+================================================  ========  ======  ===============
+ports                                             clock     dir     budget outside
+================================================  ========  ======  ===============
+``pix_valid``, ``pix_first``, ``pix_data``,       clk       in      3.90 ns
+``pix_strobe``, ``pix_stamp``
+``res_ready``                                     clk       in      5.65 ns
+``res_valid``, ``res_height``, ``res_albedo``,    clk       out     5.65 ns
+``res_last``
+``ring_in_valid``, ``ring_in_data``               ring_clk  in      20.0 ns
+``ring_out_valid``, ``ring_out_data``             ring_clk  out     20.0 ns
+``scan_en``, ``scan_mode``, ``scan_in[7:0]``      clk       in      3.48 ns
+``scan_out[7:0]``                                 clk       out     3.48 ns
+``scan_in[8]``                                    ring_clk  in      20.0 ns
+``scan_out[8]``                                   ring_clk  out     20.0 ns
+================================================  ========  ======  ===============
+
+The scan budgets are 40% of their clock's period. In scan shift both clocks
+run at 50 ns and each port gets 20 ns outside.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring side, both active low.
+Each is asserted asynchronously and released synchronously by a two-flop
+synchronizer in its clock domain, so the top may drive them from any source
+as long as they do not glitch. Inside the block the wire to each synchronizer
+is bounded by 8.70 ns and has no hold check.
+
+Each reset must stay low for at least 4 ``ring_clk`` cycles (200 ns, or
+23 ``clk`` cycles) with both clocks running. What each reset clears alone is
+in ``interface.rst``.
+
+Scan
+----
+
+The block has full scan in nine chains, each from ``scan_in[i]`` to
+``scan_out[i]``. Chains 0 to 7 are in ``clk`` and chain 8 is in
+``ring_clk``. ``scan_en`` shifts the chains and opens every clock gate.
+``scan_mode`` bypasses the reset synchronizers, so that the reset ports
+drive the registers directly. Both must be held at 0 in functional use. The
+chain lengths are measured in run NNN.
+
+The chains are stitched in layout, so the RTL ties ``scan_out`` low. A top
+that simulates the block's RTL sees 0 there, and only the netlist shifts.
+
+Checks
+------
+
+``make handoff`` fails unless all views are there and:
+
+* the abstract's pins equal the RTL's ports of ``psi`` in name, direction and
+  width, the supply pins are on TopMetal1 alone and TopMetal2 is free,
+* each timing model has a pin for every port, a setup and a hold arc on each
+  synchronous input, a setup arc on each reset, a clock-to-output arc on
+  each output, and insertion delays and output delays within the period,
+* the pin list written from the database equals ``doc/pin_order.txt``.
