@@ -45,7 +45,7 @@ export QT_QPA_PLATFORM := offscreen
 .DEFAULT_GOAL := place
 .PHONY: elab synth floorplan place cts route final gds layout clock-report signoff ci-flow equiv picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
-        check-sram-supply-final signoff ci FORCE
+        check-sram-supply-final port-slack signoff ci FORCE
 FORCE:
 
 elab:
@@ -161,6 +161,11 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/final_picture.tcl
 	openroad -gui -no_splash -exit flow/final_picture.tcl > $(BUILD)/6_picture.log 2>&1
 
+# Slack of each result-stream port and of the integration loop, final layout
+port-slack: $(BUILD)/6_final.odb
+	$(PNR_RUN) scripts/port_slack.tcl > $(BUILD)/6_port_slack.log 2>&1 || { tail -20 $(BUILD)/6_port_slack.log; exit 1; }
+	@cat $(BUILD)/6_final_ports.txt
+
 # Clock latency, skew, SRAM lead and port registers of the final layout
 clock-report: $(BUILD)/6_final.odb
 	$(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/6_clock_report.log 2>&1 || { tail -20 $(BUILD)/6_clock_report.log; exit 1; }
@@ -228,7 +233,7 @@ signoff-rtl:
 # Whole sign-off of the final layout
 # Sign-off: the command on the final layout, then the project's own checks
 # on it. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report handoff
+SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff
 
 signoff: layout
 	@status=0; \

@@ -18,4 +18,4 @@ set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ex
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 1200 [file normalize $results/6_final.png]
+save_image -area $area -width 800 [file normalize $results/6_final.png]
