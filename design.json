@@ -85,8 +85,7 @@
  "flow": {
   "config": "flow/settings.tcl",
   "sdc": [
-   "constraints/psi_func.sdc",
-   "constraints/psi_shift.sdc"
+   "constraints/psi_func.sdc"
   ]
  },
  "goal": {

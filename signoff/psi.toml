@@ -1,4 +1,4 @@
-include = "signoff/psi.limits.toml"
+include = ["signoff/psi.limits.toml", "signoff/psi_sources.toml"]
 design = "design.json"
 
 [files]
