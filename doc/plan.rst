@@ -393,3 +393,13 @@ row of that bank starts.
 ``psi_ring_node`` holds the ring protocol, the registers, the applied set and
 the status in ``ring_clk``. The crossings between them use ``psi_sync`` and
 held data as described in ``interface.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e2541a6``, after the first routed run and the
+whole sign-off run (``runs/003-routed-signoff.rst``) called for no RTL change.
+The outline freezes with it: a die of 2,509.92 x 1,254.96 um, twice as wide as
+high, which ``scripts/outline.tcl`` derives from the measured cell and SRAM
+area at 53% utilization. A later RTL change needs a reason from a report, a
+review or a failing test.

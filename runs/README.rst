@@ -4,15 +4,18 @@ Runs
 One row for each run of the flow that decided something. Figures are at the
 slow corner (1.08 V, 125 C) with 5% derates and 0.26 ns setup uncertainty
 unless a column says otherwise. Placement figures use ideal clocks and
-estimated wires. Cells are those of synthesis; the placed cell area
-includes scan flops, ties and repair buffers. The loop is the integration loop (the 16 ``height``
-registers of ``u_integrator``). A dash is a figure the stage does not have.
+estimated wires. Cells are those of synthesis; the placed cell area includes
+scan flops, ties and repair buffers. Hold is the worst at the fast corner,
+DRC counts router violations, and the loop is the integration loop (the 16
+``height`` registers of ``u_integrator``). A dash is a figure the stage does
+not have.
 
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells       cell um2    loop slack ns
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 001  146c6b3  synthesis        -1.56   -82.7   --        --        --     32,219      496,047     (by fan-out estimate)
 002  146c6b3  placement        +0.97   0.00    --        --        --     32,219      596,800     +1.47
+003  8fb262e  sign-off         +1.49   0.00    +0.031    1 track   0      32,212      620,710     +1.52
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -21,3 +24,8 @@ Records
 * ``001-synthesis.rst``: first synthesis, cell count by unit, and the seed
   table size.
 * ``002-placement.rst``: first placement on the designed floorplan.
+* ``003-routed-signoff.rst``: clock trees, routing, GDS and the first whole
+  sign-off, from a clean checkout.
+
+``signoff.csv`` holds the main figures of run 003, written by the sign-off
+command's ``--record``; the check ``record`` holds later runs to them.

@@ -8,27 +8,42 @@ row of 16-bit height and 12-bit albedo per input line, one pixel per clock,
 at 115 MHz. It holds about 32,000 cells and seven 512x64 SRAMs, and is
 configured over a 20 MHz register ring.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-*Placed layout of run 002 (commit 146c6b3): six line SRAMs in three tiers in
-the west, the previous-row SRAM upright in the east.*
+*Routed layout of run 003 (commit 8fb262e), drawn by `flow/final_picture.tcl`:
+six line SRAMs in three tiers in the west, the previous-row SRAM upright in
+the east.*
 
 ## Status
 
-Placed at 8.70 ns on the designed floorplan. Not signed off: no clock tree,
-routing or whole sign-off run yet. Open items are in
-[signoff/pending](signoff/pending), and every run is in [runs/](runs/).
+**Not signed off.** One `make signoff` from a clean checkout of commit
+8fb262e (run 003) gave `SIGNOFF OPEN`: 28 checks pass, and the mutant check
+(25 of 30 caught against a bar of 26) stays open, with its cause, in
+[signoff/pending](signoff/pending). The project's own checks on the final
+layout pass. Every run is in [runs/](runs/).
+
+**RTL freeze.** The RTL is frozen at commit e2541a6 (no RTL change since).
+The outline frozen with it is a die of 2,509.92 x 1,254.96 um (2:1), which
+`scripts/outline.tcl` derives from the measured cell and SRAM area at 53%
+utilization. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, slow corner | 8.70 ns | WNS +0.97 ns, placed, ideal clocks | run 002 |
-| integration loop slack | no exception | +1.47 ns, placed, ideal clocks | run 002 |
+| setup, slow corner, 8.70 ns | met | +1.489 ns (func), +7.340 ns (shift) | run 003, sign-off |
+| hold, fast and slow corner | met | +0.031 ns fast, +0.172 ns slow | run 003, sign-off |
+| integration loop, no exception | met | +1.52 ns setup at slow | run 003, `make port-slack` |
+| result stream, no exception | met | outputs +1.99 ns worst, `res_ready` +1.53 ns | run 003, `make port-slack` |
 | throughput, 2,048-pixel lines | at most 2,100 cycles | 2,076 cycles | bench `test=workload` |
-| size | about 32,000 cells | 32,219 cells at 1,024 seed entries | run 001 |
-| outline | 2:1 at 53% | 2,509.92 x 1,254.96 um, 53.7% placed | run 002 |
-| hold at the fast corner | met | not yet measured | |
-| static IR drop | 3% per rail | not yet measured | |
-| DRC, LVS | clean | not yet run | |
+| size | about 32,000 cells | 32,212 at 1,024 seed entries | run 003 |
+| outline | 2:1 at 53% | 2,509.92 x 1,254.96 um, 54.5% after routing | run 003 |
+| port registers near the mean clock arrival | 300 ps | 54 ps worst | run 003, `make clock-report` |
+| static IR drop | 3% per rail | 0.068% (feeds at modelled TopMetal2 straps) | `signoff --only power,ir` on run 003's layout |
+| DRC, LVS, antennas | clean | clean | run 003, sign-off |
+| mutants | 26 of 30 | 25 of 30 (open) | run 003, sign-off |
+
+The per-port slacks are in `build/psi/6_final_ports.txt` after `make
+port-slack`; the figures above are from [runs/003-routed-signoff.rst](runs/003-routed-signoff.rst).
 
 ## Layout of the repository
 
@@ -37,14 +52,14 @@ routing or whole sign-off run yet. Open items are in
 | `rtl/` | SystemVerilog, one module per file; `psi.sv` is the top |
 | `tb/` | the top-level testbench and the reset and scan check benches |
 | `model/` | the bit-exact reference model |
-| `tests/` | `gen_cases.py` and the cases it writes (`cases/`), unit tests, check self-tests |
+| `tests/` | `gen_cases.py` and the cases it writes (`cases/`), unit tests, self-test inputs of the checks |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement and check scripts (OpenROAD commands) |
-| `scripts/` | own checks: outline, floorplan, scan chains |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and hand-off scripts (OpenROAD commands) |
+| `scripts/` | own checks and reports: outline, floorplan, scan chains, clocks, port slack, pin order, hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
-| `signoff/` | sign-off configuration, the specification's locked limits, open items |
-| `doc/` | specification ([plan.rst](doc/plan.rst)), [interface](doc/interface.rst), [design review](doc/design_review.rst) |
-| `runs/` | table of runs and their records |
+| `signoff/` | sign-off configuration, the specification's locked limits, feed points, open items |
+| `doc/` | specification ([plan.rst](doc/plan.rst)), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst), pin order |
+| `runs/` | table of runs, their records, and the recorded sign-off figures |
 
 ## Building and testing
 
@@ -62,7 +77,16 @@ It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutant
 the flow through placement with its checks, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed DEF, the floorplan,
 SRAM supply, reset and scan checks with their self-tests, and ends with a
-line `N passed, N failed`.
+line `N passed, N failed`. From a clean clone it takes about 3 minutes.
 
-`make place` builds the placed database in `build/psi/`. `build/` is not
-committed; a stage is rebuilt when the content of its inputs changes.
+Other targets:
+
+| target | what it builds |
+|---|---|
+| `make place` | the placed database, `build/psi/3_place.odb` |
+| `make layout` | clock trees, routing, the final database, GDS and picture |
+| `make signoff` | the layout, the whole sign-off command, then the own checks on the final layout (about 20 minutes) |
+| `make handoff` | the views for the chip top in `build/psi/handoff/` (GDS, LEF, netlists, Liberty per corner, SPEF, SDC, pin order) |
+
+`build/` is not committed; a stage is rebuilt when the content of its inputs
+changes, not their dates.
