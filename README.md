@@ -20,7 +20,10 @@ the east.*
 8fb262e (run 003) gave `SIGNOFF OPEN`: 28 checks pass, and the mutant check
 (25 of 30 caught against a bar of 26) stays open, with its cause, in
 [signoff/pending](signoff/pending). The project's own checks on the final
-layout pass. Every run is in [runs/](runs/).
+layout pass. The pending list also holds one locked limit that misstates the
+requirements: `cells = 64000` is read by the sign-off command as the planned
+size, so its size check allows 96,000 cells where about 32,000 are planned
+(the design has 32,212). Every run is in [runs/](runs/).
 
 **RTL freeze.** The RTL is frozen at commit e2541a6 (no RTL change since).
 The outline frozen with it is a die of 2,509.92 x 1,254.96 um (2:1), which
