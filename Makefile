@@ -45,7 +45,7 @@ export QT_QPA_PLATFORM := offscreen
 .DEFAULT_GOAL := place
 .PHONY: elab synth floorplan place cts route final gds layout clock-report signoff ci-flow equiv picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
-        check-sram-supply-final port-slack signoff ci FORCE
+        check-sram-supply-final port-slack mutant-equivalence signoff ci FORCE
 FORCE:
 
 elab:
@@ -222,6 +222,31 @@ check-sram-supply-selftest: $(BUILD)/3_place.odb
 	  || { echo "the broken strips were not reported"; exit 1; }; \
 	tail -1 build/checks/sram_supply_selftest.log; echo "the supply check failed the broken grid, as it should"
 
+# Mutants that the sign-off draw leaves undecided, shown equivalent by an
+# exhaustive run of the square root over every radicand at the design's table
+# size. Each patch in tests/mutants is applied to a copy; a *_control patch
+# must fail, every other one must pass.
+MUTANT_SEED_ENTRIES := $(shell sed -n 's/.*SEED_ENTRIES = \([0-9]*\).*/\1/p' rtl/psi.sv | head -1)
+
+mutant-equivalence:
+	@status=0; \
+	for patch in tests/mutants/*.patch; do \
+	  name=$$(basename $$patch .patch); work=build/mutcheck/$$name; \
+	  rm -rf $$work && mkdir -p $$work/rtl && cp rtl/psi_sqrt.sv rtl/psi_sqrt_seed.sv $$work/rtl/; \
+	  patch -s -d $$work -p1 < $$patch || { echo "$$name: patch does not apply"; status=1; continue; }; \
+	  verilator --binary -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -GSEED_ENTRIES=$(MUTANT_SEED_ENTRIES) \
+	    --top-module psi_sqrt_exhaustive_tb -Mdir $$work/obj tests/mutants/psi_sqrt_exhaustive_tb.sv \
+	    $$work/rtl/psi_sqrt.sv $$work/rtl/psi_sqrt_seed.sv > $$work/build.log 2>&1 || { echo "$$name: build failed"; status=1; continue; }; \
+	  result=$$($$work/obj/Vpsi_sqrt_exhaustive_tb | grep -E '^SQRT (PASS|FAIL)'); \
+	  case $$name in \
+	    *_control) expected=FAIL ;; \
+	    *) expected=PASS ;; \
+	  esac; \
+	  echo "$$name: $$result"; \
+	  case "$$result" in "SQRT $$expected"*) ;; *) echo "$$name: expected SQRT $$expected"; status=1 ;; esac; \
+	done; \
+	exit $$status
+
 # Model and its cases
 model-test:
 	python3 tests/test_model.py
@@ -261,7 +286,7 @@ include flow/handoff.mk
 # Continuous integration: every check above, each counted, the last line
 # giving the totals
 CI_CHECKS := model-test signoff-rtl check-floorplan-selftest ci-flow equiv signoff-early \
-             check-sram-supply check-sram-supply-selftest \
+             check-sram-supply check-sram-supply-selftest mutant-equivalence \
              xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest
 
 ci:

@@ -19,7 +19,10 @@ the east.*
 **Not signed off.** One `make signoff` from a clean checkout of commit
 8fb262e (run 003) gave `SIGNOFF OPEN`: 28 checks pass, and the mutant check
 (25 of 30 caught against a bar of 26) stays open, with its cause, in
-[signoff/pending](signoff/pending). The project's own checks on the final
+[signoff/pending](signoff/pending). Two of the five survivors are equivalent
+mutants that the command's proof leaves undecided at this size; `make
+mutant-equivalence` shows them equivalent by an exhaustive run of the square
+root, so this row is marked as a limit of the command (`tool:`). The project's own checks on the final
 layout pass. The pending list also holds one locked limit that misstates the
 requirements: `cells = 64000` is read by the sign-off command as the planned
 size, so its size check allows 96,000 cells where about 32,000 are planned
@@ -79,7 +82,8 @@ The test command, which CI runs:
 It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed DEF, the floorplan,
-SRAM supply, reset and scan checks with their self-tests, and ends with a
+SRAM supply, reset and scan checks with their self-tests, the exhaustive
+square-root check of the undecided mutants, and ends with a
 line `N passed, N failed`. From a clean clone it takes about 3 minutes.
 
 Other targets:
