@@ -45,7 +45,7 @@ export QT_QPA_PLATFORM := offscreen
 .DEFAULT_GOAL := place
 .PHONY: elab synth floorplan place cts route final gds layout clock-report signoff ci-flow equiv picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
-        check-sram-supply-final port-slack mutant-equivalence signoff ci FORCE
+        check-sram-supply-final port-slack mutant-equivalence unit-test signoff ci FORCE
 FORCE:
 
 elab:
@@ -247,6 +247,26 @@ mutant-equivalence:
 	done; \
 	exit $$status
 
+# Unit tests of the RTL, each with its own bench in tests/unit; the albedo and
+# slope unit runs at the design's table size
+UNIT_TESTS := $(basename $(notdir $(wildcard tests/unit/*_tb.sv)))
+UNIT_RTL := $(filter-out rtl/psi.sv,$(RTL))
+
+unit-test:
+	@status=0; \
+	for bench in $(UNIT_TESTS); do \
+	  work=build/unit/$$bench; rm -rf $$work; size=""; \
+	  case $$bench in psi_albedo_slope_tb) size=-GSEED_ENTRIES=$(MUTANT_SEED_ENTRIES) ;; esac; \
+	  verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	    -Wno-TIMESCALEMOD +define+FUNCTIONAL $$size --top-module $$bench -Mdir $$work \
+	    tests/unit/$$bench.sv $(UNIT_RTL) $(CELL_MODELS) > $$work.build.log 2>&1 \
+	    || { echo "$$bench: build failed"; status=1; continue; }; \
+	  if $$work/V$$bench > $$work.log 2>&1 && grep -q 'PASS' $$work.log; then \
+	    echo "$$bench: $$(grep PASS $$work.log | tail -1)"; \
+	  else echo "$$bench: FAIL"; tail -3 $$work.log; status=1; fi; \
+	done; \
+	exit $$status
+
 # Model and its cases
 model-test:
 	python3 tests/test_model.py
@@ -285,7 +305,7 @@ include flow/handoff.mk
 
 # Continuous integration: every check above, each counted, the last line
 # giving the totals
-CI_CHECKS := model-test signoff-rtl check-floorplan-selftest ci-flow equiv signoff-early \
+CI_CHECKS := model-test unit-test signoff-rtl check-floorplan-selftest ci-flow equiv signoff-early \
              check-sram-supply check-sram-supply-selftest mutant-equivalence \
              xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest
 

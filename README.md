@@ -79,7 +79,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`,
+It runs the model's tests, the unit tests of the RTL, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed DEF, the floorplan,
 SRAM supply, reset and scan checks with their self-tests, the exhaustive
