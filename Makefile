@@ -255,7 +255,7 @@ UNIT_RTL := $(filter-out rtl/psi.sv,$(RTL))
 unit-test:
 	@status=0; \
 	for bench in $(UNIT_TESTS); do \
-	  work=build/unit/$$bench; rm -rf $$work; size=""; \
+	  work=build/unit/$$bench; rm -rf $$work; mkdir -p build/unit; size=""; \
 	  case $$bench in psi_albedo_slope_tb) size=-GSEED_ENTRIES=$(MUTANT_SEED_ENTRIES) ;; esac; \
 	  verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	    -Wno-TIMESCALEMOD +define+FUNCTIONAL $$size --top-module $$bench -Mdir $$work \
