@@ -16,6 +16,7 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 001  146c6b3  synthesis        -1.56   -82.7   --        --        --     32,219      496,047     (by fan-out estimate)
 002  146c6b3  placement        +0.97   0.00    --        --        --     32,219      596,800     +1.47
 003  8fb262e  sign-off         +1.49   0.00    +0.031    1 track   0      32,212      620,710     +1.52
+004  a6b9949  sign-off         +1.49   0.00    +0.031    1 track   0      32,212      620,710     +1.52
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -26,6 +27,8 @@ Records
 * ``002-placement.rst``: first placement on the designed floorplan.
 * ``003-routed-signoff.rst``: clock trees, routing, GDS and the first whole
   sign-off, from a clean checkout.
+* ``004-final-signoff.rst``: the whole sign-off of the final commit, with the
+  drop fed at the modelled TopMetal2 crossings.
 
 ``signoff.csv`` holds the main figures of run 003, written by the sign-off
 command's ``--record``; the check ``record`` holds later runs to them.

@@ -16,8 +16,8 @@ the east.*
 
 ## Status
 
-**Not signed off.** One `make signoff` from a clean checkout of commit
-8fb262e (run 003) gave `SIGNOFF OPEN`: 28 checks pass, and the mutant check
+**Not signed off.** `make signoff` from a clean checkout of commit a6b9949
+(run 004) gave `SIGNOFF OPEN`: 29 checks pass, and the mutant check
 (25 of 30 caught against a bar of 26) stays open, with its cause, in
 [signoff/pending](signoff/pending). Two of the five survivors are equivalent
 mutants that the command's proof leaves undecided at this size; `make
@@ -36,20 +36,22 @@ failing test.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| setup, slow corner, 8.70 ns | met | +1.489 ns (func), +7.340 ns (shift) | run 003, sign-off |
-| hold, fast and slow corner | met | +0.031 ns fast, +0.172 ns slow | run 003, sign-off |
-| integration loop, no exception | met | +1.52 ns setup at slow | run 003, `make port-slack` |
-| result stream, no exception | met | outputs +1.99 ns worst, `res_ready` +1.53 ns | run 003, `make port-slack` |
+| setup, slow corner, 8.70 ns | met | +1.489 ns (func), +7.340 ns (shift) | runs 003, 004, sign-off |
+| hold, fast and slow corner | met | +0.031 ns fast, +0.172 ns slow | runs 003, 004, sign-off |
+| integration loop, no exception | met | +1.52 ns setup at slow | runs 003, 004, `make port-slack` |
+| result stream, no exception | met | outputs +1.99 ns worst, `res_ready` +1.53 ns | runs 003, 004, `make port-slack` |
 | throughput, 2,048-pixel lines | at most 2,100 cycles | 2,076 cycles | bench `test=workload` |
-| size | about 32,000 cells | 32,212 at 1,024 seed entries | run 003 |
-| outline | 2:1 at 53% | 2,509.92 x 1,254.96 um, 54.5% after routing | run 003 |
-| port registers near the mean clock arrival | 300 ps | 54 ps worst | run 003, `make clock-report` |
-| static IR drop | 3% per rail | 0.068% (feeds at modelled TopMetal2 straps) | `signoff --only power,ir` on run 003's layout |
-| DRC, LVS, antennas | clean | clean | run 003, sign-off |
-| mutants | 26 of 30 | 25 of 30 (open) | run 003, sign-off |
+| size | about 32,000 cells | 32,212 at 1,024 seed entries | runs 003, 004 |
+| outline | 2:1 at 53% | 2,509.92 x 1,254.96 um, 54.5% after routing | runs 003, 004 |
+| port registers near the mean clock arrival | 300 ps | 54 ps worst | runs 003, 004, `make clock-report` |
+| static IR drop | 3% per rail | 0.068% (feeds at modelled TopMetal2 straps) | run 004, sign-off |
+| DRC, LVS, antennas | clean | clean | runs 003, 004, sign-off |
+| mutants | 26 of 30 | 25 of 30 (open) | runs 003, 004, sign-off |
 
 The per-port slacks are in `build/psi/6_final_ports.txt` after `make
-port-slack`; the figures above are from [runs/003-routed-signoff.rst](runs/003-routed-signoff.rst).
+port-slack`. Runs 003 and 004 have the same layout (same final DEF); the
+figures are in [runs/003-routed-signoff.rst](runs/003-routed-signoff.rst) and
+[runs/004-final-signoff.rst](runs/004-final-signoff.rst).
 
 ## Layout of the repository
 
@@ -84,7 +86,7 @@ the flow through placement with its checks, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed DEF, the floorplan,
 SRAM supply, reset and scan checks with their self-tests, the exhaustive
 square-root check of the undecided mutants, and ends with a
-line `N passed, N failed`. From a clean clone it takes about 3 minutes.
+line `N passed, N failed`. From a clean clone it takes about 4 minutes.
 
 Other targets:
 
