@@ -45,7 +45,7 @@ export QT_QPA_PLATFORM := offscreen
 .DEFAULT_GOAL := place
 .PHONY: elab synth floorplan place cts route final gds layout clock-report signoff ci-flow equiv picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
-        check-sram-supply-final port-slack mutant-equivalence unit-test signoff ci FORCE
+        check-sram-supply-final port-slack mutant-equivalence unit-test gating-report signoff ci FORCE
 FORCE:
 
 elab:
@@ -266,6 +266,10 @@ unit-test:
 	  else echo "$$bench: FAIL"; tail -3 $$work.log; status=1; fi; \
 	done; \
 	exit $$status
+
+# How the flops hold their value: behind a clock gate, by feedback, or not at all
+gating-report: $(BUILD)/1_synth.v
+	python3 scripts/gating_report.py $(BUILD)/1_synth.v
 
 # Model and its cases
 model-test:

@@ -24,3 +24,15 @@ The mutant check is unchanged at 25 of 30. Its row in ``signoff/pending`` is
 now marked as a limit of the command, since ``make mutant-equivalence``
 shows the two square-root survivors equivalent over every radicand at 1,024
 entries.
+
+Clock gating
+------------
+
+``make gating-report`` sorts the 4,667 flops of the synthesized netlist by
+how they hold their value: 4,517 sit behind a clock gate, 114 load every
+cycle (synchronizers, stall copies, valid bits and the ring's pass-through
+registers), and 36 hold by feedback. Those 36 are single-bit set and clear
+flags (25 in the line buffers, 9 in the configuration unit, 2 in the ring
+node), whose next state is a function of their own, so a gate would cost a
+clock gate per bit for no saving. They are the remaining exception to gating
+every register that holds its value.
