@@ -28,7 +28,8 @@ Findings on the first plan
        is high or valid is low). A registered copy only refills the FIFO and
        feeds the stall. The path has 2.79 ns at the east pins.
      - ``test=ready_random`` (single-cycle drops, bit-exact, pixels counted per
-       row); routed slack of ``res_ready`` to the head register in ``runs/``.
+       row); routed slack of ``res_ready`` to the head register, +1.53 ns
+       (``runs/003-routed-signoff.rst``).
    * - R2
      - Line SRAM with a fixed slot plan: word ``w`` written at ``4w+5`` and read
        at ``4w+6``. A 3-cycle stall moves every later read onto the write slot,
@@ -94,8 +95,8 @@ Findings on the first plan
      - Role select, interpolators and normal solve in the east halves of the
        channels next to the read registers, channels sized for them, the
        previous-row SRAM upright in the east region.
-     - Trial placement: density picture and utilization by region in the
-       floorplan run record.
+     - Trial placement: density picture and utilization by region, east
+       region at 31% (``runs/002-placement.rst``).
    * - R9
      - SRAM data and mask hold is 0.99 to 1.08 ns at the slow corner, not
        0.85. One delay cell sized for 0.85 leaves about -0.11 ns on about 700
@@ -103,7 +104,8 @@ Findings on the first plan
      - medium
      - Hold repaired at both corners. The write mask is tied constant, so it
        needs no delay.
-     - First routed run: hold at both corners on the SRAM inputs.
+     - First routed run: hold on the SRAM inputs +0.17 ns at the slow corner
+       and +0.04 ns at the fast one (``runs/003-routed-signoff.rst``).
 
 Smaller points taken into the plan: albedo saturates at 4,095 and the sum of
 squares is unsigned 32-bit; ``-nx`` is formed at 17 bits; the line length is a
