@@ -4,10 +4,10 @@ Run 003: clock trees, routing, GDS and the first whole sign-off
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
 ``8fb262e``: synthesis, floorplan, placement, clock trees, repair at both
 corners, routing, fill, GDS, the whole sign-off command, then the project's
-own checks on the final layout. It took 20 minutes on 4 threads (8 for the
-detailed router), of which the sign-off command took 17.5 (DRC with the
-extra rules 18.5 of its tool minutes). Two runs of the same commit gave the
-same final DEF byte for byte.
+own checks on the final layout. The whole make took 20 minutes 20 seconds on
+4 threads (8 for the detailed router); the slowest sign-off check was DRC
+with the extra rules (1,111 s). The clean checkout and the working build of
+the same commit gave the same final DEF byte for byte.
 
 Verdict::
 
@@ -52,12 +52,12 @@ their whole TopMetal1 shapes.
 Clock tree
 ----------
 
-With the builder's own buffer distance, the ``clk`` tree is about 1.7 ns
-deep at the slow corner. A fixed distance of 150 to 300 um, or a 60 um
-cluster span, made it 2.5 to 3.5 ns deep, so neither was kept. The SRAM
-clock pins are taken off the tree before it is built and each gets a buffer
-on an earlier tree net, sized in two passes to lead its read registers by
-about 0.3 ns:
+With the builder's own buffer distance the ``clk`` tree is 1.73 ns deep at
+the mean (sign-off's clock latency). Trials with a fixed buffer distance or a
+cluster span built deeper trees and were not kept; their logs are not kept
+either, so no figure is given for them. The SRAM clock pins are taken off the
+tree before it is built and each gets a buffer on an earlier tree net, sized
+in two passes to lead its read registers by about 0.3 ns:
 
 =================  =================
 SRAM               lead at slow (ns)
@@ -76,16 +76,19 @@ arrival at both corners.
 Congestion
 ----------
 
-The first global route overflowed 824 tracks, in the two passages through
-the middle SRAM tier (the west column beside it and the 40 um gap between
-its two SRAMs). A soft placement blockage in the west column brought the
-overflow to 34 but cost 0.85 ns of setup at global route, and a wider gap
-made it worse. What was kept applies the 0.65 Metal2 reduction only over
-the cell rows and gives the passages the 0.15 of the upper layers. That took
-the overflow to 1 track on one edge, against the reduced capacity, with free
-tracks left on that edge. The router then finished with no violation. The
-last track is a patch of about 70% local density at about (1080, 375) um in
-the south channel.
+The first global route overflowed 818 tracks on 247 grid edges
+(``build/psi/work/cong.rpt`` of that trial), in the two passages through the
+middle SRAM tier (the west column beside it and the 40 um gap between its two
+SRAMs). Soft placement blockages in the west column and a wider gap left 30
+to 56 tracks over (``cong_exp2`` to ``cong_exp4``) and were not kept. What
+was kept applies the 0.65 Metal2 reduction only over the cell rows and gives
+the passages the 0.15 of the upper layers. That took the overflow to 1 track
+on one edge, against the reduced capacity, with free tracks left on that
+edge. The router then finished with no violation. The last track is a patch
+of high local density at about (1080, 375) um in the south channel. A later
+trial with routability-driven placement left 2 tracks, with setup at global
+route +1.224 ns against +1.370 ns and hold at -0.100 ns before repair against
++0.039 ns, so it was not kept either.
 
 Scan
 ----
@@ -100,8 +103,8 @@ flops, and the scan shift passes on the final netlist.
 First whole run, before the fixes
 ---------------------------------
 
-The first whole run on the routed layout stopped in rtl, structure,
-crossings, equiv, gatesim, power and ir with::
+The first whole run on the routed layout (``SIGNOFF FAIL``, 19 passed) stopped
+in gatesim, equiv, rtl, structure, crossings, power, ir and parasitics with::
 
     Cannot add cell `\u_integrator_u_previous_row_u_macro_clock' because a
     signal with the same name was already created

@@ -17,16 +17,18 @@ the east.*
 ## Status
 
 **Not signed off.** `make signoff` from a clean checkout of commit a6b9949
-(run 004) gave `SIGNOFF OPEN`: 29 checks pass, and the mutant check
-(25 of 30 caught against a bar of 26) stays open, with its cause, in
+(run 004) gave `SIGNOFF OPEN`: 29 checks pass, and the mutant check (25 of
+30 caught against a bar of 26) stays open, with its cause, in
 [signoff/pending](signoff/pending). Two of the five survivors are equivalent
 mutants that the command's proof leaves undecided at this size; `make
 mutant-equivalence` shows them equivalent by an exhaustive run of the square
-root, so this row is marked as a limit of the command (`tool:`). The project's own checks on the final
-layout pass. The pending list also holds one locked limit that misstates the
-requirements: `cells = 64000` is read by the sign-off command as the planned
-size, so its size check allows 96,000 cells where about 32,000 are planned
-(the design has 32,212). Every run is in [runs/](runs/).
+root, so this row is marked as a limit of the command (`tool:`). The
+project's own checks on the final layout pass. The pending list also holds
+one locked limit that misstates the requirements: `cells = 64000` is read by
+the sign-off command as the planned size, so its size check allows 96,000
+cells where about 32,000 are planned (the design has 32,212). Global routing
+leaves 1 track over the reduced Metal2 capacity on one edge, which the router
+resolves with no violation. Every run is in [runs/](runs/).
 
 **RTL freeze.** The RTL is frozen at commit e2541a6 (no RTL change since).
 The outline frozen with it is a die of 2,509.92 x 1,254.96 um (2:1), which
