@@ -81,3 +81,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_line_cycles"
 max = 2100
+
+# Outline fixed at RTL freeze: a die twice as wide as high at 53% utilization,
+# 2,509.92 x 1,254.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 3149850
