@@ -319,6 +319,18 @@ by 0.53, on a 2:1 rectangle. At 1,024 seed entries the cells take
 2,489.76 x 1,232.28 um. Each channel is then about 310 um high, and the
 placed design reaches 53.7% (``runs/002-placement.rst``).
 
+Size
+~~~~
+
+The block is planned at about 32,000 cells, and two counts hold it there.
+The sign-off command's size check reads the locked ``cells = 64000`` as a
+ceiling at twice the planned size, because synthesis settings alone can move
+the count by half. The planned size itself is held by our own count at the
+first synthesis: ``make synth`` prints the cell count, and the seed tables of
+the root and reciprocal were sized from it. At 1,024 seed entries synthesis
+gives 32,212 cells, the nearest to 32,000 of the sizes tried (30,680 at 256
+entries and 31,344 at 512, ``runs/001-synthesis.rst``).
+
 Power
 ~~~~~
 

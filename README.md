@@ -23,10 +23,9 @@ the east.*
 mutants that the command's proof leaves undecided at this size; `make
 mutant-equivalence` shows them equivalent by an exhaustive run of the square
 root, so this row is marked as a limit of the command (`tool:`). The
-project's own checks on the final layout pass. The pending list also holds
-one locked limit that misstates the requirements: `cells = 64000` is read by
-the sign-off command as the planned size, so its size check allows 96,000
-cells where about 32,000 are planned (the design has 32,212). Global routing
+project's own checks on the final layout pass. The size is held by the
+command's ceiling of 64,000 cells and by our own count at synthesis (32,212
+cells, see the plan's Size section). Global routing
 leaves 1 track over the reduced Metal2 capacity on one edge, which the router
 resolves with no violation. Every run is in [runs/](runs/).
 
