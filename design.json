@@ -67,11 +67,11 @@
    "+test=stalls",
    "+test=lag_apply",
    "+test=reset_core",
+   "+test=reset_phase",
    "+test=reset_ring",
+   "+test=ring_mix",
    "+test=reset_both",
    "+test=stamps",
-   "+test=breaks",
-   "+test=extremes",
    "+test=overrun",
    "+test=ring"
   ]

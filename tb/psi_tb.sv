@@ -55,6 +55,7 @@ module psi_tb;
   // Constants
   localparam int          CASE_WORDS     = 1 << 20;
   localparam logic [31:0] RESET_MARK     = 32'hE000_0000;
+  localparam logic [31:0] CHOICE_MARK    = 32'h6000_0000;
   localparam real         RING_HALF_NS   = 25.0;
   localparam real         RESET_NS       = 200.0;
   localparam int          QUIET_CYCLES   = 300;
@@ -63,6 +64,8 @@ module psi_tb;
   localparam int          PROGRESS_LIMIT = 5000;
   localparam int          WINDOW         = 128;
   localparam int          STALL_COMBOS   = 48;
+  localparam int          PHASE_WINDOW   = 2_000;
+  localparam longint      PATTERN_LIMIT  = 20_000_000;
 
   localparam logic [3:0] ADDR_LEAK    = 4'd9;
   localparam logic [3:0] ADDR_LENGTH  = 4'd10;
@@ -96,7 +99,9 @@ module psi_tb;
   int          apply_gap;
   int          sweep_cycles;
   longint      max_cycles;
+  bit          fixed_limit;
   ready_mode_t ready_mode;
+  string       case_names [$];
 
   // Case data
   logic [31:0] stim [0:CASE_WORDS-1];
@@ -173,6 +178,29 @@ module psi_tb;
   bit          reapply_busy;
   bit          overrun_window;
   bit          overrun_flag_checked;
+  real         ring_reset_offsets [3];
+
+  // Rows after a ring reset inside a transfer
+  bit          choice_open;
+  int          choice_length;
+  int          choice_position;
+  int          choice_kept;
+  int          choice_new;
+  bit          choice_kept_match;
+  bit          choice_new_match;
+  int          cut_phase;
+  int          cut_resets;
+  int          kept_count [3];
+  int          new_count [3];
+
+  // Core reset release phase
+  longint      clk_period_ps;
+  longint      ring_period_ps;
+  longint      pattern_ps;
+  longint      clk_origin_ps;
+  longint      clk_low_ps;
+  longint      ring_origin_ps;
+  int          phase_trials;
 
   // Failure and progress
 
@@ -242,31 +270,37 @@ module psi_tb;
         ready_mode  = READY_WINDOWS;
         gap_percent = 0;
       end
-      "reset_core", "reset_ring", "reset_both", "stamps", "breaks", "extremes", "ring": ;
+      "reset_core", "reset_ring", "reset_both", "breaks", "extremes", "ring", "reset_phase",
+      "ring_mix": ;
+      // Sign-off takes at most twelve runs, so this one plays three cases
+      "stamps": case_names = '{"stamps", "breaks", "extremes"};
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
+    if (case_names.size() == 0)
+      case_names = '{test_name};
 
     void'($value$plusargs("gap_percent=%d", gap_percent));
     void'($value$plusargs("drop_line=%d", drop_line));
     void'($value$plusargs("apply_gap=%d", apply_gap));
     void'($value$plusargs("sweep=%d", sweep_cycles));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    fixed_limit = max_cycles != 0;
   endtask
 
-  task automatic load_case();
+  task automatic load_case(input string name);
     stim[0] = '0;
     rows[0] = '0;
-    $readmemh({"tests/cases/", test_name, ".stim.hex"}, stim);
-    $readmemh({"tests/cases/", test_name, ".rows.hex"}, rows);
+    $readmemh({"tests/cases/", name, ".stim.hex"}, stim);
+    $readmemh({"tests/cases/", name, ".rows.hex"}, rows);
     stim_words = int'(stim[0]);
     row_words  = int'(rows[0]);
     if (stim_words <= 0 || stim_words >= CASE_WORDS)
-      bench_fail($sformatf("no command stream in tests/cases/%s.stim.hex", test_name));
+      bench_fail($sformatf("no command stream in tests/cases/%s.stim.hex", name));
     if (row_words < 0 || row_words >= CASE_WORDS)
-      bench_fail($sformatf("bad length word in tests/cases/%s.rows.hex", test_name));
-    $display("case %s: %0d commands, %0d expected words", test_name, stim_words, row_words);
-    if (max_cycles == 0)
-      max_cycles = cycle_limit();
+      bench_fail($sformatf("bad length word in tests/cases/%s.rows.hex", name));
+    $display("case %s: %0d commands, %0d expected words", name, stim_words, row_words);
+    if (!fixed_limit)
+      max_cycles = cycle + cycle_limit();
     $display("watchdog at %0d cycles", max_cycles);
   endtask
 
@@ -292,11 +326,14 @@ module psi_tb;
         4'h8:    estimate += 3_000;
         4'h9:    estimate += 2 * QUIET_CYCLES;
         4'hA:    estimate += 2 * QUIET_CYCLES + 1_000;
+        4'hB:    estimate += 3_000;
         default: ;
       endcase
     end
     if (test_name == "overrun")
       estimate *= 3;
+    if (test_name == "reset_phase")
+      estimate += 100_000;
     return 2 * estimate;
   endfunction
 
@@ -557,6 +594,65 @@ module psi_tb;
              $signed(res_height), res_albedo, res_last);
   endtask
 
+  function automatic bit is_choice(input logic [31:0] word);
+    return word[31:29] == 3'b011;
+  endfunction
+
+  function automatic bit result_is(input logic [31:0] expected);
+    return expected[31] === res_last && expected[27:12] === res_height && expected[11:0] === res_albedo;
+  endfunction
+
+  // Rows after a ring reset inside a transfer come as two blocks of equal length, under the old
+  // set and under the new one
+  task automatic open_choice();
+    int second;
+
+    choice_length = int'(rows[expected_index][19:0]);
+    choice_kept   = expected_index + 1;
+    second        = choice_kept + choice_length;
+    if (choice_length == 0 || second > row_words || rows[second] !== (CHOICE_MARK | 32'(choice_length)))
+      bench_fail($sformatf("expected word %0d: broken pair of row blocks", expected_index));
+    choice_new        = second + 1;
+    choice_position   = 0;
+    choice_kept_match = 1'b1;
+    choice_new_match  = 1'b1;
+    choice_open       = 1'b1;
+  endtask
+
+  // The interface allows the core either the whole set that was in transfer or nothing, and
+  // nothing means it keeps the old set. So every row after the reset must follow the old set
+  // throughout, or the new set throughout. A core left with no set at all sends no rows, and
+  // the missing words fail at the next core reset.
+  task automatic take_choice();
+    logic [31:0] kept;
+    logic [31:0] taken;
+
+    kept              = rows[choice_kept + choice_position];
+    taken             = rows[choice_new + choice_position];
+    choice_kept_match = choice_kept_match && result_is(kept);
+    choice_new_match  = choice_new_match && result_is(taken);
+    if (!choice_kept_match && !choice_new_match) begin
+      $display("mismatch at row %0d pixel %0d, result %0d of %0d after the ring reset:",
+               rows_received, row_pixel, choice_position, choice_length);
+      $display("  old set height %0d albedo %0d last %0b", $signed(kept[27:12]), kept[11:0], kept[31]);
+      $display("  new set height %0d albedo %0d last %0b", $signed(taken[27:12]), taken[11:0],
+               taken[31]);
+      $display("  received height %0d albedo %0d last %0b", $signed(res_height), res_albedo, res_last);
+      bench_fail("rows after a ring reset in a transfer follow neither the old set nor the new one");
+    end
+
+    choice_position++;
+    words_compared++;
+    if (choice_position == choice_length) begin
+      if (choice_kept_match)
+        kept_count[cut_phase]++;
+      else
+        new_count[cut_phase]++;
+      expected_index = choice_new + choice_length;
+      choice_open    = 1'b0;
+    end
+  endtask
+
   task automatic take_result();
     logic [31:0] expected;
 
@@ -567,16 +663,22 @@ module psi_tb;
       if (expected_index > row_words)
         bench_fail($sformatf("result beyond the %0d expected words (row %0d pixel %0d)",
                              row_words, rows_received, row_pixel));
-      expected = rows[expected_index];
-      if (expected == RESET_MARK)
-        bench_fail($sformatf("result at row %0d pixel %0d where the case expects a core reset",
-                             rows_received, row_pixel));
-      if (expected[31] !== res_last || expected[27:12] !== res_height || expected[11:0] !== res_albedo) begin
-        show_mismatch(expected);
-        bench_fail("result differs from the model");
+      if (!choice_open && is_choice(rows[expected_index]))
+        open_choice();
+      if (choice_open) begin
+        take_choice();
+      end else begin
+        expected = rows[expected_index];
+        if (expected == RESET_MARK)
+          bench_fail($sformatf("result at row %0d pixel %0d where the case expects a core reset",
+                               rows_received, row_pixel));
+        if (!result_is(expected)) begin
+          show_mismatch(expected);
+          bench_fail("result differs from the model");
+        end
+        expected_index++;
+        words_compared++;
       end
-      expected_index++;
-      words_compared++;
     end
 
     if (res_last) begin
@@ -613,6 +715,8 @@ module psi_tb;
   task automatic skip_to_reset_mark();
     int index;
 
+    if (choice_open || (expected_index <= row_words && is_choice(rows[expected_index])))
+      bench_fail("core reset before all rows after the ring reset had arrived");
     index = expected_index;
     while (index <= row_words && rows[index] != RESET_MARK)
       index++;
@@ -983,20 +1087,239 @@ module psi_tb;
     idle_cycles(6);
   endtask
 
+  // Release phase of the core reset
+
+  // The time goes through a real variable, because the simulator truncates $realtime to whole
+  // nanoseconds inside an integer cast
+  function automatic longint now_ps();
+    real now;
+
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  task automatic wait_until(input longint when);
+    longint now;
+
+    now = now_ps();
+    if (when < now)
+      bench_fail($sformatf("release trial %0d ps behind its schedule", now - when));
+    if (when > now)
+      #(real'(when - now) / 1000.0);
+  endtask
+
+  function automatic longint edge_after(input longint origin, input longint period, input longint after);
+    return origin + ((after - origin) / period + 1) * period;
+  endfunction
+
+  task automatic measure_clocks();
+    longint previous;
+    longint a;
+    longint b;
+    longint rest;
+
+    @(posedge clk);
+    previous = now_ps();
+    @(posedge clk);
+    clk_origin_ps = now_ps();
+    clk_period_ps = clk_origin_ps - previous;
+    @(negedge clk);
+    clk_low_ps = clk_period_ps - (now_ps() - clk_origin_ps);
+    @(posedge ring_clk);
+    previous = now_ps();
+    @(posedge ring_clk);
+    ring_origin_ps = now_ps();
+    ring_period_ps = ring_origin_ps - previous;
+
+    a = clk_period_ps;
+    b = ring_period_ps;
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    pattern_ps = clk_period_ps / a * ring_period_ps;
+    if (pattern_ps > PATTERN_LIMIT)
+      bench_fail($sformatf("clk and ring_clk repeat their phases only every %0d ps", pattern_ps));
+  endtask
+
+  // The release falls on a falling clk edge, with a ring_clk rising edge between the second and
+  // third clk rising edges after it, placed within the given fractions of a clk period after the
+  // second. The trial starts at the last ring_clk edge that leaves the minimum reset length.
+  task automatic pick_release(input real low, input real high, output longint start,
+                              output longint release_offset, output longint ring_offset);
+    longint rise;
+    longint second;
+    longint third;
+    longint ring_edge;
+    longint release_time;
+
+    rise = edge_after(clk_origin_ps, clk_period_ps, now_ps() + 1_000_000);
+    for (longint tries = 0; tries <= pattern_ps / clk_period_ps; tries++) begin
+      second    = rise + clk_period_ps;
+      third     = second + clk_period_ps;
+      ring_edge = edge_after(ring_origin_ps, ring_period_ps, second);
+      if (ring_edge < third && real'(ring_edge - second) >= low * real'(clk_period_ps)
+          && real'(ring_edge - second) <= high * real'(clk_period_ps)
+          && edge_after(ring_origin_ps, ring_period_ps, third - 1) > third + clk_period_ps) begin
+        release_time   = rise - clk_low_ps;
+        start          = edge_after(ring_origin_ps, ring_period_ps,
+                                    release_time - longint'(RESET_NS * 1000.0) - 1_000 - ring_period_ps);
+        release_offset = release_time - start;
+        ring_offset    = ring_edge - start;
+        return;
+      end
+      rise += clk_period_ps;
+    end
+    bench_fail("no release phase with a ring_clk edge between the second and third clk edges");
+  endtask
+
+  // One core reset, then a full line whose first pixel arrives at the given clk edge. The times
+  // are offsets from a ring_clk edge, and each trial starts a whole number of phase patterns
+  // after the first, so both clocks stand exactly as they did then.
+  task automatic release_trial(input longint start, input longint release_offset,
+                               input longint edge_offset, output bit accepted);
+    longint      begin_time;
+    logic [15:0] count;
+    logic [15:0] status;
+
+    begin_time = start;
+    if (now_ps() + 1_000 > begin_time)
+      begin_time += (now_ps() + 1_000 - begin_time + pattern_ps - 1) / pattern_ps * pattern_ps;
+
+    wait_until(begin_time + 1_000);
+    if (ring_clk !== 1'b1)
+      bench_fail("ring_clk is not where the measured phase pattern puts it");
+    rst_n = 1'b0;
+    #0.5;
+    if (res_valid !== 1'b0)
+      bench_fail("res_valid did not fall at the core reset");
+    wait_until(begin_time + release_offset);
+    rst_n = 1'b1;
+
+    wait_until(begin_time + edge_offset - clk_low_ps / 2);
+    for (int i = 0; i < frame_length; i++) begin
+      if (i > 0)
+        @(negedge clk);
+      pix_valid  = 1'b1;
+      pix_first  = (i == 0);
+      pix_data   = 12'($urandom);
+      pix_strobe = (i == 0) ? 2'd0 : 2'(noise());
+      pix_stamp  = 24'($urandom);
+    end
+    @(negedge clk);
+    pixel_idle();
+
+    ring_cycles(STATUS_SETTLE);
+    ring_read(ADDR_COUNT, count);
+    ring_read(ADDR_STATUS, status);
+    if (count > 16'd1)
+      bench_fail($sformatf("line_count %0d after one line", count));
+    if (!status[BIT_READY] || status[BIT_PENDING] || !status[BIT_CONFIGURED])
+      bench_fail($sformatf("status %02h after a core reset: the applied set did not return",
+                           status[7:0]));
+    accepted          = count == 16'd1;
+    lines_sent++;
+    lines_since_reset = int'(count);
+    phase_trials++;
+    note_progress();
+  endtask
+
+  // Bisection for the first clk edge of the window at which a line is accepted
+  task automatic first_accepting_edge(input longint start, input longint release_offset,
+                                      input longint first_offset, input int edges,
+                                      output longint found);
+    int low;
+    int high;
+    int middle;
+    bit accepted;
+
+    release_trial(start, release_offset, first_offset, accepted);
+    if (accepted)
+      bench_fail($sformatf("line accepted %0.1f ns after its core reset was released",
+                           real'(first_offset - release_offset) / 1000.0));
+    release_trial(start, release_offset, first_offset + edges * clk_period_ps, accepted);
+    if (!accepted)
+      bench_fail($sformatf("no line accepted up to %0d ns after the core reset was released",
+                           PHASE_WINDOW));
+
+    low  = 0;
+    high = edges;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      release_trial(start, release_offset, first_offset + middle * clk_period_ps, accepted);
+      if (accepted)
+        high = middle;
+      else
+        low = middle;
+    end
+
+    // Both sides of the step once more
+    if (high + 1 < edges) begin
+      release_trial(start, release_offset, first_offset + (high + 1) * clk_period_ps, accepted);
+      if (!accepted)
+        bench_fail($sformatf("line accepted at +%0.1f ns but not one clk edge later",
+                             real'(first_offset + high * clk_period_ps) / 1000.0));
+    end
+    if (low > 0) begin
+      release_trial(start, release_offset, first_offset + (low - 1) * clk_period_ps, accepted);
+      if (accepted)
+        bench_fail($sformatf("line refused at +%0.1f ns but accepted one clk edge earlier",
+                             real'(first_offset + low * clk_period_ps) / 1000.0));
+    end
+    found = first_offset + high * clk_period_ps;
+  endtask
+
+  // Two releases one clk period apart whose third clk edges fall in the same ring_clk period.
+  // A core that acted at the second edge would take its set a ring_clk period sooner after the
+  // first release than after the second.
+  task automatic release_pair(input real low, input real high, output string summary);
+    longint start;
+    longint first_release;
+    longint ring_offset;
+    longint first_edge;
+    longint earlier;
+    longint later;
+    int     edges;
+
+    pick_release(low, high, start, first_release, ring_offset);
+    first_edge = first_release + clk_period_ps + clk_low_ps;
+    edges      = int'(longint'(PHASE_WINDOW) * 1000 / clk_period_ps);
+    first_accepting_edge(start, first_release, first_edge, edges, earlier);
+    first_accepting_edge(start, first_release + clk_period_ps, first_edge, edges, later);
+
+    summary = $sformatf("+%0.1f/+%0.1f ns for releases at +%0.1f/+%0.1f ns (ring_clk edge at +%0.1f ns)",
+                        real'(earlier) / 1000.0, real'(later) / 1000.0,
+                        real'(first_release) / 1000.0, real'(first_release + clk_period_ps) / 1000.0,
+                        real'(ring_offset) / 1000.0);
+    if (earlier != later)
+      bench_fail({"core reset: first line accepted at ", summary, ", not at the same time"});
+  endtask
+
+  task automatic release_phase_sweep();
+    string early;
+    string late;
+
+    end_pixels();
+    measure_clocks();
+    release_pair(0.15, 0.45, early);
+    release_pair(0.55, 0.85, late);
+    $display("release phase: first line accepted at %s and at %s after a ring_clk edge, %0d trials",
+             early, late, phase_trials);
+  endtask
+
   // Reset of the ring side at every cycle of an apply's transfer
   task automatic ring_reset_sweep();
-    real         offsets [3];
     logic [15:0] status;
     logic [15:0] answer;
 
-    offsets = '{1.0, 17.3, 33.6};
     for (int phase = 0; phase < 3; phase++) begin
       for (int delay = 0; delay < sweep_cycles; delay++) begin
         ring_write(ADDR_LENGTH, 16'(16 + 4 * ((phase + delay) % 8)));
         ring_write(ADDR_LEAK, 16'(delay));
         ring_write(ADDR_CONTROL, 16'd1);
         repeat (delay) @(posedge ring_clk);
-        #(offsets[phase]);
+        #(ring_reset_offsets[phase]);
         ring_rst_n = 1'b0;
         #0.5;
         if (ring_out_valid !== 1'b0)
@@ -1016,6 +1339,29 @@ module psi_tb;
       end
     end
     $display("ring reset sweep: %0d resets during transfers, all recovered", 3 * sweep_cycles);
+  endtask
+
+  // Apply the registers, then reset the ring side a given number of ring_clk edges later
+  task automatic apply_with_ring_reset(input int delay, input int phase);
+    end_pixels();
+    wait (!reapply_busy);
+    if (phase > 2)
+      bench_fail($sformatf("ring reset offset %0d out of range", phase));
+    ring_write(ADDR_CONTROL, 16'd1);
+    repeat (delay) @(posedge ring_clk);
+    #(ring_reset_offsets[phase]);
+    ring_rst_n = 1'b0;
+    #0.5;
+    if (ring_out_valid !== 1'b0)
+      bench_fail("ring_out_valid did not fall at the ring reset");
+    #(RESET_NS);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_after_release();
+    cut_phase = phase;
+    cut_resets++;
+    last_was_line = 1'b0;
+    note_progress();
   endtask
 
   // Ring register checks
@@ -1158,6 +1504,13 @@ module psi_tb;
           index++;
         end
 
+        4'hB: begin
+          if (replay)
+            bench_fail("replay of a stream with resets");
+          apply_with_ring_reset(int'(word[7:0]), int'(word[11:8]));
+          index++;
+        end
+
         4'hF: begin
           end_pixels();
           return;
@@ -1255,9 +1608,8 @@ module psi_tb;
 
   // Results and figures
 
-  task automatic finish_run();
+  task automatic finish_case();
     logic [15:0] count;
-    longint      worst;
 
     drain();
     wait (!reapply_busy);
@@ -1274,6 +1626,52 @@ module psi_tb;
     ring_read(ADDR_COUNT, count);
     if (count !== 16'(lines_since_reset))
       bench_fail($sformatf("line_count reads %0d, %0d lines were sent", count, lines_since_reset));
+  endtask
+
+  // Both resets between the cases of one run, so that each case starts as the first one did
+  task automatic next_case(input string name);
+    end_pixels();
+    @(posedge clk);
+    #1;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    #0.5;
+    if (res_valid !== 1'b0 || ring_out_valid !== 1'b0)
+      bench_fail("outputs did not fall at the resets between cases");
+    #(RESET_NS);
+    release_resets();
+
+    exact             = 1'b1;
+    expected_index    = 1;
+    frame_length      = 0;
+    row_pixel         = 0;
+    lines_since_reset = 0;
+    last_was_line     = 1'b0;
+    core_wait         = 1'b0;
+    flags_stale       = 1'b0;
+    load_case(name);
+    note_progress();
+  endtask
+
+  task automatic finish_run();
+    longint worst;
+    int     kept;
+    int     taken;
+
+    finish_case();
+
+    if (test_name == "ring_mix") begin
+      kept  = kept_count[0] + kept_count[1] + kept_count[2];
+      taken = new_count[0] + new_count[1] + new_count[2];
+      $display("ring mix: %0d ring resets in a transfer, old set kept %0d/%0d/%0d, new set taken %0d/%0d/%0d",
+               cut_resets, kept_count[0], kept_count[1], kept_count[2], new_count[0], new_count[1],
+               new_count[2]);
+      if (kept + taken != cut_resets)
+        bench_fail($sformatf("rows after %0d of %0d ring resets", kept + taken, cut_resets));
+      // Without both outcomes no reset fell inside the transfer, and no mixture could have shown
+      if (kept == 0 || taken == 0)
+        bench_fail("the ring resets never left both the old set and the new one in the core");
+    end
 
     if (test_name == "stalls") begin
       int covered;
@@ -1398,12 +1796,19 @@ module psi_tb;
     reapply_busy         = 1'b0;
     overrun_window       = 1'b0;
     overrun_flag_checked = 1'b0;
+    ring_reset_offsets   = '{1.0, 17.3, 33.6};
+    choice_open          = 1'b0;
+    cut_phase            = 0;
+    cut_resets           = 0;
+    kept_count           = '{0, 0, 0};
+    new_count            = '{0, 0, 0};
+    phase_trials         = 0;
 
     read_options();
     void'($urandom(seed));
     $display("test %s, seed %0d, clk %0.3f ns, ring_clk phase %0.1f ns", test_name, seed, period_ns,
              ring_phase_ns);
-    load_case();
+    load_case(case_names[0]);
 
     clk           = 1'b0;
     ring_clk      = 1'b0;
@@ -1449,6 +1854,13 @@ module psi_tb;
       ring_reset_sweep();
 
     run_stream(1'b0);
+    if (test_name == "reset_phase")
+      release_phase_sweep();
+    for (int part = 1; part < case_names.size(); part++) begin
+      finish_case();
+      next_case(case_names[part]);
+      run_stream(1'b0);
+    end
     finish_run();
   end
 

@@ -256,6 +256,68 @@ def test_resets():
 
 # Generated cases
 
+def branch_case(new_coef, new_leak):
+    import gen_cases
+
+    case = gen_cases.Case("branch")
+    scene = gen_cases.Scene(7, 16)
+    encoder = gen_cases.Encoder(8, start=1000)
+    case.configure(gen_cases.COEF_A, 140, 16)
+    case.scene_lines(scene, encoder, 5)
+    for address, word in enumerate(new_coef):
+        case.write(address, word)
+    case.write(m.ADDRESS_LEAK, new_leak)
+    case.write(m.ADDRESS_LINE_LENGTH, 16)
+    case.apply_with_ring_reset(3, 1)
+    lines = []
+    for _ in range(3):
+        strobe = case.next_strobe()
+        stamp = encoder.next()
+        lines.append((strobe, stamp, scene.render(strobe, encoder.row, 16)))
+        case.line(*lines[-1])
+    return case, lines
+
+
+def test_ring_reset_branch():
+    import gen_cases
+
+    case, lines = branch_case(gen_cases.COEF_B, 60)
+    before = len(case.rows)
+    case.close_branch()
+    length = case.rows[before] & 0xFFFFF
+    assert case.rows[before] == gen_cases.CHOICE | length == case.rows[before + length + 1]
+    kept = case.rows[before + 1:before + length + 1]
+    new = case.rows[before + length + 2:]
+    assert length == 3 * 16 and len(new) == length and kept != new
+
+    # Each block is what a core with that set alone would give
+    for coef, leak, rows in ((gen_cases.COEF_A, 140, kept), (gen_cases.COEF_B, 60, new)):
+        reference = gen_cases.Case("reference")
+        reference.configure(gen_cases.COEF_A, 140, 16)
+        reference.scene_lines(gen_cases.Scene(7, 16), gen_cases.Encoder(8, start=1000), 5)
+        for address, word in enumerate(coef):
+            reference.write(address, word)
+        reference.write(m.ADDRESS_LEAK, leak)
+        reference.apply()
+        start = len(reference.rows)
+        for line in lines:
+            reference.line(*line)
+        assert reference.rows[start:] == rows
+
+
+def test_ring_reset_branch_needs_distinct_words():
+    import gen_cases
+
+    same_first = [gen_cases.COEF_A[0]] + gen_cases.COEF_B[1:]
+    case, _ = branch_case(same_first, 60)
+    try:
+        case.close_branch()
+    except AssertionError as error:
+        assert "word 0" in str(error)
+    else:
+        raise AssertionError("a set sharing a word with the old one was accepted")
+
+
 def test_cases_match_generator():
     import gen_cases
 
