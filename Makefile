@@ -43,9 +43,9 @@ export QT_QPA_PLATFORM := offscreen
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := place
-.PHONY: elab synth floorplan place cts route final gds layout clock-report signoff ci-flow equiv picture \
+.PHONY: elab synth floorplan place cts route eco final gds layout clock-report signoff ci-flow equiv picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
-        check-sram-supply-final port-slack mutant-equivalence unit-test gating-report signoff ci FORCE
+        check-sram-supply-final port-slack paths-excerpt mutant-equivalence unit-test gating-report signoff ci FORCE
 FORCE:
 
 elab:
@@ -56,6 +56,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final_shift_timing.txt
 gds: $(BUILD)/6_final.gds
 layout: final $(BUILD)/6_final.gds $(BUILD)/6_final.png
@@ -78,7 +79,9 @@ CTS_INPUTS := $(BUILD)/3_place.odb $(SDC_FUNC) flow/settings.tcl flow/cts.tcl fl
               flow/timing_report.tcl tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb $(SDC_FUNC) flow/settings.tcl flow/route.tcl flow/timing_report.tcl \
                 tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
-FINAL_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) flow/settings.tcl flow/finish.tcl flow/timing_report.tcl \
+ECO_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) flow/settings.tcl flow/eco.tcl flow/timing_report.tcl \
+              tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
+FINAL_INPUTS := $(BUILD)/5_2_eco.odb $(SDC_FUNC) flow/settings.tcl flow/finish.tcl flow/timing_report.tcl \
                 tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
 GDS_INPUTS := $(BUILD)/6_final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) $(KIT_VIEWS)
 
@@ -97,7 +100,10 @@ $(BUILD)/cts.stamp: $(BUILD)/3_place.odb FORCE
 $(BUILD)/route.stamp: $(BUILD)/4_cts.odb FORCE
 	@$(call stamp,$@,$(ROUTE_INPUTS),$(PNR_OPTIONS) $(ROUTE_THREADS))
 
-$(BUILD)/final.stamp: $(BUILD)/5_route.odb FORCE
+$(BUILD)/eco.stamp: $(BUILD)/5_route.odb FORCE
+	@$(call stamp,$@,$(ECO_INPUTS),$(PNR_OPTIONS) $(ROUTE_THREADS))
+
+$(BUILD)/final.stamp: $(BUILD)/5_2_eco.odb FORCE
 	@$(call stamp,$@,$(FINAL_INPUTS),$(PNR_OPTIONS))
 
 $(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
@@ -129,6 +135,11 @@ $(BUILD)/5_route.odb: $(BUILD)/route.stamp
 	$(PNR_RUN) flow/route.tcl > $(BUILD)/5_route.log 2>&1 || { tail -20 $(BUILD)/5_route.log; exit 1; }
 	@cat $(BUILD)/5_1_global_timing.txt
 	@echo "router violations $$(grep -c -i 'violation type' $(BUILD)/5_route_drc.rpt)"
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/eco.stamp
+	$(PNR_RUN) flow/eco.tcl > $(BUILD)/5_2_eco.log 2>&1 || { tail -20 $(BUILD)/5_2_eco.log; exit 1; }
+	@cat $(BUILD)/5_2_eco.txt
+	@echo "router violations $$(grep -c -i 'violation type' $(BUILD)/5_2_drc.rpt)"
 
 $(BUILD)/6_final.odb: $(BUILD)/final.stamp
 	$(PNR_RUN) flow/finish.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
@@ -282,7 +293,7 @@ signoff-rtl:
 # Whole sign-off of the final layout
 # Sign-off: the command on the final layout, then the project's own checks
 # on it. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff
+SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff paths-excerpt
 
 signoff: layout
 	@status=0; \
@@ -291,6 +302,15 @@ signoff: layout
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Worst paths, the loop and the result-stream ports of the final layout,
+# from the sign-off reports and the flow's extracted timing
+SIGNOFF_TIMING := build/signoff/psi/timing/func
+paths-excerpt: port-slack
+	python3 scripts/paths_excerpt.py --setup $(SIGNOFF_TIMING)/slow_1p08V_125C/setup.rpt \
+	  --hold $(SIGNOFF_TIMING)/fast_1p32V_m40C/hold.rpt --flow-paths $(BUILD)/6_final_func_paths.txt \
+	  --ports $(BUILD)/6_final_ports.txt --run "commit $$(git describe --always --dirty)" > build/signoff/paths_excerpt.txt
+	@echo "timing excerpt in build/signoff/paths_excerpt.txt"
 
 check-sram-supply-final: $(BUILD)/6_final.odb
 	CHECK_DB=$(BUILD)/6_final.odb $(PNR_RUN) flow/check_sram_supply.tcl > $(BUILD)/6_sram_supply.log 2>&1 \

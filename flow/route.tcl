@@ -57,8 +57,63 @@ foreach area $rows {
 }
 
 # Global route
-# The congestion report shows where routes exceed the adjusted capacity.
+# The congestion report shows where routes exceed the adjusted capacity. A
+# route that finds none leaves the old markers in place, so they are cleared
+# ahead of each route.
+proc clear_congestion {file} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} { odb::dbMarkerCategory_destroy $category }
+  file delete $file
+}
+
+proc congested_boxes {file} {
+  set boxes {}
+  if {![file exists $file]} { return $boxes }
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $handle
+  return [lsort -unique $boxes]
+}
+
+set congestion [open $results/5_1_congestion.txt w]
+clear_congestion $results/5_1_congestion.rpt
 global_route -congestion_report_file $results/5_1_congestion.rpt
+set boxes [congested_boxes $results/5_1_congestion.rpt]
+puts $congestion "global_route congested_gcells [llength $boxes] $boxes"
+
+# Crowded gcells
+# The vias from the TopMetal1 straps down to the rails take about half the
+# vertical tracks of the gcells below them, and a crowded patch there can
+# still overflow. The cells in and around such a gcell get padding and are
+# legalized again, which spreads their pins, and the design is routed again.
+set spread_round 0
+while {[llength $boxes] > 0 && $spread_round < $spread_rounds} {
+  incr spread_round
+  set crowded {}
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    set reach [expr {round($spread_reach * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      if {$x >= $x0 - $reach && $x < $x1 + $reach && $y >= $y0 - $reach && $y < $y1 + $reach} {
+        lappend crowded [$inst getName]
+      }
+    }
+  }
+  set crowded [lsort -unique $crowded]
+  set_placement_padding -instances $crowded -left $spread_padding -right $spread_padding
+  detailed_placement
+  set_placement_padding -instances $crowded -left 0 -right 0
+  clear_congestion $results/5_1_congestion.rpt
+  global_route -congestion_report_file $results/5_1_congestion.rpt
+  set boxes [congested_boxes $results/5_1_congestion.rpt]
+  puts $congestion "spread_round $spread_round padded_cells [llength $crowded] congested_gcells [llength $boxes] $boxes"
+}
 estimate_parasitics -global_routing
 timing_report $results/5_1_global
 
@@ -71,8 +126,15 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   if {$setup_slack < 0} { repair_timing -setup -skip_pin_swap }
   if {$hold_slack < 0} { repair_timing -hold -hold_margin $hold_margin }
   detailed_placement
+  clear_congestion $results/5_1_congestion_repair.rpt
   global_route -end_incremental -congestion_report_file $results/5_1_congestion_repair.rpt
+  set boxes [congested_boxes $results/5_1_congestion_repair.rpt]
+  puts $congestion "repair congested_gcells [llength $boxes] $boxes"
   estimate_parasitics -global_routing
+}
+close $congestion
+if {[llength $boxes] > 0} {
+  utl::error FLW 2 "global routing ends with [llength $boxes] congested gcells, see $results/5_1_congestion.txt"
 }
 
 # Antennas

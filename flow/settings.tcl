@@ -93,11 +93,23 @@ set sram_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13
 # times reach 0.9 ns at the slow corner.
 set hold_margin 0.1
 
+# Hold ECO
+# The routed database loses about 0.06 ns of hold against the global-route
+# estimate. The ECO repairs it on extracted parasitics, with a margin that
+# covers the 5 ps by which the flow's extraction has read above sign-off.
+set eco_hold_margin 0.06
+set eco_setup_margin 0.5
+
 # Global routing
 # Adjustments for a flat IHP block at size: Metal2 is kept clear because a
 # crowded Metal2 slows the detailed router most. Routing gives Metal2 this
 # cut over the rows only (see flow/route.tcl).
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Crowded gcells get padding of this many sites on their cells within one
+# gcell of them, for at most this many rounds.
+set spread_rounds 2
+set spread_reach 7.2
+set spread_padding 2
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
