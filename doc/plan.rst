@@ -344,6 +344,21 @@ through via stacks on Metal5 patches over each of its pins, one strap inside
 its VDD! band. Signals route on Metal2 to Metal5. The static drop is at most
 3% on each rail within the block; the chip top's own drop adds to it.
 
+Routing
+~~~~~~~
+
+Global routing must end without overflow before detailed routing starts,
+and a run that still overflows stops there. The via stacks from the
+TopMetal1 straps down to the rails take about half of the vertical tracks in
+the gcells below each strap. Where a crowded patch of cells meets such a
+column and a route exceeds the capacity, the cells within one gcell of it get
+two sites of padding on each side and are legalized again, and the design is
+routed again. Hold is repaired after the clock tree and on the global routes
+with a margin of 0.1 ns, and the routed database still loses about 0.06 ns
+against the global-route estimate. So an ECO stage repairs hold once more on
+the extracted routed database, with a margin of 0.06 ns, and routes only the
+nets that it changed.
+
 Clocks and resets
 -----------------
 
@@ -356,6 +371,30 @@ clock           period       registers
 
 The two clocks are asynchronous. In mode ``shift`` both run at 20 MHz with
 ``scan_en = 1`` and ``scan_mode = 1``.
+
+Corners
+~~~~~~~
+
+Setup is closed at the slow corner and hold at the fast corner; the typical
+corner serves power. Each corner pairs the kit's cell view with the SRAM
+view nearest to it:
+
+========  ==========================  ==========================================
+corner    cells                       SRAMs
+========  ==========================  ==========================================
+slow      ``slow_1p08V_125C``         ``slow_1p08V_125C``
+typical   ``typ_1p20V_25C``           ``typ_1p20V_25C``
+fast      ``fast_1p32V_m40C``         ``fast_1p32V_m55C``
+========  ==========================  ==========================================
+
+The kit ships the SRAM's fast view only at -55 C, so at the fast corner the
+SRAMs are 15 C colder than the cells. Their clock to output is then a little
+earlier than at -40 C, which is pessimistic for hold on the paths out of the
+SRAMs. For the SRAMs' own input hold times the kit gives no direction, which
+is one reason to keep hold margin at the fast corner: the routed database
+holds at least 0.05 ns there, the SRAM inputs included. Extraction is
+nominal, with the capacitance scaled by 1.12 at the slow corner and 0.88 at
+the fast corner, in the flow and at sign-off alike.
 
 The clock tree of ``clk`` brings the ``pix_`` and ``res_`` port registers,
 at opposite ends of the die, within 300 ps of the mean register arrival
