@@ -28,8 +28,8 @@ Findings on the first plan
        is high or valid is low). A registered copy only refills the FIFO and
        feeds the stall. The path has 2.79 ns at the east pins.
      - ``test=ready_random`` (single-cycle drops, bit-exact, pixels counted per
-       row); routed slack of ``res_ready`` to the head register, +1.53 ns
-       (``runs/003-routed-signoff.rst``).
+       row); routed slack of ``res_ready`` to the head register, +1.52 ns, and
+       of every result output (``runs/005-paths.txt``).
    * - R2
      - Line SRAM with a fixed slot plan: word ``w`` written at ``4w+5`` and read
        at ``4w+6``. A 3-cycle stall moves every later read onto the write slot,
@@ -78,8 +78,12 @@ Findings on the first plan
      - The core's set changes only on an apply. The ring keeps a configured
        bit. After a core reset the core asks, and the ring answers only if
        configured. The core captures only on its synchronized request.
-     - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``; the unit
-       test of the ring node and configuration (reset swept over a transfer).
+     - ``test=reset_ring``, ``test=reset_core``, ``test=reset_both``,
+       ``test=ring_mix`` (rows after a ring reset in each cycle of a transfer
+       follow the old set or the new set throughout), ``test=reset_phase``
+       (the core first acts at the third edge after ``rst_n`` rises); the
+       unit test of the ring node and configuration (reset swept over a
+       transfer).
    * - R7
      - Stamps 1,000, 990, 980, 970, 960 (reversing train). Unsigned modulo
        differences give ``f = 255`` in place of 0; equal stamps give 0/0.
@@ -104,8 +108,9 @@ Findings on the first plan
      - medium
      - Hold repaired at both corners. The write mask is tied constant, so it
        needs no delay.
-     - First routed run: hold on the SRAM inputs +0.17 ns at the slow corner
-       and +0.04 ns at the fast one (``runs/003-routed-signoff.rst``).
+     - Hold on the SRAM inputs +0.17 ns at the slow corner and +0.04 ns at
+       the fast one in the first routed run (``runs/003-routed-signoff.rst``),
+       +0.28 ns and +0.10 ns after the hold ECO (``runs/005-closure.rst``).
 
 Smaller points taken into the plan: albedo saturates at 4,095 and the sum of
 squares is unsigned 32-bit; ``-nx`` is formed at 17 bits; the line length is a
@@ -156,7 +161,9 @@ cases below.
        while the handshake is idle. The minimum reset length covers the far
        side's completion of the old request.
      - Unit test of the ring node and configuration (reset swept over every
-       cycle of a transfer, bank checked old or new); ``test=reset_ring``.
+       cycle of a transfer, bank checked old or new); ``test=ring_mix`` (the
+       same sweep at the top, rows checked against the old and the new set);
+       ``test=reset_ring``.
    * - S3
      - The core could receive register values that were written but never
        applied (a core reset while software was part way through a new set),
@@ -177,4 +184,5 @@ cases below.
      - ``make check-sram-supply`` counts every Metal4 supply strip of every
        SRAM and fails on one without a via of its own net (all 200 strips of
        each SRAM fed on the placed design; seen to fail with the upright
-       SRAM's VDD vias removed); static drop in the routed sign-off run.
+       SRAM's VDD vias removed); static drop 0.068% and every strip fed on
+       the final layout (``runs/005-closure.rst``).

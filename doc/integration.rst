@@ -105,7 +105,7 @@ TopMetal1 straps to the cells. The drop in the top's grid, its TopVia2 cuts
 and its pads adds to that, so a cell in the block sees both.
 The top must therefore budget its own share on top of the block's 3%. The
 block's drop at the workload (25.8 mW) is 0.068% of the supply, with feeds
-where TopMetal2 straps every 300 um would cross the block's straps (run 003).
+where TopMetal2 straps every 300 um would cross the block's straps (run 005).
 
 Routing layers
 --------------
@@ -136,14 +136,14 @@ range from each timing model.
 ==============  ======================  ======================  ======================
 clock           slow                    typical                 fast
 ==============  ======================  ======================  ======================
-``clk``         1.253 to 2.281 ns       0.790 to 1.476 ns       0.523 to 0.993 ns
-``ring_clk``    0.801 to 1.439 ns       0.511 to 0.957 ns       0.343 to 0.661 ns
+``clk``         1.257 to 2.284 ns       0.793 to 1.478 ns       0.526 to 0.994 ns
+``ring_clk``    0.801 to 1.437 ns       0.511 to 0.956 ns       0.343 to 0.661 ns
 ==============  ======================  ======================  ======================
 
-The ranges are the models' shortest and longest clock-tree paths in run 003,
+The ranges are the models' shortest and longest clock-tree paths in run 005,
 SRAM clock pins included (they run about 0.3 ns early on purpose). The mean
-arrival at the registers, which the port budgets count from, is 1.684 ns at
-the slow corner and 0.695 ns at the fast one.
+arrival at the registers, which the port budgets count from, is 1.689 ns at
+the slow corner and 0.697 ns at the fast one.
 
 Port timing
 -----------
@@ -197,7 +197,7 @@ The block has full scan in nine chains, each from ``scan_in[i]`` to
 ``ring_clk``. ``scan_en`` shifts the chains and opens every clock gate.
 ``scan_mode`` bypasses the reset synchronizers, so that the reset ports
 drive the registers directly. Both must be held at 0 in functional use. The
-chains hold 527 to 537 flops in ``clk`` and 386 in ``ring_clk`` (run 003).
+chains hold 527 to 537 flops in ``clk`` and 386 in ``ring_clk`` (run 005).
 
 The chains are stitched in layout, so the RTL ties ``scan_out`` low. A top
 that simulates the block's RTL sees 0 there, and only the netlist shifts.

@@ -17,6 +17,7 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 002  146c6b3  placement        +0.97   0.00    --        --        --     32,219      596,800     +1.47
 003  8fb262e  sign-off         +1.49   0.00    +0.031    1 track   0      32,212      620,710     +1.52
 004  a6b9949  sign-off         +1.49   0.00    +0.031    1 track   0      32,212      620,710     +1.52
+005  e06310d  sign-off (PASS)  +1.49   0.00    +0.078    0         0      32,212      621,828     +1.52
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -29,6 +30,11 @@ Records
   sign-off, from a clean checkout.
 * ``004-final-signoff.rst``: the whole sign-off of the final commit, with the
   drop fed at the modelled TopMetal2 crossings.
+* ``005-closure.rst``: the outline in the locked limits, global routing
+  without overflow, the hold ECO, the mutant survivors one by one, and the
+  whole sign-off from a clean checkout, which passes. ``005-paths.txt`` holds
+  its worst paths, the loop and every result-stream port's slack, written by
+  ``scripts/paths_excerpt.py``.
 
-``signoff.csv`` holds the main figures of run 003, written by the sign-off
+``signoff.csv`` holds the main figures of run 005, written by the sign-off
 command's ``--record``; the check ``record`` holds later runs to them.
