@@ -5,8 +5,8 @@ Run 005: closure of the routed imager
 ``e06310d``. Since run 004 the locked limits gained the outline goal, the
 bench gained two runs, global routing ends without overflow, and an ECO
 stage repairs hold on the routed database. The RTL did not change. The
-whole make took 23.8 minutes, DRC being the longest check (1,299 s). The check lines are in
-``005-signoff-excerpt.txt``, the worst paths, the loop and every
+whole make took 23.8 minutes, DRC being the longest check (1,299 s). The
+check lines are in ``005-signoff-excerpt.txt``, the worst paths, the loop and every
 result-stream port in ``005-paths.txt``, and the router's and the ECO's log
 lines in ``tools/logs/run005.txt``. The clean checkout and the working build
 of the same commit gave the same final DEF byte for byte.
@@ -62,8 +62,9 @@ for 5, and the repair's incremental route left one track on the second. The
 second gcell lies under a TopMetal1 strap (x = 1080.08 to 1084.08 um). The
 grid drops a via stack from each strap to every rail, every 7.56 um, through
 Metal2 to Metal4, which leaves 5 of the 17 vertical tracks of that gcell
-column. The patch around it is crowded: 68.7% of an 80 x 70 um window is
-cell area, against 54.7% in the 140 x 130 um around it.
+column. The patch around it is crowded: in a count of cell area on the
+routed database of run 004, 68.7% of an 80 x 70 um window is cell area,
+against 54.7% in the 140 x 130 um around it.
 
 Placement blockages over the patch were tried first, with the route stage
 unchanged (figures at global route, before repair, from the log excerpts in
@@ -75,7 +76,7 @@ unchanged (figures at global route, before repair, from the log excerpts in
     partial 40% over 70 x 70 um             0                  +1.026    -0.076
     soft over 55 x 50 um                    2, then 0          +1.171    -0.065
     soft over both gcells, 15 x 15 um each  0                  +1.193    -0.041
-    soft over both gcells, 22 x 22 um each  3 elsewhere        +1.464    +0.004
+    soft over both gcells, 22 x 22 um each  3                  +1.464    +0.004
     soft over the strap gcell only          1                  +1.265    +0.018
 
 The detailed placer treated the partial blockages as hard, so they emptied
@@ -111,14 +112,15 @@ on the run 004 database (same excerpts)::
 
 The repair overshoots its margin, so 0.05 would also have met the goal. We
 kept 0.06 to cover the 5 ps by which the flow's extraction read above
-sign-off in run 004. In this run the ECO found the worst fast hold at +0.035 ns, added 154
-buffers (+0.1% of cell area by the repair's own count; against run 004 the
-design has 160 more cells and 1,118 um2 more cell area, 0.2%), and rerouted 287 nets with no router violation.
-Setup at the slow corner stayed at +1.413 ns in the flow's extraction, and
-the fast hold rose to +0.104 ns there and to +0.090 ns at sign-off in
-``func`` (+0.078 ns in ``shift``, which the ECO does not repair). The plan now says which views each corner uses: the
-SRAM's fast view exists only at -55 C, so it is paired with the cells'
--40 C view.
+sign-off in run 004. In this run the ECO found the worst fast hold at +0.035
+ns, added 154 buffers (+0.1% of cell area by the repair's own count; against
+run 004 the design has 160 more cells and 1,118 um2 more cell area, 0.2%),
+and rerouted 287 nets with no router violation. Setup at the slow corner
+stayed at +1.413 ns in the flow's extraction, and the fast hold rose to
++0.104 ns there and to +0.090 ns at sign-off in ``func`` (+0.078 ns in
+``shift``, which the ECO does not repair). The plan now says which views
+each corner uses: the SRAM's fast view exists only at -55 C, so it is paired
+with the cells' -40 C view.
 
 Mutants
 -------
@@ -175,9 +177,9 @@ the CPU limits of its command (20 s for the proof, 13 s for the spread
 analysis), and those limits did not change with ``patience``. The time-out
 is therefore not what leaves them undecided, and they stay survivors.
 
-The closing note's own weakness, that the top-level bench could not tell
-the old set from a mixture after a ring reset during a transfer, is answered
-by the new run ``test=ring_mix``. For a ring reset in each of 16
+Until now only the unit test of the ring node and configuration could tell
+the old set from a mixture after a ring reset during a transfer; the
+top-level bench could not. The new run ``test=ring_mix`` closes that gap. For a ring reset in each of 16
 ``ring_clk`` cycles of a transfer at three phases, the rows that follow must
 match the model's rows under the old set throughout or under the new set
 throughout. The two sets differ in all nine coefficients and in the leak,
