@@ -50,8 +50,50 @@ utilization, and which the locked limits now hold as a goal.
 | mutants | 26 of 30 | 26 of 30, 19 of 20 in control | sign-off |
 
 The figures are those of run 005, from the sign-off report and the project's
-own checks on the same layout; the worst paths and every result-stream
-port's slack are in [runs/005-paths.txt](runs/005-paths.txt).
+own checks on the same layout; the worst paths are in
+[runs/005-paths.txt](runs/005-paths.txt). The slack of every result-stream
+port and of the integration loop on that run's routed database (commit
+e06310d, `make port-slack`, extracted parasitics, no timing exception), copied
+from runs/005-paths.txt:
+
+<details><summary>Result-stream ports and the loop</summary>
+
+| port | dir | setup at slow, ns | hold at fast, ns |
+|---|---|---|---|
+| `res_albedo[0]` | out | +2.10 | +0.13 |
+| `res_albedo[1]` | out | +2.06 | +0.14 |
+| `res_albedo[2]` | out | +2.09 | +0.13 |
+| `res_albedo[3]` | out | +2.08 | +0.13 |
+| `res_albedo[4]` | out | +2.07 | +0.13 |
+| `res_albedo[5]` | out | +2.08 | +0.13 |
+| `res_albedo[6]` | out | +2.10 | +0.13 |
+| `res_albedo[7]` | out | +2.08 | +0.13 |
+| `res_albedo[8]` | out | +2.00 | +0.17 |
+| `res_albedo[9]` | out | +2.08 | +0.13 |
+| `res_albedo[10]` | out | +2.07 | +0.14 |
+| `res_albedo[11]` | out | +1.99 | +0.17 |
+| `res_height[0]` | out | +2.08 | +0.13 |
+| `res_height[1]` | out | +2.00 | +0.17 |
+| `res_height[2]` | out | +2.09 | +0.13 |
+| `res_height[3]` | out | +2.07 | +0.14 |
+| `res_height[4]` | out | +2.06 | +0.14 |
+| `res_height[5]` | out | +2.08 | +0.13 |
+| `res_height[6]` | out | +2.09 | +0.13 |
+| `res_height[7]` | out | +2.06 | +0.14 |
+| `res_height[8]` | out | +2.06 | +0.14 |
+| `res_height[9]` | out | +2.07 | +0.14 |
+| `res_height[10]` | out | +1.99 | +0.17 |
+| `res_height[11]` | out | +2.06 | +0.14 |
+| `res_height[12]` | out | +2.08 | +0.13 |
+| `res_height[13]` | out | +2.08 | +0.13 |
+| `res_height[14]` | out | +2.08 | +0.13 |
+| `res_height[15]` | out | +2.08 | +0.13 |
+| `res_last` | out | +1.99 | +0.17 |
+| `res_ready` | in | +1.52 | +0.17 |
+| `res_valid` | out | +2.01 | +0.15 |
+| integration loop (`u_integrator.height`) |  | +1.52 | +0.33 |
+
+</details>
 
 ## Layout of the repository
 
