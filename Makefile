@@ -45,7 +45,7 @@ export QT_QPA_PLATFORM := offscreen
 .DEFAULT_GOAL := place
 .PHONY: elab synth floorplan place cts route eco final gds layout clock-report signoff ci-flow equiv picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
-        check-sram-supply-final port-slack paths-excerpt mutant-equivalence unit-test gating-report signoff ci FORCE
+        check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest density-report mutant-equivalence unit-test gating-report signoff ci FORCE
 FORCE:
 
 elab:
@@ -293,7 +293,8 @@ signoff-rtl:
 # Whole sign-off of the final layout
 # Sign-off: the command on the final layout, then the project's own checks
 # on it. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff paths-excerpt
+SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff \
+                  antenna-strict paths-excerpt
 
 signoff: layout
 	@status=0; \
@@ -302,6 +303,23 @@ signoff: layout
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# The kit's antenna deck, read strictly: a diode counts only where it is
+# on the net below the metal in question. Any violation fails.
+antenna-strict: $(BUILD)/6_final.gds
+	PDK_ROOT=$(PDK_ROOT) python3 scripts/kit_drc.py antenna-strict --gds $(BUILD)/6_final.gds --out $(BUILD)/kit_drc
+
+antenna-strict-selftest:
+	rm -rf build/checks/kit_drc && mkdir -p build/checks/kit_drc
+	cp tests/kit_drc/antenna_violation.lyrdb build/checks/kit_drc/antenna-strict.lyrdb
+	@if python3 scripts/kit_drc.py antenna-strict --report-only --out build/checks/kit_drc; then \
+	  echo "the strict antenna count passed a report with a violation"; exit 1; \
+	else echo "the strict antenna count failed the report with a violation, as it should"; fi
+
+# The kit's density deck. The block carries no fill, which the chip top adds,
+# so this is a report and not a check.
+density-report: $(BUILD)/6_final.gds
+	PDK_ROOT=$(PDK_ROOT) python3 scripts/kit_drc.py density --gds $(BUILD)/6_final.gds --out $(BUILD)/kit_drc
 
 # Worst paths, the loop and the result-stream ports of the final layout,
 # from the sign-off reports and the flow's extracted timing
@@ -331,7 +349,7 @@ include flow/handoff.mk
 # giving the totals
 CI_CHECKS := model-test unit-test signoff-rtl check-floorplan-selftest ci-flow equiv signoff-early \
              check-sram-supply check-sram-supply-selftest mutant-equivalence \
-             xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest
+             xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest antenna-strict-selftest
 
 ci:
 	@passed=0; failed=0; missed=""; \
