@@ -114,6 +114,35 @@ Signals in the block are routed on Metal2 to Metal5. Metal1 carries the cell
 pins and the supply rails, and the SRAMs use Metal1 to Metal4 inside their
 outlines. TopMetal1 carries only the supply straps.
 
+Fill
+----
+
+The block's GDS holds no fill, so the chip top's fill must cover the block's
+outline too. The abstract obstructs Metal1 to TopMetal1 for routing only, so
+a fill step that works on the merged GDS must not skip the block. Without
+fill the block stays below the kit's minimum densities (``make
+density-report``, run 005):
+
+==========  =========  ===========
+layer       density    kit's range
+==========  =========  ===========
+Activ       30.8%      35 to 55%
+GatPoly     23.0%      at least 15%
+Metal1      25.3%      35 to 60%
+Metal2      16.2%      35 to 60%
+Metal3      18.2%      35 to 60%
+Metal4      19.1%      35 to 60%
+Metal5      10.2%      35 to 60%
+TopMetal1   10.5%      25 to 70%
+TopMetal2   0%         25 to 70%
+==========  =========  ===========
+
+The layout also passes the kit's antenna deck in its stricter reading, in
+which a diode counts only where it sits on the net below the metal in
+question (``make antenna-strict``). That covers the block's own nets. The
+top's wires to the block's input pins are not in the block's GDS, so their
+antenna ratio is for the top to check.
+
 Clocks
 ------
 

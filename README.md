@@ -126,7 +126,8 @@ The test command, which CI runs:
 It runs the model's tests, the unit tests of the RTL, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed DEF, the floorplan,
-SRAM supply, reset and scan checks with their self-tests, the exhaustive
+SRAM supply, reset and scan checks with their self-tests, the self-test of
+the strict antenna count, the exhaustive
 square-root check of the undecided mutants, and ends with a
 line `N passed, N failed`. From a clean clone it takes about 5 minutes.
 
@@ -136,7 +137,9 @@ Other targets:
 |---|---|
 | `make place` | the placed database, `build/psi/3_place.odb` |
 | `make layout` | clock trees, routing, the hold ECO, the final database, GDS and picture |
-| `make signoff` | the layout, the whole sign-off command, then the own checks on the final layout and the timing excerpt `build/signoff/paths_excerpt.txt` (about 24 minutes) |
+| `make signoff` | the layout, the whole sign-off command, then the own checks on the final layout and the timing excerpt `build/signoff/paths_excerpt.txt` (about 33 minutes) |
+| `make antenna-strict` | the kit's antenna deck in its stricter reading on the final GDS (about 9 minutes; also run by `make signoff`) |
+| `make density-report` | the kit's density deck on the final GDS, a report since the block carries no fill (about 8 minutes) |
 | `make handoff` | the views for the chip top in `build/psi/handoff/` (GDS, LEF, netlists, Liberty per corner, SPEF, SDC, pin order) |
 
 `build/` is not committed; a stage is rebuilt when the content of its inputs
