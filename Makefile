@@ -43,7 +43,7 @@ export QT_QPA_PLATFORM := offscreen
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := place
-.PHONY: elab synth floorplan place cts route eco final gds layout clock-report signoff ci-flow equiv picture \
+.PHONY: elab synth floorplan place cts route eco final gds layout clock-report signoff ci-flow equiv equiv-final picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
         check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest density-report mutant-equivalence unit-test gating-report signoff ci FORCE
 FORCE:
@@ -216,6 +216,10 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/picture.tcl
 equiv: $(BUILD)/3_place.odb
 	$(call EQUIV_RUN,$(BUILD)/equivalence,$(BUILD)/3_place.v)
 
+# The final netlist, with clock trees, repair and hold buffers and antenna cells
+equiv-final: $(BUILD)/6_final.odb
+	$(call EQUIV_RUN,$(BUILD)/equivalence_final,$(BUILD)/6_final.v)
+
 # Every supply strip of every SRAM fed by a via of its own net
 check-sram-supply: $(BUILD)/3_place.odb
 	CHECK_DB=$(BUILD)/3_place.odb $(PNR_RUN) flow/check_sram_supply.tcl > $(BUILD)/3_sram_supply.log 2>&1 \
@@ -293,7 +297,7 @@ signoff-rtl:
 # Whole sign-off of the final layout
 # Sign-off: the command on the final layout, then the project's own checks
 # on it. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff \
+SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff equiv-final \
                   antenna-strict paths-excerpt
 
 signoff: layout
