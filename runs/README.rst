@@ -18,6 +18,7 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 003  8fb262e  sign-off         +1.49   0.00    +0.031    1 track   0      32,212      620,710     +1.52
 004  a6b9949  sign-off         +1.49   0.00    +0.031    1 track   0      32,212      620,710     +1.52
 005  e06310d  sign-off (PASS)  +1.49   0.00    +0.078    0         0      32,212      621,828     +1.52
+006  d24fde7  sign-off (PASS)  +1.49   0.00    +0.078    0         0      32,212      621,828     +1.52
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -35,6 +36,10 @@ Records
   whole sign-off from a clean checkout, which passes. ``005-paths.txt`` holds
   its worst paths, the loop and every result-stream port's slack, written by
   ``scripts/paths_excerpt.py``.
+* ``006-final-signoff.rst``: the whole sign-off of the final commit, which
+  passes with the figures of run 005, the strict antenna deck, the
+  equivalence of the final netlist, and the density report of the unfilled
+  block.
 
 ``signoff.csv`` holds the main figures of run 005, written by the sign-off
 command's ``--record``; the check ``record`` holds later runs to them.

@@ -16,9 +16,12 @@ the east.*
 
 ## Status
 
-**Signed off.** `make signoff SIGNOFF_FLAGS=--record` from a clean checkout
-of commit e06310d (run 005) gave `SIGNOFF PASS psi: 29 passed`, with no
-pending row, and the project's own checks on the final layout pass. The
+**Signed off.** `make signoff` from a clean checkout of commit d24fde7
+(run 006) gave `SIGNOFF PASS psi: 30 passed`, with no pending row, and every
+own check on the final layout passes, among them the equivalence of the
+final netlist with the RTL and the kit's antenna deck in its stricter
+reading. The layout is that of run 005 (commit e06310d, same final DEF),
+whose figures were recorded and which `record` holds run 006 to. The
 mutant check catches 26 of 30 (the bar) and 19 of 20 in control. Its
 survivors are two equivalent square-root mutants that the command's proof
 leaves undecided (`make mutant-equivalence` shows them equivalent), and
@@ -27,14 +30,19 @@ reasoning for each is in [runs/005-closure.rst](runs/005-closure.rst).
 Global routing ends without overflow, and a hold ECO on the routed database
 keeps at least 0.05 ns at the fast corner. The size is held by the command's
 ceiling of 64,000 cells and by our own count at synthesis (32,212 cells, see
-the plan's Size section). Every run is in [runs/](runs/).
+the plan's Size section).
+
+**Open.** The block carries no fill and is below the kit's minimum
+densities (Activ 30.8%, Metal1 to Metal5 10 to 25%); the fill is the chip
+top's ([doc/integration.rst](doc/integration.rst), `make density-report`).
+The sign-off DRC does not judge density. Every run is in [runs/](runs/).
 
 **RTL freeze.** The RTL is frozen at commit e2541a6 (no RTL change since).
 The outline frozen with it is a die of 2,509.92 x 1,254.96 um (2:1), which
 `scripts/outline.tcl` derives from the measured cell and SRAM area at 53%
 utilization, and which the locked limits now hold as a goal.
 
-| target | specification | measured (run 005) | source |
+| target | specification | measured (runs 005 and 006, same layout) | source |
 |---|---|---|---|
 | setup, slow corner, 8.70 ns | met | +1.493 ns (func), +7.380 ns (shift) | sign-off |
 | hold, fast and slow corner | met | +0.090 ns func and +0.078 ns shift at fast, +0.232 ns at slow | sign-off |
@@ -45,7 +53,9 @@ utilization, and which the locked limits now hold as a goal.
 | outline | 2:1 at 53%, at most 3,149,850 um2 | 2,509.92 x 1,254.96 um, 54.5% after routing | sign-off goal |
 | port registers near the mean clock arrival | 300 ps | 69 ps worst | `make clock-report` |
 | static IR drop | 3% per rail | 0.068% (feeds at modelled TopMetal2 straps) | sign-off |
-| DRC, LVS, antennas | clean | clean, 0 router violations | sign-off |
+| DRC, LVS, antennas | clean | clean, 0 router violations; 0 in the strict antenna reading | sign-off, `make antenna-strict` |
+| density of the kit's deck | met on the chip | below the minimums without fill (open, the top's fill) | `make density-report` |
+| final netlist against the RTL | equivalent | equivalent (`scan_en` at 0) | `make equiv-final` |
 | global routing | no overflow | 0 congested gcells | `build/psi/5_1_congestion.txt` |
 | mutants | 26 of 30 | 26 of 30, 19 of 20 in control | sign-off |
 
