@@ -54,7 +54,7 @@ utilization, and which the locked limits now hold as a goal.
 | port registers near the mean clock arrival | 300 ps | 69 ps worst | `make clock-report` |
 | static IR drop | 3% per rail | 0.068% (feeds at modelled TopMetal2 straps) | sign-off |
 | DRC, LVS, antennas | clean | clean, 0 router violations; 0 in the strict antenna reading | sign-off, `make antenna-strict` |
-| density of the kit's deck | met on the chip | below the minimums without fill (open, the top's fill) | `make density-report` |
+| density of the kit's deck | kit's minimums, with the top's fill | below the minimums without fill (open, the top's fill) | `make density-report` |
 | final netlist against the RTL | equivalent | equivalent (`scan_en` at 0) | `make equiv-final` |
 | global routing | no overflow | 0 congested gcells | `build/psi/5_1_congestion.txt` |
 | mutants | 26 of 30 | 26 of 30, 19 of 20 in control | sign-off |
