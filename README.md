@@ -56,7 +56,7 @@ utilization, and which the locked limits now hold as a goal.
 | DRC, LVS, antennas | clean | clean, 0 router violations; 0 in the strict antenna reading | sign-off, `make antenna-strict` |
 | density of the kit's deck | kit's minimums, with the top's fill | below the minimums without fill (open, the top's fill) | `make density-report` |
 | final netlist against the RTL | equivalent | equivalent (`scan_en` at 0) | `make equiv-final` |
-| global routing | no overflow | 0 congested gcells | `build/psi/5_1_congestion.txt` |
+| global routing | no overflow | 0 congested gcells | `build/psi/5_1_congestion.txt`, [runs/005-closure.rst](runs/005-closure.rst) |
 | mutants | 26 of 30 | 26 of 30, 19 of 20 in control | sign-off |
 
 The figures are those of run 005, from the sign-off report and the project's
@@ -139,7 +139,7 @@ netlist with the RTL, the early sign-off of the placed DEF, the floorplan,
 SRAM supply, reset and scan checks with their self-tests, the self-test of
 the strict antenna count, the exhaustive
 square-root check of the undecided mutants, and ends with a
-line `N passed, N failed`. From a clean clone it takes about 5 minutes.
+line `N passed, N failed`. From a clean clone it takes about 4 minutes.
 
 Other targets:
 
@@ -147,7 +147,7 @@ Other targets:
 |---|---|
 | `make place` | the placed database, `build/psi/3_place.odb` |
 | `make layout` | clock trees, routing, the hold ECO, the final database, GDS and picture |
-| `make signoff` | the layout, the whole sign-off command, then the own checks on the final layout and the timing excerpt `build/signoff/paths_excerpt.txt` (about 33 minutes) |
+| `make signoff` | the layout, the whole sign-off command, then the own checks on the final layout and the timing excerpt `build/signoff/paths_excerpt.txt` (about 30 minutes) |
 | `make antenna-strict` | the kit's antenna deck in its stricter reading on the final GDS (about 9 minutes; also run by `make signoff`) |
 | `make density-report` | the kit's density deck on the final GDS, a report since the block carries no fill (about 8 minutes) |
 | `make handoff` | the views for the chip top in `build/psi/handoff/` (GDS, LEF, netlists, Liberty per corner, SPEF, SDC, pin order) |
