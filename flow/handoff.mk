@@ -7,10 +7,11 @@ HANDOFF_SDC := $(BUILD)/handoff_model.sdc
 HANDOFF_CORNERS := slow fast typ
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/psi_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/psi_$(corner).spef)
-HANDOFF_VIEWS := $(HANDOFF)/psi.v $(HANDOFF)/psi_pg.v $(HANDOFF)/psi.sdc $(HANDOFF_SPEFS) $(HANDOFF)/psi.gds $(HANDOFF)/psi.pins
+HANDOFF_VIEWS := $(HANDOFF)/psi.v $(HANDOFF)/psi_pg.v $(HANDOFF)/psi.sdc $(HANDOFF)/psi_shift.sdc $(HANDOFF_SPEFS) \
+                 $(HANDOFF)/psi.gds $(HANDOFF)/psi.pins
 CORNER_VIEWS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
-HANDOFF_INPUTS := $(HANDOFF_DB) $(SDC_FUNC) flow/settings.tcl flow/handoff.tcl flow/handoff_model.tcl \
+HANDOFF_INPUTS := $(HANDOFF_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl flow/handoff.tcl flow/handoff_model.tcl flow/handoff_sdc.tcl \
                   scripts/pin_order.tcl tools/tools.mk $(KIT_VIEWS) $(CORNER_VIEWS)
 
 export HANDOFF HANDOFF_DB HANDOFF_SDC
@@ -32,13 +33,18 @@ $(HANDOFF_SDC): $(SDC_FUNC)
 $(HANDOFF)/psi_%.lib: $(HANDOFF)/psi.lef $(HANDOFF_SDC)
 	HANDOFF_CORNER=$* $(PNR_RUN) flow/handoff_model.tcl > $(HANDOFF)/model_$*.log 2>&1 || { tail -20 $(HANDOFF)/model_$*.log; exit 1; }
 
+# Scan shift constraints, in a session of their own; psi.sdc is the functional mode
+$(HANDOFF)/psi_shift.sdc: $(HANDOFF)/psi.lef $(SDC_SHIFT)
+	HANDOFF_MODE=shift HANDOFF_MODE_SDC=$(SDC_SHIFT) $(PNR_RUN) flow/handoff_sdc.tcl > $(HANDOFF)/sdc_shift.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/sdc_shift.log; exit 1; }
+
 $(HANDOFF)/psi.pins: $(HANDOFF)/handoff.stamp
 	$(PNR_RUN) scripts/pin_order.tcl > $(HANDOFF)/pins.log 2>&1 || { tail -20 $(HANDOFF)/pins.log; exit 1; }
 
 $(HANDOFF)/psi.gds: $(HANDOFF_GDS)
 	cp $< $@
 
-handoff-views: $(HANDOFF)/psi.lef $(HANDOFF_LIBS) $(HANDOFF)/psi.pins
+handoff-views: $(HANDOFF)/psi.lef $(HANDOFF_LIBS) $(HANDOFF)/psi_shift.sdc $(HANDOFF)/psi.pins
 
 # The views against the RTL, and the pins against their committed order, so
 # that no pin moves unnoticed
