@@ -16,6 +16,13 @@ set_propagated_clock [all_clocks]
 source $rc_script
 read_corner_parasitics $results/6_final
 
+# Every port and the loop must have a timed path with positive slack
+set misses {}
+proc note_slack {name slack} {
+  global misses
+  if {$slack eq "none" || $slack < 0} { lappend misses "$name $slack" }
+}
+
 set report [open $results/6_final_ports.txt w]
 puts $report [format "%-16s %-4s %10s %10s" port dir setup_ns hold_ns]
 set ports {}
@@ -31,9 +38,16 @@ foreach entry [lsort -dictionary -index 0 $ports] {
     set hold [worst_path_slack -to $port -path_delay min -scenes fast]
   }
   puts $report [format "%-16s %-4s %10s %10s" $name [string range $direction 0 2] $setup $hold]
+  note_slack "$name setup" $setup
+  note_slack "$name hold" $hold
 }
 set loop_pins [get_pins $loop_registers/D]
-puts $report [format "%-16s %-4s %10s %10s" "loop" "" \
-  [worst_path_slack -to $loop_pins -path_delay max -scenes slow] \
-  [worst_path_slack -to $loop_pins -path_delay min -scenes fast]]
+set loop_setup [worst_path_slack -to $loop_pins -path_delay max -scenes slow]
+set loop_hold [worst_path_slack -to $loop_pins -path_delay min -scenes fast]
+puts $report [format "%-16s %-4s %10s %10s" "loop" "" $loop_setup $loop_hold]
+note_slack "loop setup" $loop_setup
+note_slack "loop hold" $loop_hold
 close $report
+if {[llength $misses] > 0} {
+  utl::error FLW 3 "[llength $misses] port or loop slacks are negative or untimed: [join $misses {, }]"
+}
