@@ -45,7 +45,7 @@ export QT_QPA_PLATFORM := offscreen
 .DEFAULT_GOAL := place
 .PHONY: elab synth floorplan place cts route eco final gds layout clock-report signoff ci-flow equiv equiv-final picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
-        check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest density-report mutant-equivalence unit-test gating-report signoff ci FORCE
+        check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest density-report fault-sram-supply fault-scan-chain mutant-equivalence unit-test gating-report signoff ci FORCE
 FORCE:
 
 elab:
@@ -345,6 +345,19 @@ signoff-early: $(BUILD)/3_place.odb
 
 # Reset and scan checks in simulation
 include tools/checks.mk
+
+# Planted faults
+# The sign-off command plants each in a copy of the project and its build
+# (its [[fault]] entries), and the own check named there must then fail.
+fault-sram-supply: $(BUILD)/6_final.odb
+	@mkdir -p build/checks
+	CHECK_DB=$(BUILD)/6_final.odb BROKEN_DB=$(BUILD)/6_final.odb \
+	  $(PNR_RUN) tests/sram_supply/break.tcl > build/checks/sram_supply_fault.log 2>&1
+
+fault-scan-chain: $(FINAL_SCAN_DIR)/chains.f
+	python3 scripts/scan_chains.py break $(FINAL_NETLIST) --models $(CELL_MODELS) --chain $(SCAN_BROKEN_CHAIN) \
+	  -o $(FINAL_NETLIST).broken
+	mv $(FINAL_NETLIST).broken $(FINAL_NETLIST)
 
 # Views for the chip top
 include flow/handoff.mk
