@@ -119,8 +119,8 @@ both flagged; bubbles carry a valid bit; the strobe-c divider gives two
 quotient bits a cycle; every multiplier has its own copy of its intensity;
 the seed correction covers 64 entries and the depth does not depend on the
 table size; ``scan_en`` is the clock gates' test enable and ``scan_mode`` the
-reset bypass; Metal5 straps cross each SRAM's 39 um VDD! band; the block's 3%
-drop excludes the chip top's.
+reset bypass; Metal5 straps cross each SRAM's 39 um VDD! band; the 3% static
+drop is what a cell sees in total, of which the block's own share is 0.5%.
 
 Not taken: sizing the seed tables to the smallest that meets timing. The table
 size is the block's sizing parameter, set after trial synthesis to come

@@ -99,13 +99,36 @@ obstructed over the whole die, so nothing of the top may cross the block
 below TopMetal2.
 
 The block's grid is Metal1 rails, horizontal Metal5 straps and the vertical
-TopMetal1 straps, with Metal5 crossing the SRAMs' Metal4 supply pins. The
-static IR drop is held to 3% of the supply on each rail, counted from the
-TopMetal1 straps to the cells. The drop in the top's grid, its TopVia2 cuts
-and its pads adds to that, so a cell in the block sees both.
-The top must therefore budget its own share on top of the block's 3%. The
-block's drop at the workload (25.8 mW) is 0.068% of the supply, with feeds
-where TopMetal2 straps every 300 um would cross the block's straps (run 005).
+TopMetal1 straps, with Metal5 crossing the SRAMs' Metal4 supply pins.
+
+A cell may see at most 3% of the supply in static drop on each rail, counted
+from the pads, so the top's grid and the block's grid share the 3%:
+
+=======================================  ============  ===============================
+share                                    limit         at 1.20 V
+=======================================  ============  ===============================
+the block, TopMetal1 straps to the cells  0.5%          6 mV
+the top, pads to the TopMetal1 straps     2.5%          30 mV
+=======================================  ============  ===============================
+
+The block's 0.5% rests on a measured 0.068% (0.82 mV) at the workload
+(25.8 mW, run 005). That figure assumes TopMetal2 straps every 300 um across
+the block, the first 150 um above its lower edge, with TopVia2 on every
+crossing with a TopMetal1 strap (132 feed points a net,
+``signoff/psi_sources.toml``). The margin covers the feed model and the
+static activity. With sparser straps the block's own drop becomes:
+
+========================  ==========  ==============
+TopMetal2 strap pitch     feeds a net  block's drop
+========================  ==========  ==============
+300 um                    132         0.068%
+600 um                    66          0.084%
+1,200 um (one strap)      33          0.096%
+========================  ==========  ==============
+
+Each of these is well inside the block's share. The top's own 2.5% is
+counted to those feed points, and its straps must carry the block's
+current of about 21 mA at 1.2 V.
 
 Routing layers
 --------------

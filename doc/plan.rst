@@ -341,8 +341,16 @@ VDD! is a 39 um band at the pin edge, so the strap pitch and offset cross it
 in every orientation. The upright previous-row SRAM has horizontal Metal4
 supply pins, parallel to the Metal5 straps, so it is fed by TopMetal1 straps
 through via stacks on Metal5 patches over each of its pins, one strap inside
-its VDD! band. Signals route on Metal2 to Metal5. The static drop is at most
-3% on each rail within the block; the chip top's own drop adds to it.
+its VDD! band. Signals route on Metal2 to Metal5.
+
+A cell may see at most 3% of the supply in static drop on each rail, the
+drops of the chip top's grid and of the block's grid together. The block's
+own share is 0.5%, from its TopMetal1 straps to the cells, and the rest is
+the top's. The block is judged with feeds where TopMetal2 straps every
+300 um, with TopVia2 on every crossing, meet its TopMetal1 straps. It
+measures 0.068% there, and the margin up to 0.5% covers sparser top straps
+and the static activity (``doc/integration.rst`` gives the split and the
+figures).
 
 Routing
 ~~~~~~~

@@ -4,13 +4,13 @@
 The chip top reaches the block's TopMetal1 supply straps from horizontal
 TopMetal2 straps. We feed each TopMetal1 strap only where such a TopMetal2
 strap would cross it, so the drop along the strap between crossings counts.
-Usage: scripts/power_sources.py doc/pin_order.txt > signoff/psi_sources.toml
+Usage: scripts/power_sources.py doc/pin_order.txt [pitch_um] > signoff/psi_sources.toml
 """
 import sys
 
-# Chip-top TopMetal2 straps assumed every 300 um, the first 150 um up
-TOP_STRAP_PITCH = 300.0
-TOP_STRAP_FIRST = 150.0
+# Chip-top TopMetal2 straps assumed every 300 um, the first half a pitch up
+TOP_STRAP_PITCH = float(sys.argv[2]) if len(sys.argv) > 2 else 300.0
+TOP_STRAP_FIRST = TOP_STRAP_PITCH / 2
 
 straps = {"VDD": [], "VSS": []}
 die_height = None

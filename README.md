@@ -52,7 +52,7 @@ utilization, and which the locked limits now hold as a goal.
 | size | about 32,000 cells | 32,212 at 1,024 seed entries | synthesis, sign-off |
 | outline | 2:1 at 53%, at most 3,149,850 um2 | 2,509.92 x 1,254.96 um, 54.5% after routing | sign-off goal |
 | port registers near the mean clock arrival | 300 ps | 69 ps worst | `make clock-report` |
-| static IR drop | 3% per rail | 0.068% (feeds at modelled TopMetal2 straps) | sign-off |
+| static IR drop | 3% per rail in total, the block's share 0.5% | 0.068% in the block (feeds at modelled TopMetal2 straps every 300 um) | sign-off |
 | DRC, LVS, antennas | clean | clean, 0 router violations; 0 in the strict antenna reading | sign-off, `make antenna-strict` |
 | density of the kit's deck | kit's minimums, with the top's fill | below the minimums without fill (open, the top's fill) | `make density-report` |
 | final netlist against the RTL | equivalent | equivalent (`scan_en` at 0) | `make equiv-final` |
