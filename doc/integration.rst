@@ -32,6 +32,8 @@ file                                            contents
 ``psi_fast.spef``                               and min
 ``psi.sdc``                                     the functional constraints as the block was
                                                 timed, clock tree built
+``psi_shift.sdc``                               the scan shift constraints (both clocks at
+                                                50 ns, ``scan_en`` and ``scan_mode`` at 1)
 ``psi.pins``                                    the pins by edge, layer and position
 ==============================================  ===========================================
 
@@ -82,6 +84,42 @@ differ, so a pin never moves without the top hearing of it. A pin that has
 to move is moved in the floorplan, and the new list is committed once the
 top agrees.
 
+Antennas at the pins
+~~~~~~~~~~~~~~~~~~~~
+
+The top's router must count, at each pin, the areas that the abstract gives
+for the block's side of the net: ``ANTENNAGATEAREA`` and the partial metal
+and cut areas on every input, ``ANTENNADIFFAREA`` on every output. Only one
+input, ``scan_mode``, has a diode inside the block (``ANTENNADIFFAREA
+2.015``), so every other input is a bare gate as far as the top is
+concerned. Five scan inputs already reach a partial ratio of about 195 on
+Metal5 inside the block (``scan_en``, ``scan_in[1]``, ``scan_in[3]``,
+``scan_in[4]`` and ``scan_in[8]``), against the kit's limit of 200, so the
+top must put a diode on each of those nets or reach them through a layer
+above Metal5. No other input passes 90. Inside the block the layout passes
+the kit's antenna deck, also in its stricter reading (``make
+antenna-strict``, run 006).
+
+Port registers
+~~~~~~~~~~~~~~
+
+The first or last register of each port's path sits near its pins, so the
+top's wire is the only long part of a port path:
+
+===============  =========  ==================  ===================
+ports            registers  x (um)              y (um)
+===============  =========  ==================  ===================
+``pix_*``        40         10 to 550           427 to 869
+``res_*``        31         2,412 to 2,483      552 to 752
+``ring_in_*``    17         1,380 to 1,744      960 to 1,202
+``ring_out_*``   17         1,720 to 1,744      1,191 to 1,236
+===============  =========  ==================  ===================
+
+The ``pix_stamp`` registers lie in the line buffers' west end, up to 550 um
+from the edge. The input budget of 3.90 ns leaves them their wire, and they
+sit within 69 ps of the mean clock arrival like every port register
+(``make clock-report``).
+
 Power
 -----
 
@@ -104,12 +142,12 @@ TopMetal1 straps, with Metal5 crossing the SRAMs' Metal4 supply pins.
 A cell may see at most 3% of the supply in static drop on each rail, counted
 from the pads, so the top's grid and the block's grid share the 3%:
 
-=======================================  ============  ===============================
-share                                    limit         at 1.20 V
-=======================================  ============  ===============================
-the block, TopMetal1 straps to the cells  0.5%          6 mV
-the top, pads to the TopMetal1 straps     2.5%          30 mV
-=======================================  ============  ===============================
+==========================================  =====  =========
+share                                       limit  at 1.20 V
+==========================================  =====  =========
+the block, TopMetal1 straps to the cells    0.5%   6 mV
+the top, pads to the TopMetal1 straps       2.5%   30 mV
+==========================================  =====  =========
 
 The block's 0.5% rests on a measured 0.068% (0.82 mV) at the workload
 (25.8 mW, run 005). That figure assumes TopMetal2 straps every 300 um across
@@ -118,13 +156,13 @@ crossing with a TopMetal1 strap (132 feed points a net,
 ``signoff/psi_sources.toml``). The margin covers the feed model and the
 static activity. With sparser straps the block's own drop becomes:
 
-========================  ==========  ==============
-TopMetal2 strap pitch     feeds a net  block's drop
-========================  ==========  ==============
-300 um                    132         0.068%
-600 um                    66          0.084%
-1,200 um (one strap)      33          0.096%
-========================  ==========  ==============
+=====================  ===========  ============
+TopMetal2 strap pitch  feeds a net  block's drop
+=====================  ===========  ============
+300 um                 132          0.068%
+600 um                 66           0.084%
+1,200 um (one strap)   33           0.096%
+=====================  ===========  ============
 
 Each of these is well inside the block's share. The top's own 2.5% is
 counted to those feed points, and its straps must carry the block's
@@ -248,11 +286,39 @@ The block has full scan in nine chains, each from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 7 are in ``clk`` and chain 8 is in
 ``ring_clk``. ``scan_en`` shifts the chains and opens every clock gate.
 ``scan_mode`` bypasses the reset synchronizers, so that the reset ports
-drive the registers directly. Both must be held at 0 in functional use. The
-chains hold 527 to 537 flops in ``clk`` and 386 in ``ring_clk`` (run 005).
+drive the registers directly. Both must be held at 0 in functional use.
+
+=======  ==============  ===============  ============  ========================================
+chain    input           output           clock         flops (run 006)
+=======  ==============  ===============  ============  ========================================
+0 to 7   ``scan_in[i]``  ``scan_out[i]``  ``clk``       537, 535, 536, 536, 536, 537, 537, 527
+8        ``scan_in[8]``  ``scan_out[8]``  ``ring_clk``  386
+=======  ==============  ===============  ============  ========================================
+
+No chain inverts, and each shifts with ``scan_en = 1`` and ``scan_mode = 1``
+at the shift period of 50 ns on both clocks (``psi_shift.sdc``). A tester
+that loads all chains together needs 537 shifts. The scan ports are on the
+south edge and carry the same 20 ns budgets in shift as the other ports.
 
 The chains are stitched in layout, so the RTL ties ``scan_out`` low. A top
 that simulates the block's RTL sees 0 there, and only the netlist shifts.
+
+Figures that rest on estimates
+------------------------------
+
+* Parasitics: the kit's extraction rules are nominal, and the slow and fast
+  corners scale them by 1.12 and 0.88 rather than using rule sets of their
+  own.
+* Power (25.8 mW) and the static drop: the activity comes from the
+  ``test=workload`` bench run without cell delays, so glitch power is left
+  out, and the drop is static.
+* The feed points of the static drop assume the top's TopMetal2 straps of
+  the Power section.
+* The fast corner pairs the cells at -40 C with the SRAMs at -55 C, the only
+  fast view the kit ships for them.
+* Hold at the SRAM inputs rests on the SRAM views' hold tables. Their
+  direction between -55 C and -40 C is not given by the kit, which is why
+  the block keeps at least 0.05 ns at the fast corner.
 
 Checks
 ------
