@@ -45,7 +45,7 @@ export QT_QPA_PLATFORM := offscreen
 .DEFAULT_GOAL := place
 .PHONY: elab synth floorplan place cts route eco final gds layout clock-report signoff ci-flow equiv equiv-final picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
-        check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest density-report fault-sram-supply fault-scan-chain mutant-equivalence unit-test gating-report signoff ci FORCE
+        check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest density-report fault-sram-supply fault-scan-chain mutant-equivalence unit-test gating-report signoff release ci FORCE
 FORCE:
 
 elab:
@@ -297,8 +297,8 @@ signoff-rtl:
 # Whole sign-off of the final layout
 # Sign-off: the command on the final layout, then the project's own checks
 # on it. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff equiv-final \
-                  antenna-strict paths-excerpt
+SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff \
+                  liberty-check liberty-check-selftest equiv-final antenna-strict paths-excerpt
 
 signoff: layout
 	@status=0; \
@@ -333,6 +333,10 @@ paths-excerpt: port-slack
 	  --hold $(SIGNOFF_TIMING)/fast_1p32V_m40C/hold.rpt --flow-paths $(BUILD)/6_final_func_paths.txt \
 	  --ports $(BUILD)/6_final_ports.txt --run "commit $$(git describe --always --dirty)" > build/signoff/paths_excerpt.txt
 	@echo "timing excerpt in build/signoff/paths_excerpt.txt"
+
+# Release: the whole sign-off, then the command's release bars on the same build
+release: signoff
+	signoff run signoff/psi.toml --release --out build/signoff/release
 
 check-sram-supply-final: $(BUILD)/6_final.odb
 	CHECK_DB=$(BUILD)/6_final.odb $(PNR_RUN) flow/check_sram_supply.tcl > $(BUILD)/6_sram_supply.log 2>&1 \

@@ -53,3 +53,41 @@ handoff: handoff-views $(HANDOFF)/psi.gds
 	@diff -u doc/pin_order.txt $(HANDOFF)/psi.pins \
 	  || { echo "the pins differ from doc/pin_order.txt: move them back, or commit the new order with the top's consent"; exit 1; }
 	@echo "hand-off views in $(HANDOFF)"
+
+# Timing models against the routed timing
+# Each corner's session is loaded as its model's session is and writes the
+# design's figures in the model's terms. The SPEFs come with psi.lef.
+LIBERTY_CHECK := $(BUILD)/liberty_check
+LIBERTY_CORNERS := slow fast
+LIBERTY_TIMINGS := $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_CHECK)/timing_$(corner).tsv)
+
+.PHONY: liberty-check liberty-check-selftest
+
+$(HANDOFF)/psi_%.spef: $(HANDOFF)/psi.lef ;
+
+$(LIBERTY_CHECK)/timing_%.tsv: $(HANDOFF)/psi_%.lib $(HANDOFF)/psi_%.spef $(HANDOFF_SDC) flow/liberty_timing.tcl \
+                               flow/settings.tcl flow/clocks.tcl
+	@mkdir -p $(LIBERTY_CHECK)
+	HANDOFF_CORNER=$* LIBERTY_TIMING=$@ $(PNR_RUN) flow/liberty_timing.tcl > $(LIBERTY_CHECK)/timing_$*.log 2>&1 \
+	  || { tail -20 $(LIBERTY_CHECK)/timing_$*.log; exit 1; }
+
+liberty-check: $(foreach corner,$(LIBERTY_CORNERS),$(HANDOFF)/psi_$(corner).lib $(HANDOFF)/psi_$(corner).spef) $(LIBERTY_TIMINGS)
+	python3 scripts/check_liberty.py --report $(HANDOFF)/liberty_check.txt \
+	  $(foreach corner,$(LIBERTY_CORNERS),--corner $(corner) $(HANDOFF)/psi_$(corner).lib $(LIBERTY_CHECK)/timing_$(corner).tsv)
+
+# The check on the slow model as written must pass, and on a copy with one
+# setup arc 50 ps late and on one without a hold arc it must fail and name them
+liberty-check-selftest: $(HANDOFF)/psi_slow.lib $(LIBERTY_CHECK)/timing_slow.tsv
+	python3 tests/liberty/alter_model.py $(HANDOFF)/psi_slow.lib $(LIBERTY_CHECK)/selftest
+	@python3 scripts/check_liberty.py --corner slow $< $(LIBERTY_CHECK)/timing_slow.tsv > $(LIBERTY_CHECK)/selftest/written.log \
+	  || { grep FAULT $(LIBERTY_CHECK)/selftest/written.log | head -5; echo "the Liberty check failed the model as written"; exit 1; }
+	@for copy in moved removed; do \
+	  log=$(LIBERTY_CHECK)/selftest/$$copy.log; \
+	  if python3 scripts/check_liberty.py --corner slow $(LIBERTY_CHECK)/selftest/psi_slow_$$copy.lib \
+	    $(LIBERTY_CHECK)/timing_slow.tsv > $$log; then echo "the Liberty check passed the $$copy model"; exit 1; fi; \
+	  grep FAULT $$log; \
+	  while read -r miss; do \
+	    grep -q -F -- "$$miss" $$log || { echo "not reported: $$miss"; exit 1; }; \
+	  done < tests/liberty/$$copy.expected; \
+	done; \
+	echo "the Liberty check failed both altered models and passed the written one, as it should"
