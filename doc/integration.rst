@@ -231,9 +231,41 @@ clock           slow                    typical                 fast
 ==============  ======================  ======================  ======================
 
 The ranges are the models' shortest and longest clock-tree paths in run 005,
-SRAM clock pins included (they run about 0.3 ns early on purpose). The mean
-arrival at the registers, which the port budgets count from, is 1.689 ns at
-the slow corner and 0.697 ns at the fast one.
+taken over the whole clock-transition axis of their tables, which runs from
+0 to 2.5 ns. The low end at the slow corner is the clock pin of line SRAM 5,
+which like every SRAM clock pin runs about 0.3 ns ahead of its read
+registers on purpose. The high end is the latest register at a clock
+transition of 2.5 ns, which slows the first tree stage by about 0.5 ns and
+which no top will drive. At a realistic clock transition the registers of
+``clk`` span much less (model session, no input driver, no derates):
+
+======  ======================  =====  ===============  ==============================
+corner  registers (ns)          skew   SRAM clock pins  model at 0 and at 0.05 ns
+======  ======================  =====  ===============  ==============================
+slow    1.515, 1.617, 1.794     0.279  1.260 to 1.355   1.260 to 1.794, 1.289 to 1.823
+fast    0.628, 0.672, 0.732     0.104  0.528 to 0.557   0.528 to 0.732, 0.547 to 0.752
+======  ======================  =====  ===============  ==============================
+
+The register figures are the earliest, the mean and the latest arrival.
+
+The top balances its clock against the mean register arrival, 1.62 ns at
+the slow corner and 0.67 ns at the fast one at a clock transition of 0, plus
+about 0.03 and 0.02 ns at 0.05 ns. The port budgets count from that mean
+too. With the sign-off constraints, whose ``sg13g2_buf_4`` drives the clock
+port, the mean is 1.689 ns and 0.697 ns. Neither end of the model's range,
+nor their midpoint, is the figure to balance against. The setup, hold and
+clock-to-output arcs already hold the block's latency, so the top's timing
+needs no insertion figure, only its clock tree builder does.
+
+``make liberty-check`` compares every arc of the slow and fast models with
+the routed database's own timing in the same session set-up, and fails
+beyond the larger of 10 ps and 1%. In run 006 the largest difference was
+4.3 ps (setup of ``ring_in_data[13]``, model above design), over 1,468
+arcs. The arcs carry no clock uncertainty and no port budget. ``rst_n`` and
+``ring_rst_n`` appear as a recovery check at their synchronizers, with no
+hold arc. Inside the block their wire is bounded by ``set_max_delay
+-ignore_clock_latency``, which a model cannot hold, so the top must apply
+that bound (8.70 ns) to its own wire to each reset pin.
 
 Port timing
 -----------
@@ -331,3 +363,9 @@ Checks
   synchronous input, a setup arc on each reset, a clock-to-output arc on
   each output, and insertion delays and output delays within the period,
 * the pin list written from the database equals ``doc/pin_order.txt``.
+
+``make liberty-check`` holds the models to the routed timing (see Clocks),
+and ``make signoff`` runs both, together with the equivalence of the final
+netlist with the RTL. The sign-off command plants a fault for each of these
+checks in a copy of the project on every whole run, so each is seen to fail
+(``[[fault]]`` in ``signoff/psi.toml``).
