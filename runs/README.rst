@@ -19,6 +19,7 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 004  a6b9949  sign-off         +1.49   0.00    +0.031    1 track   0      32,212      620,710     +1.52
 005  e06310d  sign-off (PASS)  +1.49   0.00    +0.078    0         0      32,212      621,828     +1.52
 006  d24fde7  sign-off (PASS)  +1.49   0.00    +0.078    0         0      32,212      621,828     +1.52
+007  205d09e  release (PASS)   +1.49   0.00    +0.078    0         0      32,212      621,828     +1.52
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -40,6 +41,9 @@ Records
   passes with the figures of run 005, the strict antenna deck, the
   equivalence of the final netlist, and the density report of the unfilled
   block.
+* ``007-release.rst``: release 1.0, ``make release`` from a clean checkout,
+  with the sign-off and release verdicts, the planted faults and the
+  hand-off views.
 
 ``signoff.csv`` holds the main figures of run 005, written by the sign-off
 command's ``--record``; the check ``record`` holds later runs to them.

@@ -10,39 +10,45 @@ configured over a 20 MHz register ring.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of run 005 (commit e06310d), drawn by `flow/final_picture.tcl`:
+*Routed layout of the release run 007 (commit 205d09e, the layout of run
+005), drawn by `flow/final_picture.tcl`:
 six line SRAMs in three tiers in the west, the previous-row SRAM upright in
 the east.*
 
 ## Status
 
-**Signed off.** `make signoff` from a clean checkout of commit d24fde7
-(run 006) gave `SIGNOFF PASS psi: 30 passed`, with no pending row, and every
-own check on the final layout passes, among them the equivalence of the
-final netlist with the RTL and the kit's antenna deck in its stricter
-reading. The layout is that of run 005 (commit e06310d, same final DEF),
-whose figures were recorded and which `record` holds run 006 to. The
-mutant check catches 26 of 30 (the bar) and 19 of 20 in control. Its
-survivors are two equivalent square-root mutants that the command's proof
-leaves undecided (`make mutant-equivalence` shows them equivalent), and
-three registers without reset whose reset value no port can show; the
-reasoning for each is in [runs/005-closure.rst](runs/005-closure.rst).
-Global routing ends without overflow, and a hold ECO on the routed database
-keeps at least 0.05 ns at the fast corner. The size is held by the command's
-ceiling of 64,000 cells and by our own count at synthesis (32,212 cells, see
-the plan's Size section).
+**Released as 1.0 and signed off.** `make release` from a clean checkout of
+commit 205d09e (run 007) gave `SIGNOFF PASS psi: 31 passed` both for the
+whole sign-off and for `signoff run --release`, with nothing pending. Every
+own check on the final layout passes, and each is shown failing on a fault
+that the sign-off command plants in a copy of the project (seven
+`[[fault]]` entries). The layout is that of run 005 (commit e06310d, same
+final DEF in runs 005, 006 and 007), whose figures were recorded and which
+`record` holds the later runs to.
+
+- **Mutants:** 26 of 30 caught (the bar) and 19 of 20 in control. The
+  survivors are two equivalent square-root mutants that the command's proof
+  leaves undecided (`make mutant-equivalence` shows them equivalent) and
+  three registers without reset whose reset value no port can show
+  ([runs/005-closure.rst](runs/005-closure.rst)).
+- **Routing and hold:** global routing ends without overflow, and a hold
+  ECO on the routed database keeps at least 0.05 ns at the fast corner.
+- **Size:** held by the command's ceiling of 64,000 cells and by our own
+  count at synthesis (32,212 cells, see the plan's Size section).
 
 **Open.** The block carries no fill and is below the kit's minimum
-densities (Activ 30.8%, Metal1 to Metal5 10 to 25%); the fill is the chip
+densities (Activ 30.8%, Metal1 to Metal5 10 to 25%). The fill is the chip
 top's ([doc/integration.rst](doc/integration.rst), `make density-report`).
-The sign-off DRC does not judge density. Every run is in [runs/](runs/).
+The sign-off DRC does not judge density, and the release run's DRC leaves
+out the kit's extra rules, which the `make signoff` run before it passed.
+Every run is in [runs/](runs/).
 
 **RTL freeze.** The RTL is frozen at commit e2541a6 (no RTL change since).
 The outline frozen with it is a die of 2,509.92 x 1,254.96 um (2:1), which
 `scripts/outline.tcl` derives from the measured cell and SRAM area at 53%
 utilization, and which the locked limits now hold as a goal.
 
-| target | specification | measured (runs 005 and 006, same layout) | source |
+| target | specification | measured (run 005 layout, held by runs 006 and 007) | source |
 |---|---|---|---|
 | setup, slow corner, 8.70 ns | met | +1.493 ns (func), +7.380 ns (shift) | sign-off |
 | hold, fast and slow corner | met | +0.090 ns func and +0.078 ns shift at fast, +0.232 ns at slow | sign-off |
@@ -105,6 +111,36 @@ from runs/005-paths.txt:
 
 </details>
 
+## Release 1.0
+
+Release 1.0 is commit 205d09e, tagged `v1.0`, and its release run is run 007
+([runs/007-release.rst](runs/007-release.rst)). Both the whole sign-off and
+the release bars gave `SIGNOFF PASS psi: 31 passed`. The figures above are
+the recorded ones of run 005 on the same layout. The commits after 205d09e
+change only the records, this README and log excerpts.
+
+The views for the chip top are built from the final routed database with:
+
+    make layout handoff
+
+They land in `build/psi/handoff/` and are checked against the RTL and the
+pin order on the way:
+- GDS and LEF;
+- the netlist without and with supplies;
+- Liberty at the slow, typical and fast corners, each from its own session;
+- SPEF per corner;
+- the functional and the scan-shift SDC;
+- the pin list.
+
+`make liberty-check` then holds the models to the routed timing.
+[doc/integration.rst](doc/integration.rst) says what the top must do with
+each view:
+- the static-drop share and the feed points;
+- the clock insertion delays and the figure to balance against;
+- the antenna areas at the pins;
+- the resets and the scan hookup;
+- the port budgets.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -150,6 +186,8 @@ Other targets:
 | `make signoff` | the layout, the whole sign-off command, then the own checks on the final layout and the timing excerpt `build/signoff/paths_excerpt.txt` (about 30 minutes) |
 | `make antenna-strict` | the kit's antenna deck in its stricter reading on the final GDS (about 9 minutes; also run by `make signoff`) |
 | `make density-report` | the kit's density deck on the final GDS, a report since the block carries no fill (about 8 minutes) |
+| `make release` | `make signoff`, then `signoff run --release` on the same build (about 40 minutes) |
+| `make liberty-check` | the slow and fast timing models against the routed timing |
 | `make handoff` | the views for the chip top in `build/psi/handoff/` (GDS, LEF, netlists, Liberty per corner, SPEF, SDC, pin order) |
 
 `build/` is not committed; a stage is rebuilt when the content of its inputs
