@@ -20,9 +20,10 @@ the east.*
 **Released as 1.0 and signed off.** `make release` from a clean checkout of
 commit 205d09e (run 007) gave `SIGNOFF PASS psi: 31 passed` both for the
 whole sign-off and for `signoff run --release`, with nothing pending. Every
-own check on the final layout passes, and each is shown failing on a fault
-that the sign-off command plants in a copy of the project (seven
-`[[fault]]` entries). The layout is that of run 005 (commit e06310d, same
+own check on the final layout passes. The floorplan, SRAM supply, scan,
+four-state reset, port-slack, hand-off and Liberty checks are each shown
+failing on a fault that the sign-off command plants in a copy of the
+project (seven `[[fault]]` entries). The layout is that of run 005 (commit e06310d, same
 final DEF in runs 005, 006 and 007), whose figures were recorded and which
 `record` holds the later runs to.
 
