@@ -14,7 +14,8 @@ Since run 006 the project gained these, none of which touches the layout:
 - the Liberty check of the hand-off models;
 - the shift constraints as a hand-off view;
 - a failing condition in the port-slack check;
-- seven planted faults (``[[fault]]``), one for each own check;
+- seven planted faults (``[[fault]]``), one each for the floorplan, SRAM
+  supply, scan, four-state reset, port-slack, hand-off and Liberty checks;
 - the release target.
 
 Verdicts
