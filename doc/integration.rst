@@ -104,7 +104,9 @@ Port registers
 ~~~~~~~~~~~~~~
 
 The first or last register of each port's path sits near its pins, so the
-top's wire is the only long part of a port path:
+top's wire is the only long part of a port path. The positions below were
+read from the run 005 database by a one-off timing query, not by a make
+target:
 
 ===============  =========  ==================  ===================
 ports            registers  x (um)              y (um)
@@ -115,10 +117,10 @@ ports            registers  x (um)              y (um)
 ``ring_out_*``   17         1,720 to 1,744      1,191 to 1,236
 ===============  =========  ==================  ===================
 
-The ``pix_stamp`` registers lie in the line buffers' west end, up to 550 um
-from the edge. The input budget of 3.90 ns leaves them their wire, and they
-sit within 69 ps of the mean clock arrival like every port register
-(``make clock-report``).
+The farthest ``pix_*`` registers lie up to 550 um from the west edge. The
+input budget of 3.90 ns leaves them their wire. The ``pix_*`` and ``res_*``
+registers sit within 69 ps of the mean clock arrival (``make clock-report``,
+run 005); the ring ports, in their 50 ns clock, are not part of that report.
 
 Power
 -----
@@ -182,7 +184,7 @@ The block's GDS holds no fill, so the chip top's fill must cover the block's
 outline too. The abstract obstructs Metal1 to TopMetal1 for routing only, so
 a fill step that works on the merged GDS must not skip the block. Without
 fill the block stays below the kit's minimum densities (``make
-density-report``, run 005):
+density-report``, run 006):
 
 ==========  =========  ===========
 layer       density    kit's range
@@ -366,6 +368,7 @@ Checks
 
 ``make liberty-check`` holds the models to the routed timing (see Clocks),
 and ``make signoff`` runs both, together with the equivalence of the final
-netlist with the RTL. The sign-off command plants a fault for each of these
-checks in a copy of the project on every whole run, so each is seen to fail
-(``[[fault]]`` in ``signoff/psi.toml``).
+netlist with the RTL. The sign-off command plants a fault for the hand-off
+and the Liberty checks in a copy of the project on every whole run, so each
+is seen to fail (``[[fault]]`` in ``signoff/psi.toml``). The equivalence
+check has no planted fault of its own.

@@ -19,7 +19,7 @@ the east.*
 
 **Released as 1.0 and signed off.** `make release` from a clean checkout of
 commit 205d09e (run 007) gave `SIGNOFF PASS psi: 31 passed` both for the
-whole sign-off and for `signoff run --release`, with nothing pending. Every
+whole sign-off and for `signoff run --release`, with no sign-off check open. Every
 own check on the final layout passes. The floorplan, SRAM supply, scan,
 four-state reset, port-slack, hand-off and Liberty checks are each shown
 failing on a fault that the sign-off command plants in a copy of the
@@ -40,7 +40,10 @@ final DEF in runs 005, 006 and 007), whose figures were recorded and which
 **Open.** The block carries no fill and is below the kit's minimum
 densities (Activ 30.8%, Metal1 to Metal5 10 to 25%). The fill is the chip
 top's ([doc/integration.rst](doc/integration.rst), `make density-report`).
-The sign-off DRC does not judge density, and the release run's DRC leaves
+It stands as a row of the project's own in
+[signoff/pending](signoff/pending), added after run 007; `signoff run
+--release` on the release build with that row gave the same `SIGNOFF PASS
+psi: 31 passed`. The sign-off DRC does not judge density, and the release run's DRC leaves
 out the kit's extra rules, which the `make signoff` run before it passed.
 Every run is in [runs/](runs/).
 
@@ -67,7 +70,8 @@ utilization, and which the locked limits now hold as a goal.
 | mutants | 26 of 30 | 26 of 30, 19 of 20 in control | sign-off |
 
 The figures are those of run 005, from the sign-off report and the project's
-own checks on the same layout; the worst paths are in
+own checks. The strict antenna, density and final-netlist equivalence rows
+come from runs 006 and 007 on the same layout. The worst paths are in
 [runs/005-paths.txt](runs/005-paths.txt). The slack of every result-stream
 port and of the integration loop on that run's routed database (commit
 e06310d, `make port-slack`, extracted parasitics, no timing exception), copied
@@ -154,7 +158,7 @@ each view:
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and hand-off scripts (OpenROAD commands) |
 | `scripts/` | own checks and reports: outline, floorplan, scan chains, clocks, port slack, pin order, hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
-| `signoff/` | sign-off configuration, the specification's locked limits, feed points |
+| `signoff/` | sign-off configuration, the specification's locked limits, feed points, open items |
 | `doc/` | specification ([plan.rst](doc/plan.rst)), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst), pin order |
 | `runs/` | table of runs, their records, and the recorded sign-off figures |
 
