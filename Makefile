@@ -31,6 +31,14 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
 
 include tools/tools.mk
 
+# Layout that the own checks and the hand-off read: the final 1.0 database,
+# or with FINAL_STAGE=7_fill the filled one of release 1.1. The checks of
+# the latter write into folders of their own.
+FINAL_STAGE ?= 6_final
+FINAL := $(BUILD)/$(FINAL_STAGE)
+CHECKS_TAG := $(if $(filter 6_final,$(FINAL_STAGE)),,_$(FINAL_STAGE))
+export FINAL_STAGE
+
 export DESIGN_TOP THREADS ROUTE_THREADS PDK_ROOT PLATFORM_DIR SLOW_LIB MACRO_SLOW_LIB SDC_FUNC
 export RESULTS := $(BUILD)
 export RTL_FILES := $(RTL)
@@ -43,9 +51,9 @@ export QT_QPA_PLATFORM := offscreen
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := place
-.PHONY: elab synth floorplan place cts route eco final gds layout clock-report signoff ci-flow equiv equiv-final picture \
+.PHONY: elab synth floorplan place cts route eco final gds layout fill layout-fill clock-report signoff signoff-fill ci-flow equiv equiv-final picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
-        check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest density-report fault-sram-supply fault-scan-chain mutant-equivalence unit-test gating-report signoff release ci FORCE
+        check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest antenna-margins antenna-margins-selftest density-report fault-sram-supply fault-scan-chain mutant-equivalence unit-test gating-report release release-1.0 ci FORCE
 FORCE:
 
 elab:
@@ -60,6 +68,8 @@ eco: $(BUILD)/5_2_eco.odb
 final: $(BUILD)/6_final.odb $(BUILD)/6_final_shift_timing.txt
 gds: $(BUILD)/6_final.gds
 layout: final $(BUILD)/6_final.gds $(BUILD)/6_final.png
+fill: $(BUILD)/7_fill.odb
+layout-fill: fill $(BUILD)/7_fill.gds $(BUILD)/7_fill_shift_timing.txt $(BUILD)/7_fill.png
 
 # Stamps
 # Each stage depends on a stamp that holds a hash of its inputs and options.
@@ -84,6 +94,9 @@ ECO_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) flow/settings.tcl flow/eco.tcl fl
 FINAL_INPUTS := $(BUILD)/5_2_eco.odb $(SDC_FUNC) flow/settings.tcl flow/finish.tcl flow/timing_report.tcl \
                 tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
 GDS_INPUTS := $(BUILD)/6_final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) $(KIT_VIEWS)
+FILL_INPUTS := $(BUILD)/6_final.odb $(SDC_FUNC) flow/settings.tcl flow/fill.tcl flow/fill.json flow/timing_report.tcl \
+               scripts/antenna_margins.py tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
+FILL_GDS_INPUTS := $(BUILD)/7_fill.def scripts/fill_gds.py $(KLAYOUT_TECH) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) $(KIT_VIEWS)
 
 $(BUILD)/synth.stamp: FORCE
 	@$(call stamp,$@,$(SYNTH_INPUTS),$(SYNTH_OPTIONS))
@@ -108,6 +121,12 @@ $(BUILD)/final.stamp: $(BUILD)/5_2_eco.odb FORCE
 
 $(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
 	@$(call stamp,$@,$(GDS_INPUTS),$(GDS_MERGE))
+
+$(BUILD)/fill.stamp: $(BUILD)/6_final.odb FORCE
+	@$(call stamp,$@,$(FILL_INPUTS),$(PNR_OPTIONS) $(ROUTE_THREADS))
+
+$(BUILD)/fill_gds.stamp: $(BUILD)/7_fill.odb FORCE
+	@$(call stamp,$@,$(FILL_GDS_INPUTS),$(FILL_GDS_MERGE))
 
 # Stages
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
@@ -145,10 +164,18 @@ $(BUILD)/6_final.odb: $(BUILD)/final.stamp
 	$(PNR_RUN) flow/finish.tcl > $(BUILD)/6_final.log 2>&1 || { tail -20 $(BUILD)/6_final.log; exit 1; }
 	@cat $(BUILD)/6_final_func_timing.txt
 
-$(BUILD)/6_final_shift_timing.txt: $(BUILD)/6_final.odb $(SDC_SHIFT) flow/report.tcl flow/timing_report.tcl
-	REPORT_SDC=$(SDC_SHIFT) REPORT_MODE=shift $(PNR_RUN) flow/report.tcl > $(BUILD)/6_report_shift.log 2>&1 \
-	  || { tail -20 $(BUILD)/6_report_shift.log; exit 1; }
+$(BUILD)/%_shift_timing.txt: $(BUILD)/%.odb $(SDC_SHIFT) flow/report.tcl flow/timing_report.tcl
+	FINAL_STAGE=$* REPORT_SDC=$(SDC_SHIFT) REPORT_MODE=shift $(PNR_RUN) flow/report.tcl > $(BUILD)/$*_report_shift.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*_report_shift.log; exit 1; }
 	@cat $@
+
+# Release 1.1
+# The ECO on the routed 1.0 database: diodes at the inputs, decap cells and
+# metal fill, timed with the fill. Activ fill goes into the GDS alone.
+$(BUILD)/7_fill.odb: $(BUILD)/fill.stamp
+	$(PNR_RUN) flow/fill.tcl > $(BUILD)/7_fill.log 2>&1 || { tail -20 $(BUILD)/7_fill.log; exit 1; }
+	@grep -v ' antenna ' $(BUILD)/7_fill.txt
+	@echo "router violations $$(grep -c -i 'violation type' $(BUILD)/7_fill_drc.rpt)"
 
 # GDS
 # The technology file gets the LEFs by their full paths. KLayout would look
@@ -168,19 +195,32 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 	  vias = sum(1 for cell in layout.each_cell() if cell.name.startswith("VIA_")); \
 	  print(f"{vias} via cells in {sys.argv[1]}"); sys.exit(0 if vias else 1)' $@
 
+FILL_GDS_MERGE = klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD)/7_fill.def \
+  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd out_file=$(BUILD)/7_fill_streamed.gds \
+  -rd tech_file=$(BUILD)/6_final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+
+$(BUILD)/7_fill.gds: $(BUILD)/fill_gds.stamp $(BUILD)/6_final.gds
+	$(FILL_GDS_MERGE) > $(BUILD)/7_gds.log 2>&1 || { tail -20 $(BUILD)/7_gds.log; exit 1; }
+	PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) scripts/fill_gds.py $(BUILD)/7_fill_streamed.gds -o $@ | tee -a $(BUILD)/7_gds.log
+	rm $(BUILD)/7_fill_streamed.gds
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  vias = sum(1 for cell in layout.each_cell() if cell.name.startswith("VIA_")); \
+	  print(f"{vias} via cells in {sys.argv[1]}"); sys.exit(0 if vias else 1)' $@
+
 # Picture of the routed layout, from its DEF
-$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/final_picture.tcl
-	openroad -gui -no_splash -exit flow/final_picture.tcl > $(BUILD)/6_picture.log 2>&1
+$(BUILD)/%.png: $(BUILD)/%.odb flow/final_picture.tcl
+	FINAL_STAGE=$* openroad -gui -no_splash -exit flow/final_picture.tcl > $(BUILD)/$*_picture.log 2>&1
 
 # Slack of each result-stream port and of the integration loop, final layout
-port-slack: $(BUILD)/6_final.odb
-	$(PNR_RUN) scripts/port_slack.tcl > $(BUILD)/6_port_slack.log 2>&1 || { tail -20 $(BUILD)/6_port_slack.log; exit 1; }
-	@cat $(BUILD)/6_final_ports.txt
+port-slack: $(FINAL).odb
+	$(PNR_RUN) scripts/port_slack.tcl > $(FINAL)_port_slack.log 2>&1 || { tail -20 $(FINAL)_port_slack.log; exit 1; }
+	@cat $(FINAL)_ports.txt
 
 # Clock latency, skew, SRAM lead and port registers of the final layout
-clock-report: $(BUILD)/6_final.odb
-	$(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/6_clock_report.log 2>&1 || { tail -20 $(BUILD)/6_clock_report.log; exit 1; }
-	@cat $(BUILD)/6_final_clock_report.txt
+clock-report: $(FINAL).odb
+	CLOCK_STAGE=$(FINAL_STAGE) $(PNR_RUN) scripts/clock_report.tcl > $(FINAL)_clock_report.log 2>&1 \
+	  || { tail -20 $(FINAL)_clock_report.log; exit 1; }
+	@cat $(FINAL)_clock_report.txt
 
 # Checks on the placed design
 # The flow check fails on an unconstrained endpoint, a constraint that matches
@@ -217,8 +257,8 @@ equiv: $(BUILD)/3_place.odb
 	$(call EQUIV_RUN,$(BUILD)/equivalence,$(BUILD)/3_place.v)
 
 # The final netlist, with clock trees, repair and hold buffers and antenna cells
-equiv-final: $(BUILD)/6_final.odb
-	$(call EQUIV_RUN,$(BUILD)/equivalence_final,$(BUILD)/6_final.v)
+equiv-final: $(FINAL).odb
+	$(call EQUIV_RUN,$(BUILD)/equivalence_final$(CHECKS_TAG),$(FINAL).v)
 
 # Every supply strip of every SRAM fed by a via of its own net
 check-sram-supply: $(BUILD)/3_place.odb
@@ -308,10 +348,22 @@ signoff: layout
 	done; \
 	exit $$status
 
+# Sign-off of release 1.1: its own configuration on the filled layout, then
+# the same own checks on it, with the density report
+SIGNOFF_FILL_CHECKS := $(SIGNOFF_CHECKS) antenna-margins density-report
+
+signoff-fill: layout-fill
+	@status=0; \
+	signoff run signoff/psi_fill.toml --out build/signoff/psi_fill $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_FILL_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory FINAL_STAGE=7_fill $$check || status=1; \
+	done; \
+	exit $$status
+
 # The kit's antenna deck, read strictly: a diode counts only where it is
 # on the net below the metal in question. Any violation fails.
-antenna-strict: $(BUILD)/6_final.gds
-	PDK_ROOT=$(PDK_ROOT) python3 scripts/kit_drc.py antenna-strict --gds $(BUILD)/6_final.gds --out $(BUILD)/kit_drc
+antenna-strict: $(FINAL).gds
+	PDK_ROOT=$(PDK_ROOT) python3 scripts/kit_drc.py antenna-strict --gds $(FINAL).gds --out $(BUILD)/kit_drc$(CHECKS_TAG)
 
 antenna-strict-selftest:
 	rm -rf build/checks/kit_drc && mkdir -p build/checks/kit_drc
@@ -320,28 +372,45 @@ antenna-strict-selftest:
 	  echo "the strict antenna count passed a report with a violation"; exit 1; \
 	else echo "the strict antenna count failed the report with a violation, as it should"; fi
 
-# The kit's density deck. The block carries no fill, which the chip top adds,
-# so this is a report and not a check.
-density-report: $(BUILD)/6_final.gds
-	PDK_ROOT=$(PDK_ROOT) python3 scripts/kit_drc.py density --gds $(BUILD)/6_final.gds --out $(BUILD)/kit_drc
+# The antenna ratio that the block's wiring takes at each input of the
+# abstract. One over half the kit's limit without a diode fails.
+antenna-margins: handoff-views
+	PDK_ROOT=$(PDK_ROOT) python3 scripts/antenna_margins.py $(HANDOFF)/psi.lef --table $(HANDOFF)/antenna_margins.txt
+
+antenna-margins-selftest:
+	@mkdir -p build/checks
+	@if PDK_ROOT=$(PDK_ROOT) python3 scripts/antenna_margins.py tests/antenna/over_half.lef > build/checks/antenna_margins.log; then \
+	  echo "the antenna margin check passed an input over half the limit"; exit 1; fi; \
+	cat build/checks/antenna_margins.log; \
+	grep -q -F -f tests/antenna/over_half.expected build/checks/antenna_margins.log || { echo "the input was not named"; exit 1; }; \
+	echo "the antenna margin check failed the exposed input, as it should"
+
+# The kit's density deck. Release 1.0 carries no fill, so this is a report
+# and not a check.
+density-report: $(FINAL).gds
+	PDK_ROOT=$(PDK_ROOT) python3 scripts/kit_drc.py density --gds $(FINAL).gds --out $(BUILD)/kit_drc$(CHECKS_TAG)
 
 # Worst paths, the loop and the result-stream ports of the final layout,
 # from the sign-off reports and the flow's extracted timing
-SIGNOFF_TIMING := build/signoff/psi/timing/func
+SIGNOFF_TIMING := build/signoff/$(if $(CHECKS_TAG),psi_fill,psi)/timing/func
 paths-excerpt: port-slack
 	python3 scripts/paths_excerpt.py --setup $(SIGNOFF_TIMING)/slow_1p08V_125C/setup.rpt \
-	  --hold $(SIGNOFF_TIMING)/fast_1p32V_m40C/hold.rpt --flow-paths $(BUILD)/6_final_func_paths.txt \
-	  --ports $(BUILD)/6_final_ports.txt --run "commit $$(git describe --always --dirty)" > build/signoff/paths_excerpt.txt
-	@echo "timing excerpt in build/signoff/paths_excerpt.txt"
+	  --hold $(SIGNOFF_TIMING)/fast_1p32V_m40C/hold.rpt --flow-paths $(FINAL)_func_paths.txt \
+	  --ports $(FINAL)_ports.txt --run "commit $$(git describe --always --dirty)" > build/signoff/paths_excerpt$(CHECKS_TAG).txt
+	@echo "timing excerpt in build/signoff/paths_excerpt$(CHECKS_TAG).txt"
 
-# Release: the whole sign-off, then the command's release bars on the same build
-release: signoff
+# Releases: the whole sign-off, then the command's release bars on the same
+# build. The hand-off is release 1.1.
+release: signoff-fill
+	signoff run signoff/psi_fill.toml --release --out build/signoff/release_fill
+
+release-1.0: signoff
 	signoff run signoff/psi.toml --release --out build/signoff/release
 
-check-sram-supply-final: $(BUILD)/6_final.odb
-	CHECK_DB=$(BUILD)/6_final.odb $(PNR_RUN) flow/check_sram_supply.tcl > $(BUILD)/6_sram_supply.log 2>&1 \
-	  || { grep -E '^(FAULT|SRAM)' $(BUILD)/6_sram_supply.log | tail -5; exit 1; }
-	@tail -1 $(BUILD)/6_sram_supply.log
+check-sram-supply-final: $(FINAL).odb
+	CHECK_DB=$(FINAL).odb $(PNR_RUN) flow/check_sram_supply.tcl > $(FINAL)_sram_supply.log 2>&1 \
+	  || { grep -E '^(FAULT|SRAM)' $(FINAL)_sram_supply.log | tail -5; exit 1; }
+	@tail -1 $(FINAL)_sram_supply.log
 
 # Sign-off of the constraints and taps on the placed design
 signoff-early: $(BUILD)/3_place.odb
@@ -353,9 +422,9 @@ include tools/checks.mk
 # Planted faults
 # The sign-off command plants each in a copy of the project and its build
 # (its [[fault]] entries), and the own check named there must then fail.
-fault-sram-supply: $(BUILD)/6_final.odb
+fault-sram-supply: $(FINAL).odb
 	@mkdir -p build/checks
-	CHECK_DB=$(BUILD)/6_final.odb BROKEN_DB=$(BUILD)/6_final.odb \
+	CHECK_DB=$(FINAL).odb BROKEN_DB=$(FINAL).odb \
 	  $(PNR_RUN) tests/sram_supply/break.tcl > build/checks/sram_supply_fault.log 2>&1
 
 fault-scan-chain: $(FINAL_SCAN_DIR)/chains.f
@@ -370,7 +439,8 @@ include flow/handoff.mk
 # giving the totals
 CI_CHECKS := model-test unit-test signoff-rtl check-floorplan-selftest ci-flow equiv signoff-early \
              check-sram-supply check-sram-supply-selftest mutant-equivalence \
-             xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest antenna-strict-selftest
+             xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest antenna-strict-selftest \
+             antenna-margins-selftest
 
 ci:
 	@passed=0; failed=0; missed=""; \

@@ -1,8 +1,8 @@
 # Hand-off views for the chip top, from the final database
 # A placed database serves while the routed one is not there: make handoff-views HANDOFF_DB=build/psi/3_place.odb
-HANDOFF_DB ?= $(BUILD)/6_final.odb
-HANDOFF_GDS ?= $(BUILD)/6_final.gds
-HANDOFF := $(BUILD)/handoff
+HANDOFF_DB ?= $(FINAL).odb
+HANDOFF_GDS ?= $(FINAL).gds
+HANDOFF := $(BUILD)/handoff$(CHECKS_TAG)
 HANDOFF_SDC := $(BUILD)/handoff_model.sdc
 HANDOFF_CORNERS := slow fast typ
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/psi_$(corner).lib)
@@ -57,7 +57,7 @@ handoff: handoff-views $(HANDOFF)/psi.gds
 # Timing models against the routed timing
 # Each corner's session is loaded as its model's session is and writes the
 # design's figures in the model's terms. The SPEFs come with psi.lef.
-LIBERTY_CHECK := $(BUILD)/liberty_check
+LIBERTY_CHECK := $(BUILD)/liberty_check$(CHECKS_TAG)
 LIBERTY_CORNERS := slow fast
 LIBERTY_TIMINGS := $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_CHECK)/timing_$(corner).tsv)
 

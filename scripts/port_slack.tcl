@@ -3,18 +3,19 @@
 # extracted parasitics that the final stage wrote
 source flow/settings.tcl
 source flow/timing_report.tcl
+set stage [expr {[info exists ::env(FINAL_STAGE)] ? $::env(FINAL_STAGE) : "6_final"}]
 
 define_corners slow fast
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $results/6_final.odb
+read_db $results/$stage.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 source $rc_script
-read_corner_parasitics $results/6_final
+read_corner_parasitics $results/$stage
 
 # Every port and the loop must have a timed path with positive slack
 set misses {}
@@ -23,7 +24,7 @@ proc note_slack {name slack} {
   if {$slack eq "none" || $slack < 0} { lappend misses "$name $slack" }
 }
 
-set report [open $results/6_final_ports.txt w]
+set report [open $results/${stage}_ports.txt w]
 puts $report [format "%-16s %-4s %10s %10s" port dir setup_ns hold_ns]
 set ports {}
 foreach port [get_ports {res_*}] { lappend ports [list [get_full_name $port] $port] }
