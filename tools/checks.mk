@@ -64,15 +64,15 @@ scan-sim-selftest: $(SCAN_DIR)/chains.f
 	@if [ $$(grep -c '^SCAN FAIL' $(SCAN_DIR)/scan_sim_selftest.log) -ne 1 ]; then echo "chains other than $(SCAN_BROKEN_CHAIN) failed"; exit 1; fi
 
 # The same checks on the final netlist, for sign-off
-FINAL_NETLIST := $(BUILD)/6_final.v
-FINAL_SCAN_DIR := $(CHECKS_DIR)/scan_final
+FINAL_NETLIST := $(FINAL).v
+FINAL_SCAN_DIR := $(CHECKS_DIR)/scan_final$(CHECKS_TAG)
 
 .PHONY: xcheck-final scan-sim-final
 
-xcheck-final: $(BUILD)/6_final.odb
-	$(call SIM_CHECK,psi_xcheck_tb,tb/psi_xcheck_tb.sv $(FINAL_NETLIST) $(CELL_MODELS),$(CHECKS_DIR)/xcheck_final.log,XCHECK)
+xcheck-final: $(FINAL).odb
+	$(call SIM_CHECK,psi_xcheck_tb,tb/psi_xcheck_tb.sv $(FINAL_NETLIST) $(CELL_MODELS),$(CHECKS_DIR)/xcheck_final$(CHECKS_TAG).log,XCHECK)
 
-$(FINAL_SCAN_DIR)/chains.f: $(BUILD)/6_final.odb scripts/scan_chains.py
+$(FINAL_SCAN_DIR)/chains.f: $(FINAL).odb scripts/scan_chains.py
 	@mkdir -p $(FINAL_SCAN_DIR)
 	python3 scripts/scan_chains.py lengths $(FINAL_NETLIST) --models $(CELL_MODELS) --table $(FINAL_SCAN_DIR)/chains.txt --plusargs $@
 
