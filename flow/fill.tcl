@@ -29,9 +29,10 @@ foreach scene {slow fast} {
 # KLayout reads every LEF beside the DEF, so the abstracts go one folder down.
 file mkdir $results/7_fill_abstracts
 write_abstract_lef -bloat_occupied_layers $results/7_fill_abstracts/before.lef
+# The check fails on the inputs that need a diode, so its exit status is dropped
 catch {exec python3 scripts/antenna_margins.py $results/7_fill_abstracts/before.lef \
   --table $results/7_fill_antennas_before.txt} before_antennas
-puts $report "before $before_antennas"
+puts $report "before [regsub {\nchild process exited abnormally$} $before_antennas {}]"
 set needing [exec python3 scripts/antenna_margins.py --needing $results/7_fill_abstracts/before.lef]
 
 # Cells and nets before the edit

@@ -1,7 +1,9 @@
 # Hand-off views for the chip top, from the final database
 # A placed database serves while the routed one is not there: make handoff-views HANDOFF_DB=build/psi/3_place.odb
-HANDOFF_DB ?= $(FINAL).odb
-HANDOFF_GDS ?= $(FINAL).gds
+# The database is set here and not taken from the environment, where a make
+# for the other release may have left it.
+HANDOFF_DB := $(FINAL).odb
+HANDOFF_GDS := $(FINAL).gds
 HANDOFF := $(BUILD)/handoff$(CHECKS_TAG)
 HANDOFF_SDC := $(BUILD)/handoff_model.sdc
 HANDOFF_CORNERS := slow fast typ
