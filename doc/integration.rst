@@ -11,15 +11,17 @@ and the ports are in ``plan.rst`` and ``interface.rst``.
 Views
 -----
 
-``make handoff`` writes the views below from the final layout database into
-``build/psi/handoff/`` and checks them.
+``make FINAL_STAGE=7_fill handoff`` writes the views below from the filled
+layout database of release 1.1 into ``build/psi/handoff_7_fill/`` and checks
+them. Those of release 1.0, without fill, come from ``make handoff`` into
+``build/psi/handoff/``.
 
 ==============================================  ===========================================
 file                                            contents
 ==============================================  ===========================================
 ``psi.lef``                                     abstract: outline, pins, supply straps,
                                                 obstructions
-``psi.gds``                                     layout with the cells and SRAMs merged
+``psi.gds``                                     layout with the cells, SRAMs and fill merged
 ``psi.v``                                       netlist without supply connections or
                                                 fillers, for timing and simulation
 ``psi_pg.v``                                    netlist with ``VDD`` and ``VSS`` on every
@@ -88,17 +90,38 @@ Antennas at the pins
 ~~~~~~~~~~~~~~~~~~~~
 
 The top's router must count, at each pin, the areas that the abstract gives
-for the block's side of the net: ``ANTENNAGATEAREA`` and the partial metal
-and cut areas on every input, ``ANTENNADIFFAREA`` on every output. Only one
-input, ``scan_mode``, has a diode inside the block (``ANTENNADIFFAREA
-2.015``), so every other input is a bare gate as far as the top is
-concerned. Five scan inputs already reach a partial ratio of about 195 on
-Metal5 inside the block (``scan_en``, ``scan_in[1]``, ``scan_in[3]``,
-``scan_in[4]`` and ``scan_in[8]``), against the kit's limit of 200, so the
-top must put a diode on each of those nets or reach them through a layer
-above Metal5. No other input passes 90. Inside the block the layout passes
-the kit's antenna deck, also in its stricter reading (``make
-antenna-strict``, run 006).
+for the block's side of the net: ``ANTENNAGATEAREA``, ``ANTENNADIFFAREA`` and
+the partial metal and cut areas on every input, ``ANTENNADIFFAREA`` on every
+output. The block's own wiring takes part of the kit's cumulative ratio of
+200 (Ant.b), counted as the abstract counts it: the partial metal area of
+every layer over the gate area, summed over the layers. Release 1.1 leaves
+the top at least half of that ratio at every input. Each input whose wiring
+took more than 100 got a diode (``sg13g2_antennanp``, 2.015 um2), which
+raises the kit's limit on that net to 20,000 (Ant.e):
+
+================  ==============  ===============  ==========================
+input             ratio in 1.0    ratio in 1.1     margin left to the top
+================  ==============  ===============  ==========================
+``scan_en``       196.6           233.4, diode     19,767
+``scan_in[1]``    319.3           773.6, diode     19,226
+``scan_in[2]``    496.5           178.1, diode     19,822
+``scan_in[3]``    414.6           686.2, diode     19,314
+``scan_in[4]``    319.6           534.1, diode     19,466
+``scan_in[8]``    299.6           546.7, diode     19,453
+``scan_mode``     354.5, diode    354.5, diode     19,646
+================  ==============  ===============  ==========================
+
+The ratios of the six rerouted nets grew, because each now reaches its diode
+as well, but every one is far inside the diode's limit. These pins lie on the
+south edge under line SRAMs 4 and 5, so the nearest free row is the first one
+past the SRAMs' halo, about 223 um from the pin. Each diode sits there beside
+the net's input buffer. Every other input keeps its 1.0 wiring and takes at
+most 68.6 (``ring_rst_n``), which leaves the top at least 131 of the 200. The
+ratio and margin of every input are in ``doc/antenna_margins.txt``, written by
+``scripts/antenna_margins.py`` from the abstract of release 1.1, and ``make
+antenna-margins`` fails on any input without a diode above 100. Inside the
+block the layout passes the kit's antenna deck, also in its stricter reading
+(``make antenna-strict``).
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -118,9 +141,10 @@ ports            registers  x (um)              y (um)
 ===============  =========  ==================  ===================
 
 The farthest ``pix_*`` registers lie up to 550 um from the west edge. The
-input budget of 3.90 ns leaves them their wire. The ``pix_*`` and ``res_*``
-registers sit within 69 ps of the mean clock arrival (``make clock-report``,
-run 005); the ring ports, in their 50 ns clock, are not part of that report.
+input budget of 3.90 ns leaves them their wire. The ECO of release 1.1
+moved none of them. The ``pix_*`` and ``res_*`` registers sit within 58 ps
+of the mean clock arrival in release 1.1 (``make FINAL_STAGE=7_fill
+clock-report``) and within 69 ps in release 1.0 (run 005); the ring ports, in their 50 ns clock, are not part of that report.
 
 Power
 -----
@@ -180,31 +204,53 @@ outlines. TopMetal1 carries only the supply straps.
 Fill
 ----
 
-The block's GDS holds no fill, so the chip top's fill must cover the block's
-outline too. The abstract obstructs Metal1 to TopMetal1 for routing only, so
-a fill step that works on the merged GDS must not skip the block. Without
-fill the block stays below the kit's minimum densities (``make
-density-report``, run 006):
+Release 1.1 arrives filled. The chip top's fill must keep out of the
+block's outline on every layer but TopMetal2, the front-end layers included,
+and the top's own TopMetal2 straps and fill are what bring that layer to the
+kit's density. The abstract obstructs Metal1 to TopMetal1 over the whole
+die. With the block filled the kit's density deck passes inside the outline
+on every layer but TopMetal2, which the block leaves empty (``make
+density-report``, run 009):
 
-==========  =========  ===========
-layer       density    kit's range
-==========  =========  ===========
-Activ       30.8%      35 to 55%
-GatPoly     23.0%      at least 15%
-Metal1      25.3%      35 to 60%
-Metal2      16.2%      35 to 60%
-Metal3      18.2%      35 to 60%
-Metal4      19.1%      35 to 60%
-Metal5      10.2%      35 to 60%
-TopMetal1   10.5%      25 to 70%
-TopMetal2   0%         25 to 70%
-==========  =========  ===========
+==========  ===========  ===========  ============
+layer       1.0          1.1          kit's range
+==========  ===========  ===========  ============
+Activ       30.8%        38.0%        35 to 55%
+GatPoly     23.0%        22.8%        at least 15%
+Metal1      25.3%        41.9%        35 to 60%
+Metal2      16.2%        38.5%        35 to 60%
+Metal3      18.2%        39.8%        35 to 60%
+Metal4      19.1%        45.6%        35 to 60%
+Metal5      10.2%        49.6%        35 to 60%
+TopMetal1   10.5%        40.2%        25 to 70%
+TopMetal2   0%           0%           25 to 70%
+==========  ===========  ===========  ============
 
-The layout also passes the kit's antenna deck in its stricter reading, in
-which a diode counts only where it sits on the net below the metal in
-question (``make antenna-strict``). That covers the block's own nets. The
-top's wires to the block's input pins are not in the block's GDS, so their
-antenna ratio is for the top to check.
+The local windows of 800 um pass on every layer too. The fill is made of
+three parts:
+
+* Metal fill on Metal1 to Metal5 and TopMetal1, in the layout database and
+  the GDS (datatype 22). Squares of 5 um and smaller keep 1.0 um from every
+  other shape on Metal2 to Metal5, rectangles on Metal1 keep 0.6 um, and
+  TopMetal1 fill keeps 4.9 um. Fill stays inside the core, so the ring
+  between the core and the die edge, where the pins are, holds none. The
+  SRAMs get none on Metal1 to Metal4, the layers that their datasheet says
+  they use, and are filled on Metal5 and TopMetal1 above.
+* Decap cells (``sg13g2_decap_4``) in place of 64,914 ``sg13g2_fill_8``
+  filler cells, two for each, wherever both neighbours are filler cells.
+  They add Activ and Metal1, and decouple the supply. Next to a
+  logic cell a decap's Metal1 can break the kit's Metal1 spacing, so none
+  stands there.
+* Activ fill (datatype 22) in the GDS alone, in tiles of 4.6 and 2 um
+  outside every cell, mostly in the SRAMs' halos and in the ring outside
+  the core. It keeps the kit's spacing to NWell, Activ, GatPoly and Cont.
+
+GatPoly meets its minimum without fill. The block's timing views include
+the metal fill: the layout's extraction, which writes the SPEFs and from
+which the Liberty models are made, counts each fill shape as capacitance to
+ground. The fill lowered the worst setup slack at the slow corner by
+0.03 ns and the worst hold slack at the fast corner by 0.003 ns, and no
+result-stream port lost more than 0.02 ns (run 009).
 
 Clocks
 ------
@@ -228,42 +274,48 @@ range from each timing model.
 ==============  ======================  ======================  ======================
 clock           slow                    typical                 fast
 ==============  ======================  ======================  ======================
-``clk``         1.257 to 2.284 ns       0.793 to 1.478 ns       0.526 to 0.994 ns
-``ring_clk``    0.801 to 1.437 ns       0.511 to 0.956 ns       0.343 to 0.661 ns
+``clk``         1.315 to 2.353 ns       0.831 to 1.520 ns       0.550 to 1.019 ns
+``ring_clk``    0.809 to 1.447 ns       0.516 to 0.961 ns       0.346 to 0.664 ns
 ==============  ======================  ======================  ======================
 
-The ranges are the models' shortest and longest clock-tree paths in run 005,
-taken over the whole clock-transition axis of their tables, which runs from
-0 to 2.5 ns. The low end at the slow corner is the clock pin of line SRAM 5,
-which like every SRAM clock pin runs about 0.3 ns ahead of its read
-registers on purpose. The high end is the latest register at a clock
-transition of 2.5 ns, which slows the first tree stage by about 0.5 ns and
-which no top will drive. At a realistic clock transition the registers of
-``clk`` span much less (model session, no input driver, no derates):
+The ranges are the shortest and longest clock-tree paths of the release 1.1
+models, taken over the whole clock-transition axis of their tables, which
+runs from 0 to 2.5 ns. The fill made the tree about 0.06 ns slower at the
+slow corner than in release 1.0 (1.257 to 2.284 ns for ``clk``). The low end
+at the slow corner is the clock pin of line SRAM 5, which like every SRAM
+clock pin runs about 0.3 ns ahead of its read registers on purpose. The high
+end is the latest register at a clock transition of 2.5 ns, which slows the
+first tree stage by about 0.5 ns and which no top will drive. At a clock
+transition of 0 the registers of ``clk`` span much less (the model's
+constraints, without an input driver or derates, one corner at a time):
 
-======  ======================  =====  ===============  ==============================
-corner  registers (ns)          skew   SRAM clock pins  model at 0 and at 0.05 ns
-======  ======================  =====  ===============  ==============================
-slow    1.515, 1.617, 1.794     0.279  1.260 to 1.355   1.260 to 1.794, 1.289 to 1.823
-fast    0.628, 0.672, 0.732     0.104  0.528 to 0.557   0.528 to 0.732, 0.547 to 0.752
-======  ======================  =====  ===============  ==============================
+======  ======================  =====  ===============
+corner  registers (ns)          skew   SRAM clock pins
+======  ======================  =====  ===============
+slow    1.587, 1.678, 1.862     0.275  1.323 to 1.419
+fast    0.653, 0.694, 0.756     0.103  0.553 to 0.581
+======  ======================  =====  ===============
 
-The register figures are the earliest, the mean and the latest arrival.
+The register figures are the earliest, the mean and the latest arrival,
+from ``scripts/clock_report.tcl`` run on the filled database with the
+model's constraints. The same run on the 1.0 database gives the 1.0 figures
+(1.515, 1.617 and 1.794 ns at the slow corner).
 
-The top balances its clock against the mean register arrival, 1.62 ns at
-the slow corner and 0.67 ns at the fast one at a clock transition of 0, plus
-about 0.03 and 0.02 ns at 0.05 ns. The port budgets count from that mean
-too. With the sign-off constraints, whose ``sg13g2_buf_4`` drives the clock
-port, the mean is 1.689 ns and 0.697 ns. Neither end of the model's range,
-nor their midpoint, is the figure to balance against. The setup, hold and
-clock-to-output arcs already hold the block's latency, so the top's timing
-needs no insertion figure, only its clock tree builder does.
+The top balances its clock against the mean register arrival, 1.68 ns at
+the slow corner and 0.69 ns at the fast one at a clock transition of 0. In
+release 1.0 a transition of 0.05 ns added about 0.03 and 0.02 ns. The port
+budgets count from that mean too. With the sign-off constraints, whose
+``sg13g2_buf_4`` drives the clock port, the mean is 1.751 ns and 0.719 ns
+(``make FINAL_STAGE=7_fill clock-report``). Neither end of the model's
+range, nor their midpoint, is the figure to balance against. The setup,
+hold and clock-to-output arcs already hold the block's latency, so the top's
+timing needs no insertion figure, only its clock tree builder does.
 
 ``make liberty-check`` compares every arc of the slow and fast models with
 the routed database's own timing in the same session set-up, and fails
-beyond the larger of 10 ps and 1%. In run 006 the largest difference was
-4.3 ps (setup of ``ring_in_data[13]``, model above design), over 1,468
-arcs. The arcs carry no clock uncertainty and no port budget. ``rst_n`` and
+beyond the larger of 10 ps and 1%. On release 1.1 the largest difference
+was 3.8 ps (setup of ``ring_in_data[13]``, model above design), over 1,468
+arcs, and 4.3 ps on release 1.0 (run 006). The arcs carry no clock uncertainty and no port budget. ``rst_n`` and
 ``ring_rst_n`` appear as a recovery check at their synchronizers, with no
 hold arc. Inside the block their wire is bounded by ``set_max_delay
 -ignore_clock_latency``, which a model cannot hold, so the top must apply
@@ -343,6 +395,11 @@ Figures that rest on estimates
 * Parasitics: the kit's extraction rules are nominal, and the slow and fast
   corners scale them by 1.12 and 0.88 rather than using rule sets of their
   own.
+* Fill: the layout's extraction counts each fill shape as capacitance to
+  ground, which is no less than the floating fill gives. The sign-off
+  command's own extraction does not see the fill at all, so its slack is
+  that of the layout without fill, and the fill's effect rests on the
+  layout's extraction (runs 008 and 009).
 * Power (25.8 mW) and the static drop: the activity comes from the
   ``test=workload`` bench run without cell delays, so glitch power is left
   out, and the drop is static.
@@ -367,8 +424,11 @@ Checks
 * the pin list written from the database equals ``doc/pin_order.txt``.
 
 ``make liberty-check`` holds the models to the routed timing (see Clocks),
-and ``make signoff`` runs both, together with the equivalence of the final
-netlist with the RTL. The sign-off command plants a fault for the hand-off
+``make antenna-margins`` holds every input of the abstract to half the kit's
+antenna ratio (see Antennas at the pins), and ``make signoff-fill`` runs them
+on release 1.1, together with the equivalence of the final netlist with the
+RTL and the density deck. The sign-off command plants a fault for the hand-off
 and the Liberty checks in a copy of the project on every whole run, so each
-is seen to fail (``[[fault]]`` in ``signoff/psi.toml``). The equivalence
+is seen to fail (``[[fault]]`` in ``signoff/psi.toml`` and
+``signoff/psi_fill.toml``, which adds one for the antenna margins). The equivalence
 check has no planted fault of its own.

@@ -20,6 +20,8 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 005  e06310d  sign-off (PASS)  +1.49   0.00    +0.078    0         0      32,212      621,828     +1.52
 006  d24fde7  sign-off (PASS)  +1.49   0.00    +0.078    0         0      32,212      621,828     +1.52
 007  205d09e  release (PASS)   +1.49   0.00    +0.078    0         0      32,212      621,828     +1.52
+008  7512e8c  1.1 sign-off     +1.49   0.00    +0.078    0         1      32,212      621,860     +1.49
+009  bfc85f6  1.1 release      +1.49   0.00    +0.078    0         1      32,212      621,860     +1.49
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -44,6 +46,18 @@ Records
 * ``007-release.rst``: release 1.0, ``make release`` from a clean checkout,
   with the sign-off and release verdicts, the planted faults and the
   hand-off views.
+* ``008-release-1.1.rst``: the ECO of release 1.1 on the 1.0 database
+  (input diodes, decap cells, metal and Activ fill), its first whole
+  sign-off in the working tree (run 008, which timed the hand-off views of
+  1.0 by mistake) and ``make release`` from a clean checkout (run 009):
+  densities, antenna ratios and timing before and after the fill, the
+  frozen check, and the verdicts. ``009-signoff-excerpt.txt``,
+  ``009-paths.txt`` and ``009-fill-timing.txt`` hold its reports.
 
-``signoff.csv`` holds the main figures of run 005, written by the sign-off
-command's ``--record``; the check ``record`` holds later runs to them.
+In rows 008 and 009 the WNS and hold are the sign-off's, whose extraction
+does not see the fill; the loop slack is the flow's, with the fill. DRC
+counts the kit's TM2.c, the chip top's layer.
+
+``signoff.csv`` holds the main figures of run 005 for ``psi`` and of run 008
+for ``psi_fill``, written by the sign-off command's ``--record``. The check
+``record`` holds later runs to them.

@@ -10,139 +10,116 @@ configured over a 20 MHz register ring.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of the release run 007 (commit 205d09e, the layout of run
-005), drawn by `flow/final_picture.tcl`:
-six line SRAMs in three tiers in the west, the previous-row SRAM upright in
-the east.*
+*Routed layout of release 1.0 (commit 205d09e, run 007), drawn by
+`flow/final_picture.tcl`: six line SRAMs in three tiers in the west, the
+previous-row SRAM upright in the east. Release 1.1 is this layout with
+diodes, decap cells and fill, which the picture does not show.*
 
 ## Status
 
-**Released as 1.0 and signed off.** `make release` from a clean checkout of
-commit 205d09e (run 007) gave `SIGNOFF PASS psi: 31 passed` both for the
-whole sign-off and for `signoff run --release`, with no sign-off check open. Every
-own check on the final layout passes. The floorplan, SRAM supply, scan,
-four-state reset, port-slack, hand-off and Liberty checks are each shown
-failing on a fault that the sign-off command plants in a copy of the
-project (seven `[[fault]]` entries). The layout is that of run 005 (commit e06310d, same
-final DEF in runs 005, 006 and 007), whose figures were recorded and which
-`record` holds the later runs to.
+**The hand-off is release 1.1, commit bfc85f6 (run 009).** It is the
+routed database of release 1.0 after one ECO stage (`flow/fill.tcl`): a
+diode beside the input buffer of each of the six scan inputs whose own
+wiring took more than half of the kit's antenna ratio, decap cells in place
+of filler cells, metal fill on Metal1 to Metal5 and TopMetal1, and Activ
+fill in the GDS. `make release` from a clean checkout of that commit gave,
+for the whole sign-off of its own configuration (`signoff/psi_fill.toml`),
+`SIGNOFF OPEN psi_fill: 31 passed; open: drc`, and for `signoff run --release` on the same build,
+`SIGNOFF FAIL psi_fill: 31 passed; failed: drc`, because the release bars allow nothing open. The one open item is the kit's TopMetal2 density
+(TM2.c, 0% against 25%): TopMetal2 belongs to the chip top (specification,
+Layers), so the block draws nothing on it, and the row in
+[signoff/pending](signoff/pending) says so. **Release 1.1 is therefore not
+signed off by the release bars while that row stands.** Every other check
+of the command passed, with the kit's extra DRC rules, and so did every own
+check on the filled layout.
 
+**Release 1.0, commit 205d09e (run 007),** has no fill and still passes its
+own configuration (`signoff/psi.toml`) with `SIGNOFF PASS psi: 31 passed`,
+also at the release bars. It is below the kit's densities and leaves six scan
+inputs less than half of the kit's antenna ratio, which is why it is not
+the hand-off.
+
+- **Timing with the fill:** the sign-off command's extraction does not see
+  fill: it wrote the same parasitics with the fill and with it deleted. Its
+  slack (+1.493 ns setup, +0.078 ns hold) is therefore that of the layout
+  without fill. The flow's extraction sees the fill as capacitance to ground
+  (6.6% more capacitance in all), and with it the worst setup slack at the
+  slow corner fell by 0.03 ns and the worst hold slack at the fast corner by
+  0.003 ns. Every result-stream port and the loop stay positive with it
+  (`make FINAL_STAGE=7_fill port-slack`), and the hand-off views are made
+  from that extraction. See [runs/008-release-1.1.rst](runs/008-release-1.1.rst), which records runs 008 and 009.
+- **Frozen:** against the 1.0 database the check keeps the logic, the pins
+  and their order, the outline and the clock tree unchanged; only the six
+  diode nets were routed again.
 - **Mutants:** 26 of 30 caught (the bar) and 19 of 20 in control. The
   survivors are two equivalent square-root mutants that the command's proof
   leaves undecided (`make mutant-equivalence` shows them equivalent) and
   three registers without reset whose reset value no port can show
   ([runs/005-closure.rst](runs/005-closure.rst)).
-- **Routing and hold:** global routing ends without overflow, and a hold
-  ECO on the routed database keeps at least 0.05 ns at the fast corner.
-- **Size:** held by the command's ceiling of 64,000 cells and by our own
-  count at synthesis (32,212 cells, see the plan's Size section).
-
-**Open.** The block carries no fill and is below the kit's minimum
-densities (Activ 30.8%, Metal1 to Metal5 10 to 25%). The fill is the chip
-top's ([doc/integration.rst](doc/integration.rst), `make density-report`).
-It stands as a row of the project's own in
-[signoff/pending](signoff/pending), added after run 007; `signoff run
---release` on the release build with that row gave the same `SIGNOFF PASS
-psi: 31 passed`. The sign-off DRC does not judge density, and the release run's DRC leaves
-out the kit's extra rules, which the `make signoff` run before it passed.
-Every run is in [runs/](runs/).
 
 **RTL freeze.** The RTL is frozen at commit e2541a6 (no RTL change since).
 The outline frozen with it is a die of 2,509.92 x 1,254.96 um (2:1), which
 `scripts/outline.tcl` derives from the measured cell and SRAM area at 53%
 utilization, and which the locked limits now hold as a goal.
 
-| target | specification | measured (run 005 layout, held by runs 006 and 007) | source |
+| target | specification | release 1.1 (run 009) | source |
 |---|---|---|---|
-| setup, slow corner, 8.70 ns | met | +1.493 ns (func), +7.380 ns (shift) | sign-off |
-| hold, fast and slow corner | met | +0.090 ns func and +0.078 ns shift at fast, +0.232 ns at slow | sign-off |
-| integration loop, no exception | met | +1.52 ns setup at slow | `make port-slack`, [runs/005-paths.txt](runs/005-paths.txt) |
-| result stream, no exception | met | outputs +1.99 ns worst, `res_ready` +1.52 ns | `make port-slack`, [runs/005-paths.txt](runs/005-paths.txt) |
+| setup, slow corner, 8.70 ns | met | +1.493 ns func (sign-off, no fill seen), +1.383 ns with fill (flow); +7.359 ns shift with fill | sign-off, `build/psi/7_fill.txt` |
+| hold, fast and slow corner | met | +0.078 ns at fast (sign-off), +0.101 ns func and +0.071 ns shift at fast with fill (flow) | sign-off, flow |
+| integration loop, no exception | met | +1.49 ns setup at slow with fill (+1.52 ns in 1.0) | `make FINAL_STAGE=7_fill port-slack` |
+| result stream, no exception | met | outputs +1.97 ns worst, `res_ready` +1.51 ns, with fill | `make FINAL_STAGE=7_fill port-slack` |
 | throughput, 2,048-pixel lines | at most 2,100 cycles | 2,076 cycles | bench `test=workload` |
 | size | about 32,000 cells | 32,212 at 1,024 seed entries | synthesis, sign-off |
-| outline | 2:1 at 53%, at most 3,149,850 um2 | 2,509.92 x 1,254.96 um, 54.5% after routing | sign-off goal |
-| port registers near the mean clock arrival | 300 ps | 69 ps worst | `make clock-report` |
-| static IR drop | 3% per rail in total, the block's share 0.5% | 0.068% in the block (feeds at modelled TopMetal2 straps every 300 um) | sign-off |
-| DRC, LVS, antennas | clean | clean, 0 router violations; 0 in the strict antenna reading | sign-off, `make antenna-strict` |
-| density of the kit's deck | kit's minimums, with the top's fill | below the minimums without fill (open, the top's fill) | `make density-report` |
+| outline | 2:1 at 53%, at most 3,149,850 um2 | 2,509.92 x 1,254.96 um | sign-off goal |
+| port registers near the mean clock arrival | 300 ps | 58 ps worst | `make FINAL_STAGE=7_fill clock-report` |
+| static IR drop | 3% per rail in total, the block's share 0.5% | 0.068% (feeds at modelled TopMetal2 straps every 300 um) | sign-off |
+| DRC, LVS, antennas | clean | clean with the kit's extra rules but TM2.c (pending, the top's layer); 0 in the strict antenna reading | sign-off, `make antenna-strict` |
+| density of the kit's deck | kit's ranges | every layer in range but TopMetal2 (0%, the top's) | sign-off, `make density-report` |
+| antenna margin at every input | half the kit's ratio left to the top | at least 131 of 200 without a diode, 19,226 of 20,000 with one | `make antenna-margins` |
 | final netlist against the RTL | equivalent | equivalent (`scan_en` at 0) | `make equiv-final` |
-| global routing | no overflow | 0 congested gcells | `build/psi/5_1_congestion.txt`, [runs/005-closure.rst](runs/005-closure.rst) |
 | mutants | 26 of 30 | 26 of 30, 19 of 20 in control | sign-off |
 
-The figures are those of run 005, from the sign-off report and the project's
-own checks. The strict antenna, density and final-netlist equivalence rows
-come from runs 006 and 007 on the same layout. The worst paths are in
-[runs/005-paths.txt](runs/005-paths.txt). The slack of every result-stream
-port and of the integration loop on that run's routed database (commit
-e06310d, `make port-slack`, extracted parasitics, no timing exception), copied
-from runs/005-paths.txt:
+The worst paths, the loop and every result-stream port before and after
+the fill are in [runs/009-fill-timing.txt](runs/009-fill-timing.txt), and the
+sign-off's own worst paths in [runs/009-paths.txt](runs/009-paths.txt). The
+per-port slack of release 1.0 is in [runs/005-paths.txt](runs/005-paths.txt).
 
-<details><summary>Result-stream ports and the loop</summary>
+## Releases
 
-| port | dir | setup at slow, ns | hold at fast, ns |
-|---|---|---|---|
-| `res_albedo[0]` | out | +2.10 | +0.13 |
-| `res_albedo[1]` | out | +2.06 | +0.14 |
-| `res_albedo[2]` | out | +2.09 | +0.13 |
-| `res_albedo[3]` | out | +2.08 | +0.13 |
-| `res_albedo[4]` | out | +2.07 | +0.13 |
-| `res_albedo[5]` | out | +2.08 | +0.13 |
-| `res_albedo[6]` | out | +2.10 | +0.13 |
-| `res_albedo[7]` | out | +2.08 | +0.13 |
-| `res_albedo[8]` | out | +2.00 | +0.17 |
-| `res_albedo[9]` | out | +2.08 | +0.13 |
-| `res_albedo[10]` | out | +2.07 | +0.14 |
-| `res_albedo[11]` | out | +1.99 | +0.17 |
-| `res_height[0]` | out | +2.08 | +0.13 |
-| `res_height[1]` | out | +2.00 | +0.17 |
-| `res_height[2]` | out | +2.09 | +0.13 |
-| `res_height[3]` | out | +2.07 | +0.14 |
-| `res_height[4]` | out | +2.06 | +0.14 |
-| `res_height[5]` | out | +2.08 | +0.13 |
-| `res_height[6]` | out | +2.09 | +0.13 |
-| `res_height[7]` | out | +2.06 | +0.14 |
-| `res_height[8]` | out | +2.06 | +0.14 |
-| `res_height[9]` | out | +2.07 | +0.14 |
-| `res_height[10]` | out | +1.99 | +0.17 |
-| `res_height[11]` | out | +2.06 | +0.14 |
-| `res_height[12]` | out | +2.08 | +0.13 |
-| `res_height[13]` | out | +2.08 | +0.13 |
-| `res_height[14]` | out | +2.08 | +0.13 |
-| `res_height[15]` | out | +2.08 | +0.13 |
-| `res_last` | out | +1.99 | +0.17 |
-| `res_ready` | in | +1.52 | +0.17 |
-| `res_valid` | out | +2.01 | +0.15 |
-| integration loop (`u_integrator.height`) |  | +1.52 | +0.33 |
+| release | commit | run | verdict | what it is |
+|---|---|---|---|---|
+| 1.1 (hand-off) | bfc85f6 | 009 | `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`; `FAIL` at the release bars for that row | 1.0 with input diodes, decap cells and fill, by ECO |
+| 1.0 | 205d09e | 007 | `SIGNOFF PASS psi: 31 passed`, also at the release bars | without fill |
 
-</details>
+Both are named by their commits. `make release` builds release 1.1 from a
+clean checkout: the 1.0 layout, the ECO stage, the GDS with fill, the whole
+sign-off of `signoff/psi_fill.toml`, the own checks on the filled layout,
+then `signoff run --release`. `make release-1.0` does the same for 1.0.
 
-## Release 1.0
+The views for the chip top are built from the filled database with:
 
-Release 1.0 is commit 205d09e, tagged `v1.0`, and its release run is run 007
-([runs/007-release.rst](runs/007-release.rst)). Both the whole sign-off and
-the release bars gave `SIGNOFF PASS psi: 31 passed`. The figures above are
-the recorded ones of run 005 on the same layout. The commits after 205d09e
-change only the records, this README and log excerpts.
+    make layout-fill
+    make FINAL_STAGE=7_fill handoff
 
-The views for the chip top are built from the final routed database with:
-
-    make layout handoff
-
-They land in `build/psi/handoff/` and are checked against the RTL and the
-pin order on the way:
-- GDS and LEF;
+They land in `build/psi/handoff_7_fill/` and are checked against the RTL
+and the pin order on the way:
+- GDS with fill, and LEF;
 - the netlist without and with supplies;
 - Liberty at the slow, typical and fast corners, each from its own session;
-- SPEF per corner;
+- SPEF per corner, with the fill;
 - the functional and the scan-shift SDC;
 - the pin list.
 
-`make liberty-check` then holds the models to the routed timing.
+`make FINAL_STAGE=7_fill liberty-check` then holds the models to the routed
+timing with the fill, and `make FINAL_STAGE=7_fill antenna-margins` holds
+every input of the abstract to half the kit's antenna ratio.
 [doc/integration.rst](doc/integration.rst) says what the top must do with
 each view:
+- the fill, which the top must keep out of the outline on every layer but
+  TopMetal2;
 - the static-drop share and the feed points;
 - the clock insertion delays and the figure to balance against;
-- the antenna areas at the pins;
+- the antenna areas and margins at the pins;
 - the resets and the scan hookup;
 - the port budgets.
 
@@ -180,20 +157,28 @@ netlist with the RTL, the early sign-off of the placed DEF, the floorplan,
 SRAM supply, reset and scan checks with their self-tests, the self-test of
 the strict antenna count, the exhaustive
 square-root check of the undecided mutants, and ends with a
-line `N passed, N failed`. From a clean clone it takes about 4 minutes.
+line `N passed, N failed`. It also runs the self-test of the antenna
+margin check. From a clean clone it takes about 4 minutes.
 
 Other targets:
 
 | target | what it builds |
 |---|---|
 | `make place` | the placed database, `build/psi/3_place.odb` |
-| `make layout` | clock trees, routing, the hold ECO, the final database, GDS and picture |
-| `make signoff` | the layout, the whole sign-off command, then the own checks on the final layout and the timing excerpt `build/signoff/paths_excerpt.txt` (about 30 minutes) |
-| `make antenna-strict` | the kit's antenna deck in its stricter reading on the final GDS (about 9 minutes; also run by `make signoff`) |
-| `make density-report` | the kit's density deck on the final GDS, a report since the block carries no fill (about 8 minutes) |
-| `make release` | `make signoff`, then `signoff run --release` on the same build (about 40 minutes) |
+| `make layout` | clock trees, routing, the hold ECO, the final 1.0 database, GDS and picture |
+| `make layout-fill` | the ECO stage of release 1.1 on that database, `build/psi/7_fill.odb`, and its GDS with fill |
+| `make signoff` | the 1.0 layout, the whole sign-off command on `signoff/psi.toml`, then the own checks on the final layout and the timing excerpt `build/signoff/paths_excerpt.txt` (about 30 minutes) |
+| `make signoff-fill` | the same for release 1.1 on `signoff/psi_fill.toml`, with the antenna margin and density checks (about 45 minutes) |
+| `make release` | `make signoff-fill`, then `signoff run --release` on the same build |
+| `make release-1.0` | `make signoff`, then `signoff run --release` on `signoff/psi.toml` |
+| `make antenna-strict` | the kit's antenna deck in its stricter reading on the final GDS (about 9 minutes; also run by the sign-off targets) |
+| `make density-report` | the kit's density deck on the final GDS, a report (about 8 minutes) |
 | `make liberty-check` | the slow and fast timing models against the routed timing |
-| `make handoff` | the views for the chip top in `build/psi/handoff/` (GDS, LEF, netlists, Liberty per corner, SPEF, SDC, pin order) |
+| `make handoff` | the views for the chip top (GDS, LEF, netlists, Liberty per corner, SPEF, SDC, pin order) |
+
+The own checks, the hand-off and the reports read the 1.0 database unless
+`FINAL_STAGE=7_fill` is given, and then write into folders of their own
+(`build/psi/handoff_7_fill/` and so on).
 
 `build/` is not committed; a stage is rebuilt when the content of its inputs
 changes, not their dates.
