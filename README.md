@@ -24,14 +24,16 @@ wiring took more than half of the kit's antenna ratio, decap cells in place
 of filler cells, metal fill on Metal1 to Metal5 and TopMetal1, and Activ
 fill in the GDS. `make release` from a clean checkout of that commit gave,
 for the whole sign-off of its own configuration (`signoff/psi_fill.toml`),
-`SIGNOFF OPEN psi_fill: 31 passed; open: drc`, and for `signoff run --release` on the same build,
-`SIGNOFF FAIL psi_fill: 31 passed; failed: drc`, because the release bars allow nothing open. The one open item is the kit's TopMetal2 density
-(TM2.c, 0% against 25%): TopMetal2 belongs to the chip top (specification,
+`SIGNOFF OPEN psi_fill: 31 passed; open: drc`, and for `signoff run
+--release` on the same build `SIGNOFF FAIL psi_fill: 31 passed; failed:
+drc`, because the release bars allow nothing open. The one open item is the
+kit's TopMetal2 density (TM2.c, 0% against 25%): TopMetal2 belongs to the chip top (specification,
 Layers), so the block draws nothing on it, and the row in
 [signoff/pending](signoff/pending) says so. **Release 1.1 is therefore not
 signed off by the release bars while that row stands.** Every other check
 of the command passed, with the kit's extra DRC rules, and so did every own
-check on the filled layout.
+check on the filled layout. The commits after bfc85f6 change only the
+records, the documents and the log excerpts.
 
 **Release 1.0, commit 205d09e (run 007),** has no fill and still passes its
 own configuration (`signoff/psi.toml`) with `SIGNOFF PASS psi: 31 passed`,
@@ -47,10 +49,12 @@ the hand-off.
   slow corner fell by 0.03 ns and the worst hold slack at the fast corner by
   0.003 ns. Every result-stream port and the loop stay positive with it
   (`make FINAL_STAGE=7_fill port-slack`), and the hand-off views are made
-  from that extraction. See [runs/008-release-1.1.rst](runs/008-release-1.1.rst), which records runs 008 and 009.
-- **Frozen:** against the 1.0 database the check keeps the logic, the pins
-  and their order, the outline and the clock tree unchanged; only the six
-  diode nets were routed again.
+  from that extraction. See [runs/008-release-1.1.rst](runs/008-release-1.1.rst),
+  which records runs 008 and 009.
+- **Frozen:** against the 1.0 database the check finds the logic, the pins
+  and their order, the outline and the clock tree unchanged. It counts 7
+  nets rerouted, where a comparison of the two DEFs finds only the six diode
+  nets changed; the seventh was not identified.
 - **Mutants:** 26 of 30 caught (the bar) and 19 of 20 in control. The
   survivors are two equivalent square-root mutants that the command's proof
   leaves undecided (`make mutant-equivalence` shows them equivalent) and
