@@ -120,6 +120,7 @@ figure (flow, extracted)            1.0          1.1
 ==================================  ===========  ===========
 worst setup, func, slow             +1.413 ns    +1.383 ns
 worst hold, func, fast              +0.104 ns    +0.101 ns
+worst hold, func, slow              +0.279 ns    +0.270 ns
 worst setup, shift, slow            +7.389 ns    +7.359 ns
 worst hold, shift, fast             +0.072 ns    +0.071 ns
 integration loop, setup, slow       +1.52 ns     +1.49 ns

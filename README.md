@@ -68,8 +68,8 @@ utilization, and which the locked limits now hold as a goal.
 
 | target | specification | release 1.1 (run 009) | source |
 |---|---|---|---|
-| setup, slow corner, 8.70 ns | met | +1.493 ns func (sign-off, no fill seen), +1.383 ns with fill (flow); +7.359 ns shift with fill | sign-off, `build/psi/7_fill.txt` |
-| hold, fast and slow corner | met | +0.078 ns at fast (sign-off), +0.101 ns func and +0.071 ns shift at fast with fill (flow) | sign-off, flow |
+| setup, slow corner, 8.70 ns | met | +1.493 ns func (sign-off, no fill seen); with fill +1.383 ns func and +7.359 ns shift (flow) | sign-off, [runs/008-release-1.1.rst](runs/008-release-1.1.rst) |
+| hold, fast and slow corner | met | +0.078 ns at fast (sign-off, no fill seen); with fill +0.101 ns func and +0.071 ns shift at fast, +0.270 ns func at slow (flow) | sign-off, [runs/008-release-1.1.rst](runs/008-release-1.1.rst) |
 | integration loop, no exception | met | +1.49 ns setup at slow with fill (+1.52 ns in 1.0) | `make FINAL_STAGE=7_fill port-slack` |
 | result stream, no exception | met | outputs +1.97 ns worst, `res_ready` +1.51 ns, with fill | `make FINAL_STAGE=7_fill port-slack` |
 | throughput, 2,048-pixel lines | at most 2,100 cycles | 2,076 cycles | bench `test=workload` |
@@ -81,6 +81,7 @@ utilization, and which the locked limits now hold as a goal.
 | density of the kit's deck | kit's ranges | every layer in range but TopMetal2 (0%, the top's) | sign-off, `make density-report` |
 | antenna margin at every input | half the kit's ratio left to the top | at least 131 of 200 without a diode, 19,226 of 20,000 with one | `make antenna-margins` |
 | final netlist against the RTL | equivalent | equivalent (`scan_en` at 0) | `make equiv-final` |
+| global routing | no overflow | 0 congested gcells (1.0 route stage; the ECO routed six nets incrementally with 0 violations) | [runs/005-closure.rst](runs/005-closure.rst), [runs/008-release-1.1.rst](runs/008-release-1.1.rst) |
 | mutants | 26 of 30 | 26 of 30, 19 of 20 in control | sign-off |
 
 The worst paths, the loop and every result-stream port before and after
