@@ -1,9 +1,18 @@
 # Imager: synthesis, layout to GDS, and their checks
 DESIGN_TOP := psi
-BUILD := build/$(DESIGN_TOP)
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC_FUNC := constraints/psi_func.sdc
-SDC_SHIFT := constraints/psi_shift.sdc
+
+# Speed grades: psi is the 115 MHz grade of releases 1.0 and 1.1, psi140
+# the 140 MHz grade. Each has its own constraints and build folder, and a
+# grade other than psi its own layout settings in flow/GRADE.tcl.
+GRADE ?= psi
+BUILD := build/$(GRADE)
+GRADE_TAG := $(if $(filter psi,$(GRADE)),,_$(GRADE))
+GRADE_SETTINGS := $(if $(GRADE_TAG),flow/$(GRADE).tcl doc/pin_order.txt)
+SDC_FUNC := constraints/$(GRADE)_func.sdc
+SDC_SHIFT := constraints/$(GRADE)_shift.sdc
+DESIGN_JSON := $(if $(GRADE_TAG),designs/$(GRADE).json,design.json)
+export GRADE
 
 # Runs use four threads, so that results repeat and other jobs keep their cores.
 # Detailed routing, the longest step, takes eight.
@@ -51,9 +60,9 @@ export QT_QPA_PLATFORM := offscreen
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := place
-.PHONY: elab synth floorplan place cts route eco final gds layout fill layout-fill clock-report signoff signoff-fill ci-flow equiv equiv-final picture \
+.PHONY: elab synth floorplan place cts route eco final gds layout fill layout-fill clock-report path-classes signoff signoff-fill ci-flow equiv equiv-final picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
-        check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest antenna-margins antenna-margins-selftest density-report fault-sram-supply fault-scan-chain mutant-equivalence unit-test gating-report release release-1.0 ci FORCE
+        check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest antenna-margins antenna-margins-selftest density-report fault-sram-supply fault-scan-chain mutant-equivalence unit-test gating-report release release-1.1 release-1.0 signoff-routed ci FORCE
 FORCE:
 
 elab:
@@ -81,21 +90,21 @@ stamp = mkdir -p $(dir $(1)); { echo '$(3)'; sha256sum $(2); } | sha256sum > $(1
 KIT_VIEWS := $(SLOW_LIB) $(MACRO_SLOW_LIB) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 SYNTH_INPUTS := $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(KIT_VIEWS)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SDC_FUNC) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl \
-                    flow/pdn.tcl flow/scan.tcl scripts/outline.tcl tools/tools.mk $(KIT_VIEWS)
+                    flow/pdn.tcl flow/scan.tcl scripts/outline.tcl tools/tools.mk $(KIT_VIEWS) $(GRADE_SETTINGS)
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/settings.tcl flow/place.tcl flow/pins.tcl \
-                flow/scan.tcl tools/tools.mk $(KIT_VIEWS)
+                flow/scan.tcl tools/tools.mk $(KIT_VIEWS) $(GRADE_SETTINGS)
 FAST_VIEWS := $(FAST_LIB) $(MACRO_FAST_LIB)
 CTS_INPUTS := $(BUILD)/3_place.odb $(SDC_FUNC) flow/settings.tcl flow/cts.tcl flow/clocks.tcl \
-              flow/timing_report.tcl tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
+              flow/timing_report.tcl tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS) $(GRADE_SETTINGS)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb $(SDC_FUNC) flow/settings.tcl flow/route.tcl flow/timing_report.tcl \
-                tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
+                tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS) $(GRADE_SETTINGS)
 ECO_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) flow/settings.tcl flow/eco.tcl flow/timing_report.tcl \
-              tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
+              tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS) $(GRADE_SETTINGS)
 FINAL_INPUTS := $(BUILD)/5_2_eco.odb $(SDC_FUNC) flow/settings.tcl flow/finish.tcl flow/timing_report.tcl \
-                tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
+                tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS) $(GRADE_SETTINGS)
 GDS_INPUTS := $(BUILD)/6_final.def $(KLAYOUT_TECH) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) $(KIT_VIEWS)
 FILL_INPUTS := $(BUILD)/6_final.odb $(SDC_FUNC) flow/settings.tcl flow/fill.tcl flow/fill.json flow/timing_report.tcl \
-               scripts/antenna_margins.py tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS)
+               scripts/antenna_margins.py tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS) $(GRADE_SETTINGS)
 FILL_GDS_INPUTS := $(BUILD)/7_fill.def scripts/fill_gds.py $(KLAYOUT_TECH) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS) $(KIT_VIEWS)
 
 $(BUILD)/synth.stamp: FORCE
@@ -216,6 +225,11 @@ port-slack: $(FINAL).odb
 	$(PNR_RUN) scripts/port_slack.tcl > $(FINAL)_port_slack.log 2>&1 || { tail -20 $(FINAL)_port_slack.log; exit 1; }
 	@cat $(FINAL)_ports.txt
 
+# Worst slack by path class of the final layout
+path-classes: $(FINAL).odb
+	$(PNR_RUN) scripts/path_classes.tcl > $(FINAL)_path_classes.log 2>&1 || { tail -20 $(FINAL)_path_classes.log; exit 1; }
+	@cat $(FINAL)_classes.txt
+
 # Clock latency, skew, SRAM lead and port registers of the final layout
 clock-report: $(FINAL).odb
 	CLOCK_STAGE=$(FINAL_STAGE) $(PNR_RUN) scripts/clock_report.tcl > $(FINAL)_clock_report.log 2>&1 \
@@ -244,7 +258,7 @@ check-floorplan-selftest:
 	if [ $$status -eq 0 ]; then echo "the floorplan check passed a misplaced floorplan"; exit 1; fi; \
 	while read -r miss; do \
 	  grep -q -F -- "$$miss" $(BUILD)/check_floorplan_selftest.log || { echo "not reported: $$miss"; exit 1; }; \
-	done < tests/floorplan/misplaced.expected; \
+	done < tests/floorplan/misplaced$(GRADE_TAG).expected; \
 	echo "the floorplan check failed the misplaced floorplan, as it should"
 
 # Picture of the placement, from its DEF
@@ -268,14 +282,14 @@ check-sram-supply: $(BUILD)/3_place.odb
 
 # The same check on a copy whose upright SRAM lost its VDD vias must fail
 check-sram-supply-selftest: $(BUILD)/3_place.odb
-	@mkdir -p build/checks
-	CHECK_DB=$(BUILD)/3_place.odb BROKEN_DB=build/checks/sram_supply_broken.odb \
-	  $(PNR_RUN) tests/sram_supply/break.tcl > build/checks/sram_supply_break.log 2>&1
-	@if CHECK_DB=build/checks/sram_supply_broken.odb $(PNR_RUN) flow/check_sram_supply.tcl \
-	  > build/checks/sram_supply_selftest.log 2>&1; then echo "the supply check passed a broken grid"; exit 1; fi; \
-	grep -q -F -f tests/sram_supply/break.expected build/checks/sram_supply_selftest.log \
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(BUILD)/3_place.odb BROKEN_DB=$(CHECKS_DIR)/sram_supply_broken.odb \
+	  $(PNR_RUN) tests/sram_supply/break.tcl > $(CHECKS_DIR)/sram_supply_break.log 2>&1
+	@if CHECK_DB=$(CHECKS_DIR)/sram_supply_broken.odb $(PNR_RUN) flow/check_sram_supply.tcl \
+	  > $(CHECKS_DIR)/sram_supply_selftest.log 2>&1; then echo "the supply check passed a broken grid"; exit 1; fi; \
+	grep -q -F -f tests/sram_supply/break.expected $(CHECKS_DIR)/sram_supply_selftest.log \
 	  || { echo "the broken strips were not reported"; exit 1; }; \
-	tail -1 build/checks/sram_supply_selftest.log; echo "the supply check failed the broken grid, as it should"
+	tail -1 $(CHECKS_DIR)/sram_supply_selftest.log; echo "the supply check failed the broken grid, as it should"
 
 # Mutants that the sign-off draw leaves undecided, shown equivalent by an
 # exhaustive run of the square root over every radicand at the design's table
@@ -332,33 +346,60 @@ model-test:
 
 # Sign-off on the sources: lock, design, bench, coverage and mutants
 signoff-rtl:
-	signoff run signoff/psi.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rtl
+	signoff run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rtl$(GRADE_TAG)
 
-# Whole sign-off of the final layout
-# Sign-off: the command on the final layout, then the project's own checks
-# on it. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Whole sign-off
+# A configuration's sign-off is the command on its layout, then the
+# project's own checks on that layout. Each grade has two configurations:
+# GRADE on the routed layout and GRADE_fill on the filled one.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff \
                   liberty-check liberty-check-selftest equiv-final antenna-strict paths-excerpt
+SIGNOFF_FILL_CHECKS := $(SIGNOFF_CHECKS) antenna-margins density-report
+SIGNOFF_NAME := $(GRADE)$(if $(CHECKS_TAG),_fill)
 
-signoff: layout
+signoff-routed: layout
 	@status=0; \
-	signoff run signoff/psi.toml --out build/signoff/psi $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(GRADE).toml --out build/signoff/$(GRADE) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-# Sign-off of release 1.1: its own configuration on the filled layout, then
-# the same own checks on it, with the density report
-SIGNOFF_FILL_CHECKS := $(SIGNOFF_CHECKS) antenna-margins density-report
-
 signoff-fill: layout-fill
 	@status=0; \
-	signoff run signoff/psi_fill.toml --out build/signoff/psi_fill $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(GRADE)_fill.toml --out build/signoff/$(GRADE)_fill $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_FILL_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory FINAL_STAGE=7_fill $$check || status=1; \
 	done; \
 	exit $$status
+
+# Every configuration: the layouts of both grades side by side, then the
+# four sign-offs, SIGNOFF_JOBS at a time, each into its own log. A whole
+# sign-off of this design peaks at about SIGNOFF_MEMORY.
+GRADES := psi psi140
+SIGNOFF_JOBS ?= 2
+SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_RUNS := $(foreach grade,$(GRADES),signoff-run-$(grade)-routed signoff-run-$(grade)-fill)
+.PHONY: layouts $(SIGNOFF_RUNS) $(foreach grade,$(GRADES),layouts-$(grade))
+
+$(foreach grade,$(GRADES),layouts-$(grade)):
+	@mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory GRADE=$(@:layouts-%=%) layout layout-fill > $(SIGNOFF_LOGS)/$@.log 2>&1 \
+	  || { tail -20 $(SIGNOFF_LOGS)/$@.log; exit 1; }
+
+layouts:
+	$(MAKE) --no-print-directory -j2 $(foreach grade,$(GRADES),layouts-$(grade))
+
+$(SIGNOFF_RUNS):
+	@mkdir -p $(SIGNOFF_LOGS)
+	@run=$(@:signoff-run-%=%); grade=$${run%-*}; kind=$${run##*-}; \
+	if $(MAKE) --no-print-directory GRADE=$$grade signoff-$$kind > $(SIGNOFF_LOGS)/$$run.log 2>&1; then \
+	  echo "$$run: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log | tail -1); own checks passed"; \
+	else echo "$$run: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log | tail -1); FAILED, see $(SIGNOFF_LOGS)/$$run.log"; exit 1; fi
+
+signoff: layouts
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS)
 
 # The kit's antenna deck, read strictly: a diode counts only where it is
 # on the net below the metal in question. Any violation fails.
@@ -392,20 +433,34 @@ density-report: $(FINAL).gds
 
 # Worst paths, the loop and the result-stream ports of the final layout,
 # from the sign-off reports and the flow's extracted timing
-SIGNOFF_TIMING := build/signoff/$(if $(CHECKS_TAG),psi_fill,psi)/timing/func
+SIGNOFF_TIMING := build/signoff/$(SIGNOFF_NAME)/timing/func
 paths-excerpt: port-slack
 	python3 scripts/paths_excerpt.py --setup $(SIGNOFF_TIMING)/slow_1p08V_125C/setup.rpt \
 	  --hold $(SIGNOFF_TIMING)/fast_1p32V_m40C/hold.rpt --flow-paths $(FINAL)_func_paths.txt \
-	  --ports $(FINAL)_ports.txt --run "commit $$(git describe --always --dirty)" > build/signoff/paths_excerpt$(CHECKS_TAG).txt
-	@echo "timing excerpt in build/signoff/paths_excerpt$(CHECKS_TAG).txt"
+	  --ports $(FINAL)_ports.txt --run "commit $$(git describe --always --dirty)" > build/signoff/paths_excerpt_$(SIGNOFF_NAME).txt
+	@echo "timing excerpt in build/signoff/paths_excerpt_$(SIGNOFF_NAME).txt"
 
-# Releases: the whole sign-off, then the command's release bars on the same
-# build. The hand-off is release 1.1.
-release: signoff-fill
-	signoff run signoff/psi_fill.toml --release --out build/signoff/release_fill
+# Releases
+# Release 1.2 is the 140 MHz grade. Its release run is the whole sign-off of
+# every configuration, then the command's release bars on the grade's two
+# configurations on the same build, and the layouts of releases 1.0 and 1.1
+# against their hashes from the release commits.
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	for config in psi140 psi140_fill; do \
+	  signoff run signoff/$$config.toml --release --out build/signoff/release_$$config || status=1; \
+	done; \
+	echo "== layouts of releases 1.0 and 1.1"; sha256sum -c runs/release-1.x.sha256 || status=1; \
+	exit $$status
 
-release-1.0: signoff
-	signoff run signoff/psi.toml --release --out build/signoff/release
+release-1.1:
+	$(MAKE) --no-print-directory GRADE=psi signoff-fill
+	signoff run signoff/psi_fill.toml --release --out build/signoff/release_psi_fill
+
+release-1.0:
+	$(MAKE) --no-print-directory GRADE=psi signoff-routed
+	signoff run signoff/psi.toml --release --out build/signoff/release_psi
 
 check-sram-supply-final: $(FINAL).odb
 	CHECK_DB=$(FINAL).odb $(PNR_RUN) flow/check_sram_supply.tcl > $(FINAL)_sram_supply.log 2>&1 \
@@ -414,7 +469,7 @@ check-sram-supply-final: $(FINAL).odb
 
 # Sign-off of the constraints and taps on the placed design
 signoff-early: $(BUILD)/3_place.odb
-	signoff run signoff/psi.toml --early $(BUILD)/3_place.def --out build/signoff/ci_early
+	signoff run signoff/$(GRADE).toml --early $(BUILD)/3_place.def --out build/signoff/ci_early$(GRADE_TAG)
 
 # Reset and scan checks in simulation
 include tools/checks.mk
@@ -423,9 +478,9 @@ include tools/checks.mk
 # The sign-off command plants each in a copy of the project and its build
 # (its [[fault]] entries), and the own check named there must then fail.
 fault-sram-supply: $(FINAL).odb
-	@mkdir -p build/checks
+	@mkdir -p $(CHECKS_DIR)
 	CHECK_DB=$(FINAL).odb BROKEN_DB=$(FINAL).odb \
-	  $(PNR_RUN) tests/sram_supply/break.tcl > build/checks/sram_supply_fault.log 2>&1
+	  $(PNR_RUN) tests/sram_supply/break.tcl > $(CHECKS_DIR)/sram_supply_fault.log 2>&1
 
 fault-scan-chain: $(FINAL_SCAN_DIR)/chains.f
 	python3 scripts/scan_chains.py break $(FINAL_NETLIST) --models $(CELL_MODELS) --chain $(SCAN_BROKEN_CHAIN) \
@@ -436,17 +491,20 @@ fault-scan-chain: $(FINAL_SCAN_DIR)/chains.f
 include flow/handoff.mk
 
 # Continuous integration: every check above, each counted, the last line
-# giving the totals
+# giving the totals. The 140 MHz grade runs its own flow through placement
+# with its checks.
 CI_CHECKS := model-test unit-test signoff-rtl check-floorplan-selftest ci-flow equiv signoff-early \
              check-sram-supply check-sram-supply-selftest mutant-equivalence \
              xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest antenna-strict-selftest \
              antenna-margins-selftest
+CI_GRADE_CHECKS := check-floorplan-selftest ci-flow equiv signoff-early
 
 ci:
 	@passed=0; failed=0; missed=""; \
-	for check in $(CI_CHECKS); do \
+	for check in $(CI_CHECKS) $(addprefix psi140:,$(CI_GRADE_CHECKS)); do \
 	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  case $$check in *:*) grade=$${check%%:*}; target=$${check#*:} ;; *) grade=psi; target=$$check ;; esac; \
+	  if $(MAKE) --no-print-directory GRADE=$$grade $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
 	done; \
 	[ -z "$$missed" ] || echo "failed:$$missed"; \

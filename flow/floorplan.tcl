@@ -26,7 +26,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set outline [psi_outline $cell_area $macro_area $growth $target_utilization $core_margin]
+if {[info exists fixed_die]} {
+  set core_size [expr {([lindex $fixed_core 2] - [lindex $fixed_core 0]) * ([lindex $fixed_core 3] - [lindex $fixed_core 1])}]
+  set outline [list die $fixed_die core $fixed_core \
+    utilization [format %.4f [expr {($cell_area * $growth + $macro_area) / $core_size}]]]
+} else {
+  set outline [psi_outline $cell_area $macro_area $growth $target_utilization $core_margin]
+}
 utl::report "Outline: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, $outline"
 set report [open $results/2_floorplan_outline.txt w]
 puts $report "cell_area_um2 [format %.1f $cell_area]"
@@ -92,7 +98,37 @@ $upright setPlacementStatus FIRM
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-source flow/pins.tcl
+# A grade with a given pin order places each pin where that order has it,
+# centred on its coordinate along the edge. Otherwise the pins get their
+# edges here and their places after the first global placement.
+if {[info exists pin_order_file]} {
+  set die_right [expr {[lindex $fixed_die 2]}]
+  set die_top [expr {[lindex $fixed_die 3]}]
+  set placed 0
+  set handle [open $pin_order_file]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq ""} continue
+    if {[string index $line 0] eq "#"} {
+      if {[string match "# Supply*" $line]} break
+      continue
+    }
+    lassign $line edge position layer name
+    if {$edge ni {N E S W}} continue
+    lassign [dict get $pin_shapes $layer] width height
+    switch $edge {
+      N { set location [list $position [expr {$die_top - $height / 2.0}]] }
+      S { set location [list $position [expr {$height / 2.0}]] }
+      E { set location [list [expr {$die_right - $width / 2.0}] $position] }
+      W { set location [list [expr {$width / 2.0}] $position] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
+    incr placed
+  }
+  close $handle
+  utl::report "Pins placed from $pin_order_file: $placed"
+} else {
+  source flow/pins.tcl
+}
 
 # Scan cells and ties
 # The flops take their scan twins before the grid is built. The tie cells of

@@ -5,7 +5,7 @@
 HANDOFF_DB := $(FINAL).odb
 HANDOFF_GDS := $(FINAL).gds
 HANDOFF := $(BUILD)/handoff$(CHECKS_TAG)
-HANDOFF_SDC := $(BUILD)/handoff_model.sdc
+HANDOFF_SDC := $(HANDOFF)/model.sdc
 HANDOFF_CORNERS := slow fast typ
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/psi_$(corner).lib)
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/psi_$(corner).spef)
@@ -30,6 +30,7 @@ $(HANDOFF)/psi.lef: $(HANDOFF)/handoff.stamp
 # Timing models, one session a corner, from constraints without input
 # drivers and derates
 $(HANDOFF_SDC): $(SDC_FUNC)
+	@mkdir -p $(HANDOFF)
 	grep -v -E '^[[:space:]]*(set_driving_cell|set_timing_derate)[[:space:]]' $< > $@
 
 $(HANDOFF)/psi_%.lib: $(HANDOFF)/psi.lef $(HANDOFF_SDC)
@@ -51,7 +52,7 @@ handoff-views: $(HANDOFF)/psi.lef $(HANDOFF_LIBS) $(HANDOFF)/psi_shift.sdc $(HAN
 # The views against the RTL, and the pins against their committed order, so
 # that no pin moves unnoticed
 handoff: handoff-views $(HANDOFF)/psi.gds
-	python3 scripts/check_handoff.py --lef $(HANDOFF)/psi.lef --present $(HANDOFF_VIEWS) -- $(HANDOFF_LIBS)
+	python3 scripts/check_handoff.py --design $(DESIGN_JSON) --lef $(HANDOFF)/psi.lef --present $(HANDOFF_VIEWS) -- $(HANDOFF_LIBS)
 	@diff -u doc/pin_order.txt $(HANDOFF)/psi.pins \
 	  || { echo "the pins differ from doc/pin_order.txt: move them back, or commit the new order with the top's consent"; exit 1; }
 	@echo "hand-off views in $(HANDOFF)"

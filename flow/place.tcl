@@ -19,7 +19,7 @@ global_placement -density $place_density -skip_io
 stitch_scan_chains
 buffer_scan_enable
 global_connect
-source flow/pins.tcl
+if {![info exists pin_order_file]} { source flow/pins.tcl }
 
 # Placement for timing, from where the cells stand
 global_placement -density $place_density -timing_driven -incremental

@@ -121,3 +121,9 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # its slow and fast corners, and the flow's reports do the same.
 set rcx_rules $platform/IHP_rcx_patterns.rules
 set rc_spread {slow 1.12 fast 0.88}
+
+# Speed grade
+# A grade other than the 115 MHz one takes its own values from its file.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne "psi"} {
+  source flow/$::env(GRADE).tcl
+}

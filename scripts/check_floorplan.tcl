@@ -152,7 +152,16 @@ foreach row $rows {
   set core_y1 [expr {max($core_y1, $y / $units + [lindex $size($site) 1])}]
 }
 set utilization [expr {($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-if {abs($utilization - $target_utilization) > 0.02} {
+# A grade that takes a given outline is held to that outline instead
+if {[info exists fixed_die]} {
+  set found_die [lmap value [list $die_x0 $die_y0 $die_x1 $die_y1] { expr {$value / $units} }]
+  foreach want $fixed_die found $found_die {
+    if {abs($want - $found) > 0.001} { miss outline "die is $found_die, not $fixed_die" ; break }
+  }
+  foreach want $fixed_core found [list $core_x0 $core_y0 $core_x1 $core_y1] {
+    if {abs($want - $found) > 0.001} { miss outline "core is $core_x0 $core_y0 $core_x1 $core_y1, not $fixed_core" ; break }
+  }
+} elseif {abs($utilization - $target_utilization) > 0.02} {
   miss utilization "[format %.1f [expr {100 * $utilization}]]% against [format %.0f [expr {100 * $target_utilization}]]% +-2"
 }
 

@@ -69,6 +69,9 @@ foreach scene {slow fast} {
 }
 
 # SRAM lead
+# The read path counts on it, so a lead at the slow corner short of the
+# setting by more than 50 ps fails the report.
+set short_leads {}
 puts $report ""
 puts $report [format "%-36s %-5s %8s %8s %8s %8s" sram corner readers clock_pin readers lead]
 foreach sram $srams {
@@ -76,8 +79,12 @@ foreach sram $srams {
   foreach scene {slow fast} {
     set pin_time [dict get $sram_arrival $scene clk [$sram getName]]
     set reader_mean [mean [lmap inst $readers { dict get $arrival $scene clk [$inst getName] }]]
+    set lead [expr {$reader_mean - $pin_time}]
     puts $report [format "%-36s %-5s %8d %8.3f %8.3f %8.3f" [$sram getName] $scene [llength $readers] \
-      $pin_time $reader_mean [expr {$reader_mean - $pin_time}]]
+      $pin_time $reader_mean $lead]
+    if {$scene eq "slow" && $lead < $sram_clock_lead - 0.05} {
+      lappend short_leads "[$sram getName] [format %.3f $lead]"
+    }
   }
 }
 
@@ -102,3 +109,6 @@ foreach pattern {pix_* res_*} {
   }
 }
 close $report
+if {[llength $short_leads]} {
+  utl::error FLW 5 "SRAM clock lead short of $sram_clock_lead ns at the slow corner: [join $short_leads {, }]"
+}

@@ -1,13 +1,4 @@
-# Modes, memories, scan, workload and crossings of the imager, for every release's configuration
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/psi_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/psi_shift.sdc"]
+# Memories, scan, workload and crossings of the imager, for the configurations of both grades
 
 # Memories
 # The platform's copy of the SRAM Liberty limits the outputs to a load that no
