@@ -1,6 +1,6 @@
 # Reset and scan checks in simulation, included by the Makefile at the root
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := build/checks$(GRADE_TAG)
 CHECK_SIM = poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS) +define+FUNCTIONAL
 
 .PHONY: xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest
