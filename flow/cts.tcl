@@ -21,7 +21,7 @@ foreach {layer adjustment} $route_adjustments {
 # Every input that switches gets a buffer of its own ahead of the logic. The
 # clocks and the inputs held by case analysis are left out, and scan_en
 # keeps its tree from placement.
-buffer_ports -inputs
+buffer_ports {*}$port_buffers
 detailed_placement
 
 # SRAM clock pins off the tree

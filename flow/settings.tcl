@@ -76,6 +76,12 @@ set place_density 0.62
 set repair_cap_margin 20
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*}
 
+# Port buffers
+# Inputs get theirs ahead of the clock tree. In the 115 MHz grade hold
+# repair then put a buffer on every output as well, so only the 140 MHz
+# grade asks for output buffers here.
+set port_buffers {-inputs}
+
 # Clock tree
 # The Liberty fanout limit of 8 holds for clock nets too, so no cluster of
 # sinks is larger. Buffer distance and cluster span are left to the tree

@@ -344,7 +344,11 @@ def break_chain(arguments):
     for (start, end), other in spans:
         other_start, other_end = netlist.spans[other]["SCD"]
         swapped.append(text[last:start])
-        swapped.append(text[other_start:other_end])
+        # An escaped name ends at white space, so it keeps one behind it
+        replacement = text[other_start:other_end]
+        if replacement.startswith("\\") and not text[end:end + 1].isspace():
+            replacement += " "
+        swapped.append(replacement)
         last = end
     swapped.append(text[last:])
     with open(arguments.output, "w", encoding="utf-8") as handle:
