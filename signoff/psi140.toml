@@ -71,3 +71,10 @@ build = '''sed -i "s/^set sram_clock_lead 0.6$/set sram_clock_lead 0.9/" flow/ps
 command = "make GRADE=psi140 -o build/psi140/6_final.odb clock-report"
 needs = ["build/psi140/6_final.odb", "build/psi140/6_final_slow.spef", "build/psi140/6_final_fast.spef"]
 says = "SRAM clock lead short of 0.9 ns"
+
+[[fault]]
+name = "netlist_gate_inputs_swapped"
+build = "python3 tests/faults/swap_gate_inputs.py build/psi140/6_final.v res_valid"
+command = "make GRADE=psi140 -o build/psi140/6_final.odb equiv-final"
+needs = ["build/psi140/6_final.odb", "build/psi140/6_final.v", "build/psi140/hints"]
+says = "Verdict: NOT-EQUIVALENT"

@@ -81,3 +81,10 @@ build = '''sed -i "s/^set sram_clock_lead 0.6$/set sram_clock_lead 0.9/" flow/ps
 command = "make GRADE=psi140 FINAL_STAGE=7_fill -o build/psi140/7_fill.odb clock-report"
 needs = ["build/psi140/7_fill.odb", "build/psi140/7_fill_slow.spef", "build/psi140/7_fill_fast.spef"]
 says = "SRAM clock lead short of 0.9 ns"
+
+[[fault]]
+name = "netlist_gate_inputs_swapped"
+build = "python3 tests/faults/swap_gate_inputs.py build/psi140/7_fill.v res_valid"
+command = "make GRADE=psi140 FINAL_STAGE=7_fill -o build/psi140/7_fill.odb equiv-final"
+needs = ["build/psi140/7_fill.odb", "build/psi140/7_fill.v", "build/psi140/hints"]
+says = "Verdict: NOT-EQUIVALENT"
