@@ -186,3 +186,106 @@ cases below.
        each SRAM fed on the placed design; seen to fail with the upright
        SRAM's VDD vias removed); static drop 0.068% and every strip fed on
        the final layout (``runs/005-closure.rst``).
+
+
+Speed grade at 140 MHz
+----------------------
+
+The plan for the 140 MHz grade was read against the requirements, both
+limits files and the measured paths of run 009, looking for budget faults.
+The rows G1 to G5 come from that reading. The later rows were found while
+the grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The 1.x floorplan derives the die from the synthesized cell area at
+       53%. It gives 2,509.92 x 1,254.96 um only for 491,740 to
+       500,288 um2 of cells. A grade 0.83% larger gets a die of
+       2,517.12 x 1,258.74 um (3,168,400 um2, over the goal) with its pin
+       bands moved 1.9 um, and a smaller one passes the goal with moved
+       pins. The SRAM clock lead was a literal in the shared settings.
+     - high
+     - The grade takes the die, core and pins of release 1.1 as given
+       (``flow/psi140.tcl``, pins from ``doc/pin_order.txt``). The goal
+       bounds the die area from both sides. The shared scripts take the
+       grade's values as variables whose defaults are the 1.x values.
+     - ``[frozen]`` with ``pins``, ``pin_order`` and ``outline`` against the
+       filled 1.1 layout in ``signoff/psi140.toml``; the die-area goal; the
+       1.0 and 1.1 DEFs rebuilt from the grade's commit with the hashes of
+       the release commits (``runs/release-1.x.sha256``, run 013).
+   * - G2
+     - The shift constraints bound both crossings with a literal 8.70 ns,
+       while the grade's limits hold the longest ``set_max_delay`` to
+       7.14 ns, so reusing them fails the sdc check in ``shift``. The
+       integration notes gave the top 8.70 ns for its reset wires.
+     - medium
+     - Every crossing bound of the grade is one core period, 7.14 ns, in
+       both modes (``constraints/psi140_shift.sdc``). The grade's notes give
+       the top 7.14 ns.
+     - The grade's whole sign-off: sdc, constrained and slack in ``shift``
+       (runs 011 and 012).
+   * - G3
+     - The plan's table mixed the sign-off's extraction (without fill) with
+       the flow's (with fill). On the filled basis the registration
+       divider c stood at -0.18 ns and the albedo sum at -0.16 ns at
+       7.14 ns, not -0.07 and -0.04, so the largest recovery is there and
+       not in the loop.
+     - medium
+     - The table is on the filled basis throughout, and the plan budgets
+       about 0.2 ns of recovery on the dividers and the albedo sum.
+     - ``make GRADE=psi140 FINAL_STAGE=7_fill path-classes``: every class on
+       the filled layout against run 009 (runs 011 and 012).
+   * - G4
+     - The grade's limits kept ``ir_drop_pct = 3`` while the plan gives the
+       block 0.5% of the 3%. A grade at 2.9% would pass and add to the
+       top's 2.5%.
+     - medium
+     - The grade's limits hold 0.5%. The measured 0.068% scales to about
+       0.08%.
+     - The grade's sign-off, check ir (runs 011 and 012).
+   * - G5
+     - Once the lock holds the grade's limits, a checkout of a 1.x release
+       commit beside it fails the lock check for the missing file, so run
+       009 cannot be repeated there with the lock.
+     - medium
+     - The 1.x verdicts are reproduced from the grade's commit, whose
+       ``make signoff`` rebuilds and signs off all four configurations.
+       Without the lock beside it a 1.x commit still builds and signs off
+       alone.
+     - The grade's release run (run 013).
+   * - G6
+     - The hand-off check took its clock periods from ``design.json``, so
+       the grade's timing models would have been held to 8.70 ns: an
+       insertion delay or output delay between 7.14 and 8.70 ns would pass.
+     - medium
+     - Each grade passes its own design file (``designs/psi140.json``) to
+       the check.
+     - ``make GRADE=psi140 handoff``, and its planted fault
+       ``handoff_pin_renamed`` (run 012).
+   * - G7
+     - In release 1.x the result-stream outputs had a buffer at each pin
+       only because hold repair had put one there. The grade's hold repair
+       did not, so 24 outputs met logic with no buffer (sign-off,
+       electrical, run 011).
+     - medium
+     - The grade buffers its output ports ahead of the clock tree
+       (``port_buffers`` in ``flow/psi140.tcl``). The 1.x settings stay as
+       they were, so their layouts rebuild unchanged.
+     - The grade's sign-off, electrical ``port_buffers`` (run 012).
+   * - G8
+     - The SRAM clock lead, which the read path counts on, was only
+       printed. A tree built with a smaller lead would show only as slack
+       on the read path.
+     - low
+     - ``scripts/clock_report.tcl`` fails when a lead at the slow corner is
+       more than 50 ps short of the setting.
+     - The planted fault ``sram_lead_short`` in both grade configurations
+       (run 012).

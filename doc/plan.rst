@@ -453,6 +453,83 @@ row of that bank starts.
 the status in ``ring_clk``. The crossings between them use ``psi_sync`` and
 held data as described in ``interface.rst``.
 
+Speed grade at 140 MHz
+----------------------
+
+The same design is hardened a second time for a faster camera. With a
+140 MHz pixel clock (7.14 ns) a 2,048-pixel line of 2,100 cycles takes
+15.0 us, which is a line rate of 66.7 kHz, or a 2 mm strobe cycle at
+160 km/h. The grade is a second hard macro for the same slot. It keeps the
+RTL as frozen at ``e2541a6`` with 1,024 seed entries, the seven SRAMs, the
+outline, and the pins with their shapes and order, so the chip top can
+place either grade without rewiring. Its sign-off configurations are
+``psi140`` (routed) and ``psi140_fill`` (with diodes and fill as in
+release 1.1), and its build goes to ``build/psi140`` (``make GRADE=psi140``).
+
+Only the core clock and what follows from it change. The outside parts of
+the port budgets belong to the chip top (the deserializer's launch and
+wire, the repeaters to the classifier) and do not speed up with the clock,
+so the block keeps what the shorter period leaves:
+
+===========================  ============  =============  =============
+path                         outside       inside 8.70    inside 7.14
+===========================  ============  =============  =============
+``pix_`` inputs              3.90 ns       4.80 ns        3.24 ns
+``res_`` outputs             5.65 ns       3.05 ns        1.49 ns
+``res_ready``                5.65 ns       3.05 ns        1.49 ns
+scan ports in ``func``       40%           5.22 ns        4.28 ns
+``ring_`` ports, ``shift``   20 ns         unchanged      unchanged
+===========================  ============  =============  =============
+
+The setup uncertainty of 0.26 ns comes off each inside figure, which
+leaves ``res_ready`` 1.23 ns to the head register's clock gate. Every
+crossing bound is one core period, 7.14 ns, in both modes, and the top
+applies the same bound to its wires to ``rst_n`` and ``ring_rst_n``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The grade takes the die, the core and the pins of release 1.1 as given
+(``flow/psi140.tcl``). It does not derive the outline from its own cell
+area, which synthesis at 7.14 ns makes a little larger: at the 1.x formula
+0.83% more cell area would already give a die of 2,517.12 x 1,258.74 um,
+over the specification's goal, and move the pin bands by 1.9 um. The
+floorplan places each pin at the edge, layer and position that
+``doc/pin_order.txt`` gives, with the shapes of release 1.1, and the
+sign-off's ``[frozen]`` check compares pins, pin order and outline with
+the filled 1.1 layout. The macro places, channels, grid and clock
+structure are those of release 1.1.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM's access at the slow corner is 6.42 to 6.66 ns, or 6.74 to
+6.99 ns with the 5% late derate. With the read register's setup, the
+uncertainty and the early derate on the capturing clock the read needs
+about 7.6 ns from the SRAM's clock pin, so the SRAM clock pins run 0.6 ns
+ahead of the mean of their read registers, against 0.3 ns at 115 MHz.
+The SRAM inputs keep over 2 ns of setup, and their hold gains from the
+larger lead. ``make GRADE=psi140 clock-report`` fails when a lead at the
+slow corner is more than 50 ps short.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Synthesis, placement, the clock tree and repair all run against 7.14 ns on
+the unchanged RTL. At 115 MHz the deepest paths (the registration
+dividers, the albedo sum, the loop) kept about 1.4 ns, so the shorter
+period alone would leave them 0.1 to 0.2 ns short. Synthesis at 7.14 ns
+builds them faster and recovers that. The result-stream pins get an output
+buffer each, and hold is repaired at both corners after the tree and again
+by the ECO on the routed database.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power rises about in step with the clock, to about 31 mW at the workload
+against 25.8 mW. The block's static drop stays within its 0.5% share of
+the 3%, which the grade's limits hold as a bar.
+
 RTL freeze
 ----------
 
