@@ -83,9 +83,11 @@ layout-fill: fill $(BUILD)/7_fill.gds $(BUILD)/7_fill_shift_timing.txt $(BUILD)/
 # Stamps
 # Each stage depends on a stamp that holds a hash of its inputs and options.
 # The stamp is rewritten only when that hash changes, so a stage reruns when
-# the content of an input changes and not when its date does.
-stamp = mkdir -p $(dir $(1)); { echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new; \
-        if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+# the content of an input changes and not when its date does. The new hash
+# goes to a file of the shell's own, since the sign-offs of one grade run
+# side by side and hash the same stages.
+stamp = mkdir -p $(dir $(1)); { echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).$$$$; \
+        if cmp -s $(1).$$$$ $(1); then rm $(1).$$$$; else mv $(1).$$$$ $(1); fi
 
 KIT_VIEWS := $(SLOW_LIB) $(MACRO_SLOW_LIB) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 SYNTH_INPUTS := $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(KIT_VIEWS)
