@@ -389,6 +389,65 @@ south edge and carry the same 20 ns budgets in shift as the other ports.
 The chains are stitched in layout, so the RTL ties ``scan_out`` low. A top
 that simulates the block's RTL sees 0 there, and only the netlist shifts.
 
+The 140 MHz grade
+-----------------
+
+Release 1.2 is a second macro of the same design for the same slot, with
+``clk`` at 7.14 ns (140 MHz). Its views come from ``make GRADE=psi140
+FINAL_STAGE=7_fill handoff`` into ``build/psi140/handoff_7_fill/``, with
+the same file names as those of release 1.1, and ``make GRADE=psi140
+handoff`` writes those of its routed layout without fill into
+``build/psi140/handoff/``. The top places one grade or the other.
+
+What is identical to release 1.1:
+
+* the outline (2,509.92 x 1,254.96 um), every pin with its layer, shape and
+  position (``doc/pin_order.txt``), and the supply straps on TopMetal1,
+  which the sign-off's ``[frozen]`` check compares with the 1.1 layout,
+* the ports, their function, the resets, the scan chains (nine, with the
+  same lengths) and the ring clock at 50 ns,
+* the routing layers, the obstructions, the fill and TopMetal2 left to the
+  top,
+* the outside part of every port budget: 3.90 ns on ``pix_*``, 5.65 ns on
+  the result stream, 20 ns on the ring, and 40% of the clock on the scan
+  ports in functional use (2.856 ns in ``clk``).
+
+What differs:
+
+===============================  ===================  ====================
+figure                           release 1.1          release 1.2
+===============================  ===================  ====================
+``clk`` period                   8.70 ns              7.14 ns
+bound on the top's reset wires   8.70 ns              7.14 ns
+``clk`` registers, slow corner   1.587 to 1.862 ns    1.743 to 1.950 ns
+(model at transition 0)          mean 1.678 ns        mean 1.840 ns
+``clk`` registers, fast corner   0.653 to 0.756 ns    0.717 to 0.794 ns
+(model at transition 0)          mean 0.694 ns        mean 0.753 ns
+SRAM clock pins, slow corner     1.323 to 1.419 ns    1.144 to 1.220 ns
+SRAM lead on the read registers  about 0.3 ns         0.59 to 0.74 ns
+power at the workload            25.9 mW              31.8 mW
+static drop, block's share       0.068%               0.076%
+===============================  ===================  ====================
+
+The top balances its clock against the mean register arrival of the
+grade it places, 1.840 ns at the slow corner and 0.753 ns at the fast one
+at a clock transition of 0. The SRAM clock pins run ahead of their read
+registers by about 0.6 ns on purpose, and they are the low end of the
+models' insertion range. The supply current at the workload is about
+26 mA at 1.2 V, which the top's TopMetal2 straps must carry. Every input of
+the grade's abstract leaves the top at least half of the kit's antenna
+ratio: ``rst_n`` takes 98.2 of 200 without a diode, and seven inputs have
+a diode (``scan_en``, ``scan_mode``, ``scan_in[1]``, ``[2]``, ``[3]``,
+``[4]`` and ``[8]``). ``make GRADE=psi140 FINAL_STAGE=7_fill
+antenna-margins`` writes the table.
+
+The models were checked against the grade's routed timing with the fill
+(``make GRADE=psi140 FINAL_STAGE=7_fill liberty-check``): 1,468 arcs, the
+largest difference 4.8 ps on the minimum period of ``ring_clk`` and at
+most 2 ps on every setup, hold and clock-to-output arc. The reset
+length stays 4 ``ring_clk`` cycles (200 ns), which is 28 cycles of the
+faster ``clk``. The figures of this section come from run 012.
+
 Figures that rest on estimates
 ------------------------------
 
