@@ -448,11 +448,14 @@ paths-excerpt: port-slack
 # configurations on the same build, and the layouts of releases 1.0 and 1.1
 # against their hashes from the release commits.
 release:
-	@status=0; \
+	@status=0; pids=""; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory signoff || status=1; \
 	for config in psi140 psi140_fill; do \
-	  signoff run signoff/$$config.toml --release --out build/signoff/release_$$config || status=1; \
+	  signoff run signoff/$$config.toml --release --out build/signoff/release_$$config \
+	    > $(SIGNOFF_LOGS)/release_$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/release_psi140.log $(SIGNOFF_LOGS)/release_psi140_fill.log; \
 	echo "== layouts of releases 1.0 and 1.1"; sha256sum -c runs/release-1.x.sha256 || status=1; \
 	exit $$status
 
