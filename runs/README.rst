@@ -22,6 +22,9 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 007  205d09e  release (PASS)   +1.49   0.00    +0.078    0         0      32,212      621,828     +1.52
 008  7512e8c  1.1 sign-off     +1.49   0.00    +0.078    0         1      32,212      621,860     +1.49
 009  bfc85f6  1.1 release      +1.49   0.00    +0.078    0         1      32,212      621,860     +1.49
+010  19f7918  140: synthesis   -1.22   -180.6  --        --        --     32,470      498,126     (by fan-out estimate)
+011  19f7918  140: sign-off    +0.08   0.00    +0.071    0         0      32,463      621,930     +0.47, +0.43 with fill
+012  814d0d1  140: sign-off    +0.13   0.00    +0.060    0         0      32,463      621,269     +0.51, +0.48 with fill
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -54,10 +57,25 @@ Records
   frozen check, and the verdicts. ``009-signoff-excerpt.txt``,
   ``009-paths.txt`` and ``009-fill-timing.txt`` hold its reports.
 
-In rows 008 and 009 the WNS and hold are the sign-off's, whose extraction
+* ``010-grade-synthesis.rst``: the first synthesis of the 140 MHz grade at
+  7.14 ns, its cell count, and why the grade takes the 1.1 outline.
+* ``011-grade-first-layout.rst``: the grade's first layout, stage by
+  stage, the slack by path class against release 1.1, and its first whole
+  sign-off (port buffers, the planted scan fault).
+* ``012-grade-signoff.rst``: the grade with output buffers, whose routed
+  configuration passes and whose filled one is open only on TM2.c; the
+  fill's timing by the flow's extraction. ``012-paths.txt`` holds the
+  sign-off's worst paths, the loop and every result-stream port.
+
+Rows 010 to 012 are the 140 MHz grade at 7.14 ns; their cell area is that
+of synthesis without the SRAMs in row 010 and the sign-off's placed area
+after. In rows 008 and 009 the WNS and hold are the sign-off's, whose extraction
 does not see the fill; the loop slack is the flow's, with the fill. DRC
 counts the kit's TM2.c, the chip top's layer.
 
-``signoff.csv`` holds the main figures of run 005 for ``psi`` and of run 008
-for ``psi_fill``, written by the sign-off command's ``--record``. The check
-``record`` holds later runs to them.
+``signoff.csv`` holds the main figures of run 005 for ``psi``, of run 008
+for ``psi_fill`` and of run 012 for ``psi140`` and ``psi140_fill``, written
+by the sign-off command's ``--record``. The check ``record`` holds later
+runs to them. ``release-1.x.sha256`` holds the SHA-256 of the 1.0 final DEF
+and the 1.1 filled DEF as built from the release commits (runs 007 and
+009); ``make release`` compares the rebuilt ones with it.

@@ -4,69 +4,69 @@
 macro on IHP SG13G2 that takes a line-scan camera's pixels, lit in turn by
 three strobes, registers the lines to a common position, solves the surface
 normal of every pixel and integrates it into a height map. It returns one
-row of 16-bit height and 12-bit albedo per input line, one pixel per clock,
-at 115 MHz. It holds about 32,000 cells and seven 512x64 SRAMs, and is
-configured over a 20 MHz register ring.
+row of 16-bit height and 12-bit albedo per input line, one pixel per clock.
+It holds about 32,000 cells and seven 512x64 SRAMs, and is configured over
+a 20 MHz register ring. It comes in two speed grades for the same slot, with
+the same RTL, outline and pins: 115 MHz (releases 1.0 and 1.1) and 140 MHz
+(release 1.2).
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of release 1.0 (commit 205d09e, run 007), drawn by
+*Routed layout of the 140 MHz grade (run 012), drawn by
 `flow/final_picture.tcl`: six line SRAMs in three tiers in the west, the
-previous-row SRAM upright in the east. Release 1.1 is this layout with
-diodes, decap cells and fill, which the picture does not show.*
+previous-row SRAM upright in the east. The 115 MHz grade has the same
+floorplan. The filled layouts add diodes, decap cells and fill, which the
+picture does not show.*
 
 ## Status
 
-**The hand-off is release 1.1, commit bfc85f6 (run 009).** It is the
-routed database of release 1.0 after one ECO stage (`flow/fill.tcl`): a
-diode beside the input buffer of each of the six scan inputs whose own
-wiring took more than half of the kit's antenna ratio, decap cells in place
-of filler cells, metal fill on Metal1 to Metal5 and TopMetal1, and Activ
-fill in the GDS. `make release` from a clean checkout of that commit gave,
-for the whole sign-off of its own configuration (`signoff/psi_fill.toml`),
-`SIGNOFF OPEN psi_fill: 31 passed; open: drc`, and for `signoff run
---release` on the same build `SIGNOFF FAIL psi_fill: 31 passed; failed:
-drc`, because the release bars allow nothing open. The one open item is the
-kit's TopMetal2 density (TM2.c, 0% against 25%): TopMetal2 belongs to the chip top (specification,
-Layers), so the block draws nothing on it, and the row in
-[signoff/pending](signoff/pending) says so. **Release 1.1 is therefore not
-signed off by the release bars while that row stands.** Every other check
-of the command passed, with the kit's extra DRC rules, and so did every own
-check on the filled layout. The commits after bfc85f6 change only the
-records, the documents and the log excerpts.
+**Release 1.2, the 140 MHz grade, is closed and signed off on its routed
+layout.** In run 012 (working tree of commit 814d0d1, layout unchanged
+since c3de3e0) the whole sign-off of `signoff/psi140.toml` gave
+`SIGNOFF PASS psi140: 31 passed`. The filled layout,
+`signoff/psi140_fill.toml`, is open only on the chip top's TopMetal2
+density (TM2.c, 0% against 25%), as release 1.1 is: TopMetal2 belongs to the
+chip top (specification, Layers), so the block draws nothing on it
+([signoff/pending](signoff/pending)). Its release bars therefore fail on that
+one row, and the filled grade is not signed off by them while it stands. The
+release run from a clean checkout (run 013) is in
+[runs/013-release-1.2.rst](runs/013-release-1.2.rst).
 
-**Release 1.0, commit 205d09e (run 007),** has no fill and still passes its
-own configuration (`signoff/psi.toml`) with `SIGNOFF PASS psi: 31 passed`,
-also at the release bars. It is below the kit's densities and leaves six scan
-inputs less than half of the kit's antenna ratio, which is why it is not
-the hand-off.
+The sign-off command's extraction does not see metal fill, so its slack on
+a filled layout is that of the layout without fill. This is a `tool:` row of
+the project's own in [signoff/pending](signoff/pending), and the flow's
+extraction, which counts each fill shape as capacitance to ground, stands
+in for the filled figures below (`make GRADE=psi140 FINAL_STAGE=7_fill
+port-slack path-classes`).
 
-- **Timing with the fill:** the sign-off command's extraction does not see
-  fill: it wrote the same parasitics with the fill and with it deleted. Its
-  slack (+1.493 ns setup, +0.078 ns hold) is therefore that of the layout
-  without fill. The flow's extraction sees the fill as capacitance to ground
-  (6.6% more capacitance in all), and with it the worst setup slack at the
-  slow corner fell by 0.03 ns and the worst hold slack at the fast corner by
-  0.003 ns. Every result-stream port and the loop stay positive with it
-  (`make FINAL_STAGE=7_fill port-slack`), and the hand-off views are made
-  from that extraction. See [runs/008-release-1.1.rst](runs/008-release-1.1.rst),
-  which records runs 008 and 009.
-- **Frozen:** against the 1.0 database the check finds the logic, the pins
-  and their order, the outline and the clock tree unchanged. It counts 7
-  nets rerouted, where a comparison of the two DEFs finds only the six diode
-  nets changed; the seventh was not identified.
-- **Mutants:** 26 of 30 caught (the bar) and 19 of 20 in control. The
-  survivors are two equivalent square-root mutants that the command's proof
-  leaves undecided (`make mutant-equivalence` shows them equivalent) and
-  three registers without reset whose reset value no port can show
-  ([runs/005-closure.rst](runs/005-closure.rst)).
+| target | specification | release 1.2, 140 MHz | source |
+|---|---|---|---|
+| setup, slow corner, 7.14 ns | met | +0.132 ns func, +5.56 ns shift (sign-off, no fill seen); +0.066 ns with fill (flow) | sign-off run 012, [runs/012-grade-signoff.rst](runs/012-grade-signoff.rst) |
+| hold, fast and slow corner | met | +0.060 ns (shift, fast), +0.068 ns func at fast, +0.195 ns at slow (sign-off); +0.102 ns func at fast with fill (flow) | sign-off run 012 |
+| integration loop, no exception | met | +0.51 ns, +0.48 ns with fill | `make GRADE=psi140 port-slack`, run 012 |
+| result stream, no exception | met | outputs +0.44 ns worst, `res_ready` +0.10 ns (flow); +0.41 and +0.10 ns with fill; `res_ready` +0.132 ns at sign-off | run 012 |
+| throughput, 2,048-pixel lines | at most 2,100 cycles | 2,076 cycles | bench `test=workload` at 7.14 ns |
+| size | about 32,000 cells, at most 64,000 | 32,463 | sign-off |
+| outline and pins | those of release 1.1 | equal (`[frozen]` pins, pin order, outline against the 1.1 layout) | sign-off run 012 |
+| port registers near the mean clock arrival | 300 ps | 113 ps worst | sign-off |
+| SRAM clock lead | about 0.6 ns | 0.58 to 0.74 ns at the slow corner | `make GRADE=psi140 clock-report` |
+| static IR drop | the block's 0.5% of 3% | 0.081% routed, 0.076% filled | sign-off |
+| DRC, LVS, antennas | clean | clean with the kit's extra rules; filled: only TM2.c (pending) | sign-off |
+| antenna margin at every input | half the kit's ratio left to the top | at least 101.8 of 200 without a diode (`rst_n`) | `make GRADE=psi140 FINAL_STAGE=7_fill antenna-margins` |
+| final netlist against the RTL | equivalent | equivalent (`scan_en` at 0), routed and filled | `make GRADE=psi140 equiv-final` |
+| global routing | no overflow | 0 congested gcells, 0 router violations | run 012 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off |
+| power at the workload | about 31 mW | 31.7 mW | sign-off |
 
-**RTL freeze.** The RTL is frozen at commit e2541a6 (no RTL change since).
-The outline frozen with it is a die of 2,509.92 x 1,254.96 um (2:1), which
-`scripts/outline.tcl` derives from the measured cell and SRAM area at 53%
-utilization, and which the locked limits now hold as a goal.
+**Release 1.1, the 115 MHz grade (commit bfc85f6, run 009),** stays the
+hand-off at 115 MHz with the same open row, and release 1.0 (205d09e,
+run 007) its unfilled form with `SIGNOFF PASS psi`. Both rebuild byte for
+byte from the commits of release 1.2: the 1.0 final DEF and the 1.1 filled
+DEF match the hashes of the release builds in
+[runs/release-1.x.sha256](runs/release-1.x.sha256), which `make release`
+checks. Their figures:
 
-| target | specification | release 1.1 (run 009) | source |
+| target | specification | release 1.1, 115 MHz (run 009) | source |
 |---|---|---|---|
 | setup, slow corner, 8.70 ns | met | +1.493 ns func (sign-off, no fill seen); with fill +1.383 ns func and +7.359 ns shift (flow) | sign-off, [runs/008-release-1.1.rst](runs/008-release-1.1.rst) |
 | hold, fast and slow corner | met | +0.078 ns at fast (sign-off, no fill seen); with fill +0.101 ns func and +0.071 ns shift at fast, +0.270 ns func at slow (flow) | sign-off, [runs/008-release-1.1.rst](runs/008-release-1.1.rst) |
@@ -91,42 +91,33 @@ per-port slack of release 1.0 is in [runs/005-paths.txt](runs/005-paths.txt).
 
 ## Releases
 
-| release | commit | run | verdict | what it is |
-|---|---|---|---|---|
-| 1.1 (hand-off) | bfc85f6 | 009 | `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`; `FAIL` at the release bars for that row | 1.0 with input diodes, decap cells and fill, by ECO |
-| 1.0 | 205d09e | 007 | `SIGNOFF PASS psi: 31 passed`, also at the release bars | without fill |
+| release | grade | commit | run | verdict | what it is |
+|---|---|---|---|---|---|
+| 1.2 | 140 MHz | see [runs/013-release-1.2.rst](runs/013-release-1.2.rst) | 013 | `psi140`: `SIGNOFF PASS`; `psi140_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c` | the grade, routed and filled |
+| 1.1 | 115 MHz | bfc85f6 | 009 | `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`; `FAIL` at the release bars for that row | 1.0 with input diodes, decap cells and fill, by ECO |
+| 1.0 | 115 MHz | 205d09e | 007 | `SIGNOFF PASS psi: 31 passed`, also at the release bars | without fill |
 
-Both are named by their commits. `make release` builds release 1.1 from a
-clean checkout: the 1.0 layout, the ECO stage, the GDS with fill, the whole
-sign-off of `signoff/psi_fill.toml`, the own checks on the filled layout,
-then `signoff run --release`. `make release-1.0` does the same for 1.0.
+`make release` builds release 1.2 from a clean checkout: the layouts of
+both grades, the whole sign-off and the own checks of all four
+configurations, the release bars of `psi140` and `psi140_fill`, and the
+hash comparison of the 1.x layouts. `make release-1.1` and
+`make release-1.0` sign off a 1.x configuration alone.
 
-The views for the chip top are built from the filled database with:
+The views for the chip top come from the filled database of the grade
+that the top places:
 
-    make layout-fill
-    make FINAL_STAGE=7_fill handoff
+    make GRADE=psi140 layout-fill
+    make GRADE=psi140 FINAL_STAGE=7_fill handoff     # release 1.2, into build/psi140/handoff_7_fill/
+    make FINAL_STAGE=7_fill handoff                  # release 1.1, into build/psi/handoff_7_fill/
 
-They land in `build/psi/handoff_7_fill/` and are checked against the RTL
-and the pin order on the way:
-- GDS with fill, and LEF;
-- the netlist without and with supplies;
-- Liberty at the slow, typical and fast corners, each from its own session;
-- SPEF per corner, with the fill;
-- the functional and the scan-shift SDC;
-- the pin list.
-
-`make FINAL_STAGE=7_fill liberty-check` then holds the models to the routed
-timing with the fill, and `make FINAL_STAGE=7_fill antenna-margins` holds
-every input of the abstract to half the kit's antenna ratio.
+Each set holds the GDS with fill and the LEF, the netlist without and with
+supplies, Liberty at the slow, typical and fast corners (each from its own
+session), SPEF per corner with the fill, the functional and the scan-shift
+SDC, and the pin list. The views of one grade must not be mixed with those
+of the other: the LEF and the pins are the same, but the netlist, Liberty,
+SPEF and SDC are each grade's own.
 [doc/integration.rst](doc/integration.rst) says what the top must do with
-each view:
-- the fill, which the top must keep out of the outline on every layer but
-  TopMetal2;
-- the static-drop share and the feed points;
-- the clock insertion delays and the figure to balance against;
-- the antenna areas and margins at the pins;
-- the resets and the scan hookup;
-- the port budgets.
+them and what differs between the grades.
 
 ## Layout of the repository
 
@@ -136,11 +127,12 @@ each view:
 | `tb/` | the top-level testbench and the reset and scan check benches |
 | `model/` | the bit-exact reference model |
 | `tests/` | `gen_cases.py` and the cases it writes (`cases/`), unit tests, self-test inputs of the checks |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and hand-off scripts (OpenROAD commands) |
+| `constraints/` | SDC by grade and mode (`psi_func`, `psi_shift`, `psi140_func`, `psi140_shift`) |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and hand-off scripts (OpenROAD commands); `settings.tcl`, and `psi140.tcl` with the values of the 140 MHz grade |
 | `scripts/` | own checks and reports: outline, floorplan, scan chains, clocks, port slack, pin order, hand-off views |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
-| `signoff/` | sign-off configuration, the specification's locked limits, feed points, open items |
+| `signoff/` | sign-off configurations (`psi`, `psi_fill`, `psi140`, `psi140_fill`), the specification's locked limits of each grade, modes, feed points, open items |
+| `designs/` | the design file of the 140 MHz grade (`design.json` is that of the 115 MHz grade) |
 | `doc/` | specification ([plan.rst](doc/plan.rst)), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst), pin order |
 | `runs/` | table of runs, their records, and the recorded sign-off figures |
 
@@ -159,31 +151,37 @@ The test command, which CI runs:
 It runs the model's tests, the unit tests of the RTL, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed DEF, the floorplan,
-SRAM supply, reset and scan checks with their self-tests, the self-test of
-the strict antenna count, the exhaustive
-square-root check of the undecided mutants, and ends with a
-line `N passed, N failed`. It also runs the self-test of the antenna
-margin check. From a clean clone it takes about 4 minutes.
+SRAM supply, reset and scan checks with their self-tests, the self-tests of
+the strict antenna count and the antenna margin check, and the exhaustive
+square-root check of the undecided mutants. For the 140 MHz grade it runs
+the flow through placement with its checks, the equivalence of the placed
+netlist, the early sign-off and the floorplan check's self-test. It ends
+with a line `N passed, N failed`.
 
-Other targets:
+Every target takes `GRADE=psi140` for the 140 MHz grade, which builds into
+`build/psi140/`; the default is the 115 MHz grade in `build/psi/`. The own
+checks, the hand-off and the reports read the routed database unless
+`FINAL_STAGE=7_fill` is given, and then write into folders of their own
+(`handoff_7_fill/` and so on).
 
 | target | what it builds |
 |---|---|
-| `make place` | the placed database, `build/psi/3_place.odb` |
-| `make layout` | clock trees, routing, the hold ECO, the final 1.0 database, GDS and picture |
-| `make layout-fill` | the ECO stage of release 1.1 on that database, `build/psi/7_fill.odb`, and its GDS with fill |
-| `make signoff` | the 1.0 layout, the whole sign-off command on `signoff/psi.toml`, then the own checks on the final layout and the timing excerpt `build/signoff/paths_excerpt.txt` (about 30 minutes) |
-| `make signoff-fill` | the same for release 1.1 on `signoff/psi_fill.toml`, with the antenna margin and density checks (about 45 minutes) |
-| `make release` | `make signoff-fill`, then `signoff run --release` on the same build |
-| `make release-1.0` | `make signoff`, then `signoff run --release` on `signoff/psi.toml` |
-| `make antenna-strict` | the kit's antenna deck in its stricter reading on the final GDS (about 9 minutes; also run by the sign-off targets) |
-| `make density-report` | the kit's density deck on the final GDS, a report (about 8 minutes) |
+| `make place` | the placed database, `3_place.odb` |
+| `make layout` | clock trees, routing, the hold ECO, the final routed database, GDS and picture |
+| `make layout-fill` | the ECO stage on that database (diodes, decap cells, fill), `7_fill.odb`, and its GDS with fill |
+| `make signoff-routed` | the routed layout, the whole sign-off of `signoff/GRADE.toml`, the own checks on that layout and the timing excerpt |
+| `make signoff-fill` | the same on the filled layout with `signoff/GRADE_fill.toml`, with the antenna margin and density checks |
+| `make signoff` | the layouts of both grades side by side, then the four sign-offs above two at a time (`SIGNOFF_JOBS`), logs in `build/signoff/logs/`; fails if any fails |
+| `make release` | `make signoff`, the release bars of `psi140` and `psi140_fill`, and the 1.x layouts against their hashes |
+| `make release-1.1`, `make release-1.0` | one 1.x configuration's sign-off and its release bars |
+| `make path-classes` | worst slack by path class (ports, loop, dividers, albedo sum, SRAMs) of the final layout |
+| `make antenna-strict` | the kit's antenna deck in its stricter reading on the final GDS (also run by the sign-off targets) |
+| `make density-report` | the kit's density deck on the final GDS, a report |
 | `make liberty-check` | the slow and fast timing models against the routed timing |
 | `make handoff` | the views for the chip top (GDS, LEF, netlists, Liberty per corner, SPEF, SDC, pin order) |
 
-The own checks, the hand-off and the reports read the 1.0 database unless
-`FINAL_STAGE=7_fill` is given, and then write into folders of their own
-(`build/psi/handoff_7_fill/` and so on).
+A whole sign-off of one configuration takes 18 to 25 minutes and up to
+6 GB; `make signoff` takes about an hour on 15 cores.
 
 `build/` is not committed; a stage is rebuilt when the content of its inputs
 changes, not their dates.
