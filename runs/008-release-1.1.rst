@@ -213,3 +213,7 @@ Not checked
 * Whether a top's wire at each of the six pins is protected by its diode
   was not simulated by adding metal at the pins. The abstract gives the
   diode area, and the top's router counts it as the kit's rules do.
+
+Later: the seventh net that the frozen check counts is the fill, which it
+counts under one more name beside the nets (``012-grade-signoff.rst``,
+Frozen checks).

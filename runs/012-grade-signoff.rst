@@ -4,8 +4,8 @@ Run 012: the 140 MHz grade signed off
 The grade's layout with an output buffer at each result-stream pin
 (commit ``c3de3e0``), then the whole sign-off of both configurations in
 the working tree of commit ``814d0d1``, recorded with ``--record``: first
-``psi140``, then ``psi140_fill``, whose first attempt was stopped in its
-planted faults (see below). The RTL, floorplan, grid and clock structure
+``psi140``, then ``psi140_fill``, whose first two attempts were stopped in
+their planted faults (see below). The RTL, floorplan, grid and clock structure
 are those of run 011.
 
 Verdicts:
@@ -87,6 +87,13 @@ and the flow's worst setup slack went from +0.103 ns without fill to
 +0.066 ns with it. Hold at the fast corner stays at +0.10 ns or more on
 every class with the fill.
 
+The SRAM inputs keep +2.62 ns of setup with the fill, and +0.27 ns of
+hold at the slow corner and +0.10 ns at the fast one, so the larger clock
+lead costs them nothing that matters. The flow repairs hold in the
+functional mode at both corners; scan shift is not repaired separately,
+and its hold is +0.060 ns at the fast corner at sign-off, the block's
+least.
+
 Frozen checks
 -------------
 
@@ -106,9 +113,16 @@ What went wrong
 
 * The first ``psi140_fill`` run spent over 15 minutes in the equivalence
   checker on the clean copy of its new planted fault. The copy lacked the
-  synthesis stages (``build/psi140/stages``), which the checker's hints
-  point to, so it searched without them against its hour's budget. The
-  fault's ``needs`` now name the folder, and the run was started again.
+  checker's hints, so it searched without them against its hour's
+  budget. A copy takes only the built files of under 1 MB unless a fault
+  names them, and naming the folder was not enough (the second attempt
+  also ran without them and was stopped). The fault's ``needs`` now name
+  the files (``build/psi140/hints/*``), and the run was started a third
+  time.
+* The ``psi140`` rows that its ``--record`` had written into
+  ``signoff.csv`` were lost from the working tree by a revert. They were
+  written again from that run's ``report.json``, with the same figures and
+  format, before ``psi140_fill`` recorded its own.
 * The checker's run on a netlist with one gate type swapped (a ``nor2``
   for a ``nand2``) ended undecided after eight minutes, so the planted
   fault swaps the two inputs of the gate that takes ``res_valid`` instead,

@@ -76,5 +76,5 @@ says = "SRAM clock lead short of 0.9 ns"
 name = "netlist_gate_inputs_swapped"
 build = "python3 tests/faults/swap_gate_inputs.py build/psi140/6_final.v res_valid"
 command = "make GRADE=psi140 -o build/psi140/6_final.odb equiv-final"
-needs = ["build/psi140/6_final.odb", "build/psi140/6_final.v", "build/psi140/hints", "build/psi140/stages"]
+needs = ["build/psi140/6_final.odb", "build/psi140/6_final.v", "build/psi140/hints/*"]
 says = "Verdict: NOT-EQUIVALENT"

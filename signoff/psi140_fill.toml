@@ -86,5 +86,5 @@ says = "SRAM clock lead short of 0.9 ns"
 name = "netlist_gate_inputs_swapped"
 build = "python3 tests/faults/swap_gate_inputs.py build/psi140/7_fill.v res_valid"
 command = "make GRADE=psi140 FINAL_STAGE=7_fill -o build/psi140/7_fill.odb equiv-final"
-needs = ["build/psi140/7_fill.odb", "build/psi140/7_fill.v", "build/psi140/hints", "build/psi140/stages"]
+needs = ["build/psi140/7_fill.odb", "build/psi140/7_fill.v", "build/psi140/hints/*"]
 says = "Verdict: NOT-EQUIVALENT"
