@@ -14,6 +14,36 @@ psi,setup_slack_ns,1.49333
 psi,synth_cells,32212
 psi,timed_endpoints,21236
 psi,wire_length_um,1.95046e+06
+psi140,bench_cycles,21713
+psi140,bench_line_cycles,2076
+psi140,cell_area_um2,621269
+psi140,core_area_um2,3.06808e+06
+psi140,die_area_um2,3.14985e+06
+psi140,excepted_endpoints,1476
+psi140,exceptions,14
+psi140,hold_slack_ns,0.060257
+psi140,max_delays_ns,7.14
+psi140,period_ns,7.14
+psi140,power_mw,31.7032
+psi140,setup_slack_ns,0.131792
+psi140,synth_cells,32463
+psi140,timed_endpoints,21236
+psi140,wire_length_um,1.98765e+06
+psi140_fill,bench_cycles,21713
+psi140_fill,bench_line_cycles,2076
+psi140_fill,cell_area_um2,621296
+psi140_fill,core_area_um2,3.06808e+06
+psi140_fill,die_area_um2,3.14985e+06
+psi140_fill,excepted_endpoints,1476
+psi140_fill,exceptions,14
+psi140_fill,hold_slack_ns,0.060257
+psi140_fill,max_delays_ns,7.14
+psi140_fill,period_ns,7.14
+psi140_fill,power_mw,31.7541
+psi140_fill,setup_slack_ns,0.131792
+psi140_fill,synth_cells,32463
+psi140_fill,timed_endpoints,21236
+psi140_fill,wire_length_um,1.98769e+06
 psi_fill,bench_cycles,21601
 psi_fill,bench_line_cycles,2076
 psi_fill,cell_area_um2,621860

@@ -48,7 +48,7 @@ says = "port or loop slacks are negative or untimed"
 name = "handoff_pin_renamed"
 build = '''make -o build/psi/6_final.odb handoff-views && sed -i -e "s/^  PIN res_valid$/  PIN res_valid_lost/" -e "s/^  END res_valid$/  END res_valid_lost/" build/psi/handoff/psi.lef'''
 command = "make -o build/psi/6_final.odb -o build/psi/6_final.gds handoff"
-needs = ["build/psi/6_final.odb", "build/psi/6_final.gds", "build/psi/handoff"]
+needs = ["build/psi/6_final.odb", "build/psi/6_final.gds", "build/psi/handoff/*"]
 says = "port res_valid has no pin"
 
 [[fault]]
@@ -56,4 +56,4 @@ name = "liberty_setup_moved"
 build = "make -o build/psi/6_final.odb handoff-views && python3 tests/liberty/alter_model.py build/psi/handoff/psi_slow.lib build/liberty_fault && cp build/liberty_fault/psi_slow_moved.lib build/psi/handoff/psi_slow.lib"
 command = "make -o build/psi/6_final.odb liberty-check"
 says = "FAULT slow: pix_first rise setup_rising from clk"
-needs = ["build/psi/6_final.odb", "build/psi/handoff"]
+needs = ["build/psi/6_final.odb", "build/psi/handoff/*"]

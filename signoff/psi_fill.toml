@@ -57,7 +57,7 @@ says = "port or loop slacks are negative or untimed"
 name = "handoff_pin_renamed"
 build = '''make FINAL_STAGE=7_fill -o build/psi/7_fill.odb handoff-views && sed -i -e "s/^  PIN res_valid$/  PIN res_valid_lost/" -e "s/^  END res_valid$/  END res_valid_lost/" build/psi/handoff_7_fill/psi.lef'''
 command = "make FINAL_STAGE=7_fill -o build/psi/7_fill.odb -o build/psi/7_fill.gds handoff"
-needs = ["build/psi/7_fill.odb", "build/psi/7_fill.gds", "build/psi/handoff_7_fill"]
+needs = ["build/psi/7_fill.odb", "build/psi/7_fill.gds", "build/psi/handoff_7_fill/*"]
 says = "port res_valid has no pin"
 
 [[fault]]
@@ -65,11 +65,11 @@ name = "liberty_setup_moved"
 build = "make FINAL_STAGE=7_fill -o build/psi/7_fill.odb handoff-views && python3 tests/liberty/alter_model.py build/psi/handoff_7_fill/psi_slow.lib build/liberty_fault && cp build/liberty_fault/psi_slow_moved.lib build/psi/handoff_7_fill/psi_slow.lib"
 command = "make FINAL_STAGE=7_fill -o build/psi/7_fill.odb liberty-check"
 says = "FAULT slow: pix_first rise setup_rising from clk"
-needs = ["build/psi/7_fill.odb", "build/psi/handoff_7_fill"]
+needs = ["build/psi/7_fill.odb", "build/psi/handoff_7_fill/*"]
 
 [[fault]]
 name = "input_diode_lost"
 build = '''make FINAL_STAGE=7_fill -o build/psi/7_fill.odb handoff-views && sed -i "/^  PIN scan_in\[2\]$/,/^  END scan_in\[2\]$/{/ANTENNADIFFAREA/d}" build/psi/handoff_7_fill/psi.lef'''
 command = "make FINAL_STAGE=7_fill -o build/psi/7_fill.odb antenna-margins"
-needs = ["build/psi/7_fill.odb", "build/psi/handoff_7_fill"]
+needs = ["build/psi/7_fill.odb", "build/psi/handoff_7_fill/*"]
 says = "FAULT scan_in[2]: ratio"
