@@ -13,10 +13,14 @@ Verdicts:
 ::
 
     SIGNOFF PASS psi140: 31 passed; not applicable: rebuilt, levels, record
-    SIGNOFF OPEN psi140_fill: 31 passed; open: drc; not applicable: rebuilt, levels
+    SIGNOFF FAIL psi140_fill (not signed off): 29 passed; failed: faults; open: drc; not applicable: rebuilt, levels, record
 
-The one open item of ``psi140_fill`` is TM2.c, the TopMetal2 density
-(0% against 25%), the chip top's layer, as in release 1.1. Every own
+Every check of ``psi140_fill`` passed but the planted faults, which could
+not run (below), and TM2.c, the TopMetal2 density (0% against 25%), the
+chip top's layer, which is open as in release 1.1. With the faults'
+inputs mended, ``--only faults`` passed on both configurations (10 of 10
+on ``psi140_fill``, 9 of 9 on ``psi140``, commit ``61a0c81``). The whole
+verdicts of that commit are those of run 013. Every own
 check passed on both layouts (scan shift through all nine chains, the
 four-state reset check, SRAM supply, the floorplan and pin check, port
 and loop slack, the clock report with the SRAM lead, the hand-off views
@@ -114,11 +118,22 @@ What went wrong
 * The first ``psi140_fill`` run spent over 15 minutes in the equivalence
   checker on the clean copy of its new planted fault. The copy lacked the
   checker's hints, so it searched without them against its hour's
-  budget. A copy takes only the built files of under 1 MB unless a fault
-  names them, and naming the folder was not enough (the second attempt
-  also ran without them and was stopped). The fault's ``needs`` now name
-  the files (``build/psi140/hints/*``), and the run was started a third
-  time.
+  budget. A copy of a project over 3 GB takes only the built files of
+  under 1 MB unless a fault names them, and naming the folder was not
+  enough (the second attempt also ran without them and was stopped). The
+  fault's ``needs`` now name the files (``build/psi140/hints/*``). The
+  third attempt, the recorded one, then failed the planted faults of the
+  hand-off, the Liberty check and the antenna margins for the same reason
+  (``needs`` named ``build/psi140/handoff_7_fill``), and the equivalence
+  fault because its script was missing from the working tree for a few
+  minutes while it ran. Every ``needs`` of every configuration now names
+  files (``.../handoff/*``).
+* In one ``--only faults`` run the checker left the netlist of the
+  equivalence fault undecided (``INCONCLUSIVE``, exit 2) where the same
+  fault had twice given ``NOT-EQUIVALENT``. Either fails the check, so the
+  fault now expects the check's failure (``equiv-final] Error``) and not
+  one verdict. A fault that swapped two output bits was also left
+  undecided, after eight minutes.
 * The ``psi140`` rows that its ``--record`` had written into
   ``signoff.csv`` were lost from the working tree by a revert. They were
   written again from that run's ``report.json``, with the same figures and
