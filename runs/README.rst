@@ -25,6 +25,7 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 010  19f7918  140: synthesis   -1.22   -180.6  --        --        --     32,470      498,126     (by fan-out estimate)
 011  19f7918  140: sign-off    +0.08   0.00    +0.071    0         0      32,463      621,930     +0.47, +0.43 with fill
 012  814d0d1  140: sign-off    +0.13   0.00    +0.060    0         0      32,463      621,269     +0.51, +0.48 with fill
+013  61a0c81  1.2 release      +0.13   0.00    +0.060    0         1      32,463      621,269     +0.51, +0.48 with fill
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -67,9 +68,15 @@ Records
   fill's timing by the flow's extraction. ``012-paths.txt`` holds the
   sign-off's worst paths, the loop and every result-stream port.
 
-Rows 010 to 012 are the 140 MHz grade at 7.14 ns; their cell area is that
+* ``013-release-1.2.rst``: release 1.2, ``make release`` from a clean
+  checkout, with the verdicts of all four configurations, the release bars
+  of the grade, and the hashes of the rebuilt layouts.
+  ``013-signoff-excerpt.txt`` holds the check lines of each whole run and
+  ``013-paths-fill.txt`` the worst paths of the filled grade.
+
+Rows 010 to 013 are the 140 MHz grade at 7.14 ns; their cell area is that
 of synthesis without the SRAMs in row 010 and the sign-off's placed area
-after. In rows 008 and 009 the WNS and hold are the sign-off's, whose extraction
+after. In rows 008, 009 and 013 the WNS and hold are the sign-off's, whose extraction
 does not see the fill; the loop slack is the flow's, with the fill. DRC
 counts the kit's TM2.c, the chip top's layer.
 

@@ -20,17 +20,19 @@ picture does not show.*
 
 ## Status
 
-**Release 1.2, the 140 MHz grade, is closed and signed off on its routed
-layout.** In run 012 (working tree of commit 814d0d1, layout unchanged
-since c3de3e0) the whole sign-off of `signoff/psi140.toml` gave
-`SIGNOFF PASS psi140: 31 passed`. The filled layout,
-`signoff/psi140_fill.toml`, is open only on the chip top's TopMetal2
-density (TM2.c, 0% against 25%), as release 1.1 is: TopMetal2 belongs to the
-chip top (specification, Layers), so the block draws nothing on it
-([signoff/pending](signoff/pending)). Its release bars therefore fail on that
-one row, and the filled grade is not signed off by them while it stands. The
-release run from a clean checkout (run 013) is in
-[runs/013-release-1.2.rst](runs/013-release-1.2.rst).
+**Release 1.2, the 140 MHz grade, is commit 61a0c81 (run 013).** `make
+release` from a clean checkout of that commit gave `SIGNOFF PASS psi140: 32
+passed` for the routed grade, also at the release bars, and every own check
+passed on it. The filled grade, `signoff/psi140_fill.toml`, gave `SIGNOFF
+OPEN psi140_fill: 31 passed; open: drc`, and its release bars fail on that
+one row: the kit's TopMetal2 density (TM2.c, 0% against 25%). TopMetal2
+belongs to the chip top (specification, Layers), so the block draws nothing
+on it ([signoff/pending](signoff/pending)). **The filled grade, which is the
+hand-off, is therefore not signed off by the release bars while that row
+stands**, as for release 1.1. Every other check passed on it, with the
+kit's extra DRC rules in the whole run, and so did every own check. The
+same run reproduced releases 1.0 and 1.1 (below). The commits after
+61a0c81 change only the records and the documents.
 
 The sign-off command's extraction does not see metal fill, so its slack on
 a filled layout is that of the layout without fill. This is a `tool:` row of
@@ -41,8 +43,8 @@ port-slack path-classes`).
 
 | target | specification | release 1.2, 140 MHz | source |
 |---|---|---|---|
-| setup, slow corner, 7.14 ns | met | +0.132 ns func, +5.56 ns shift (sign-off, no fill seen); +0.066 ns with fill (flow) | sign-off run 012, [runs/012-grade-signoff.rst](runs/012-grade-signoff.rst) |
-| hold, fast and slow corner | met | +0.060 ns (shift, fast), +0.068 ns func at fast, +0.195 ns at slow (sign-off); +0.102 ns func at fast with fill (flow) | sign-off run 012 |
+| setup, slow corner, 7.14 ns | met | +0.132 ns func, +5.56 ns shift (sign-off, no fill seen); +0.066 ns with fill (flow) | sign-off runs 012 and 013, [runs/012-grade-signoff.rst](runs/012-grade-signoff.rst) |
+| hold, fast and slow corner | met | +0.060 ns (shift, fast), +0.068 ns func at fast, +0.195 ns at slow (sign-off); +0.102 ns func at fast with fill (flow) | sign-off runs 012 and 013 |
 | integration loop, no exception | met | +0.51 ns, +0.48 ns with fill | `make GRADE=psi140 port-slack`, run 012 |
 | result stream, no exception | met | outputs +0.44 ns worst, `res_ready` +0.10 ns (flow); +0.41 and +0.10 ns with fill; `res_ready` +0.132 ns at sign-off | run 012 |
 | throughput, 2,048-pixel lines | at most 2,100 cycles | 2,076 cycles | bench `test=workload` at 7.14 ns |
@@ -60,11 +62,12 @@ port-slack path-classes`).
 
 **Release 1.1, the 115 MHz grade (commit bfc85f6, run 009),** stays the
 hand-off at 115 MHz with the same open row, and release 1.0 (205d09e,
-run 007) its unfilled form with `SIGNOFF PASS psi`. Both rebuild byte for
-byte from the commits of release 1.2: the 1.0 final DEF and the 1.1 filled
-DEF match the hashes of the release builds in
-[runs/release-1.x.sha256](runs/release-1.x.sha256), which `make release`
-checks. Their figures:
+run 007) its unfilled form. Both rebuild byte for byte from commit
+61a0c81: in run 013 the 1.0 final DEF and the 1.1 filled DEF matched the
+hashes of the release builds in
+[runs/release-1.x.sha256](runs/release-1.x.sha256), and their sign-offs
+gave again `SIGNOFF PASS psi: 31 passed` and `SIGNOFF OPEN psi_fill: 31
+passed; open: drc`, with every own check passed. Their figures (run 009):
 
 | target | specification | release 1.1, 115 MHz (run 009) | source |
 |---|---|---|---|
@@ -93,9 +96,9 @@ per-port slack of release 1.0 is in [runs/005-paths.txt](runs/005-paths.txt).
 
 | release | grade | commit | run | verdict | what it is |
 |---|---|---|---|---|---|
-| 1.2 | 140 MHz | see [runs/013-release-1.2.rst](runs/013-release-1.2.rst) | 013 | `psi140`: `SIGNOFF PASS`; `psi140_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c` | the grade, routed and filled |
-| 1.1 | 115 MHz | bfc85f6 | 009 | `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`; `FAIL` at the release bars for that row | 1.0 with input diodes, decap cells and fill, by ECO |
-| 1.0 | 115 MHz | 205d09e | 007 | `SIGNOFF PASS psi: 31 passed`, also at the release bars | without fill |
+| 1.2 (hand-off at 140 MHz) | 140 MHz | 61a0c81 | 013 | `psi140`: `SIGNOFF PASS psi140: 32 passed`, also at the release bars; `psi140_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | the grade, routed, and filled by the ECO stage of 1.1 |
+| 1.1 (hand-off at 115 MHz) | 115 MHz | bfc85f6 | 009, again in 013 | `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`; `FAIL` at the release bars for that row | 1.0 with input diodes, decap cells and fill, by ECO |
+| 1.0 | 115 MHz | 205d09e | 007, again in 013 | `SIGNOFF PASS psi: 31 passed`, also at the release bars | without fill |
 
 `make release` builds release 1.2 from a clean checkout: the layouts of
 both grades, the whole sign-off and the own checks of all four
