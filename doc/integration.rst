@@ -401,11 +401,14 @@ handoff`` writes those of its routed layout without fill into
 
 What is identical to release 1.1:
 
-* the outline (2,509.92 x 1,254.96 um), every pin with its layer, shape and
-  position (``doc/pin_order.txt``), and the supply straps on TopMetal1,
-  which the sign-off's ``[frozen]`` check compares with the 1.1 layout,
-* the ports, their function, the resets, the scan chains (nine, with the
-  same lengths) and the ring clock at 50 ns,
+* the outline (2,509.92 x 1,254.96 um) and every pin with its layer, shape
+  and position (``doc/pin_order.txt``), which the sign-off's ``[frozen]``
+  check compares with the 1.1 layout,
+* the supply straps on TopMetal1 (the supply pins of the two filled DEFs
+  are the same, run 013),
+* the ports, their function, the resets, the nine scan chains (537, 535,
+  536, 537, 535, 537, 537, 527 and 386 flops, so 537 shifts; chains 3 and
+  4 differ from release 1.1 by one flop each), and the ring clock at 50 ns,
 * the routing layers, the obstructions, the fill and TopMetal2 left to the
   top,
 * the outside part of every port budget: 3.90 ns on ``pix_*``, 5.65 ns on

@@ -51,7 +51,7 @@ port-slack path-classes`).
 | size | about 32,000 cells, at most 64,000 | 32,463 | sign-off |
 | outline and pins | those of release 1.1 | equal (`[frozen]` pins, pin order, outline against the 1.1 layout) | sign-off run 012 |
 | port registers near the mean clock arrival | 300 ps | 113 ps worst | sign-off |
-| SRAM clock lead | about 0.6 ns | 0.58 to 0.74 ns at the slow corner | `make GRADE=psi140 clock-report` |
+| SRAM clock lead | about 0.6 ns | 0.59 to 0.73 ns at the slow corner (0.59 to 0.74 ns filled) | `make GRADE=psi140 clock-report`, run 013 |
 | static IR drop | the block's 0.5% of 3% | 0.081% routed, 0.076% filled | sign-off |
 | DRC, LVS, antennas | clean | clean with the kit's extra rules; filled: only TM2.c (pending) | sign-off |
 | antenna margin at every input | half the kit's ratio left to the top | at least 101.8 of 200 without a diode (`rst_n`) | `make GRADE=psi140 FINAL_STAGE=7_fill antenna-margins` |
@@ -117,8 +117,9 @@ Each set holds the GDS with fill and the LEF, the netlist without and with
 supplies, Liberty at the slow, typical and fast corners (each from its own
 session), SPEF per corner with the fill, the functional and the scan-shift
 SDC, and the pin list. The views of one grade must not be mixed with those
-of the other: the LEF and the pins are the same, but the netlist, Liberty,
-SPEF and SDC are each grade's own.
+of the other: the outline, pins and supply straps of the LEF are the same,
+but its antenna areas, the netlist, Liberty, SPEF and SDC are each grade's
+own.
 [doc/integration.rst](doc/integration.rst) says what the top must do with
 them and what differs between the grades.
 
