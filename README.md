@@ -184,8 +184,9 @@ checks, the hand-off and the reports read the routed database unless
 | `make liberty-check` | the slow and fast timing models against the routed timing |
 | `make handoff` | the views for the chip top (GDS, LEF, netlists, Liberty per corner, SPEF, SDC, pin order) |
 
-A whole sign-off of one configuration takes 18 to 25 minutes and up to
-6 GB; `make signoff` takes about an hour on 15 cores.
+A whole sign-off of one configuration takes 18 to 27 minutes and up to
+6 GB. From a clean checkout `make signoff` took 83 minutes on 15 cores and
+`make release` 116 (run 013), and `make ci` about 6 minutes.
 
 `build/` is not committed; a stage is rebuilt when the content of its inputs
 changes, not their dates.
