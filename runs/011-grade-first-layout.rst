@@ -48,7 +48,7 @@ The architecture's table expected -0.18 ns for divider c, -0.16 ns for
 the albedo sum and -0.07 ns for the loop without change. Synthesis and
 repair at 7.14 ns recovered more than the 0.2 ns that the plan budgeted.
 
-The sign-off ran 17.7 minutes with a peak of 5.9 GB and ended
+The sign-off ran 17.7 minutes, its largest process at 5.9 GB, and ended
 ``SIGNOFF FAIL psi140: 29 passed; failed: electrical, faults, record``,
 with setup +0.079 ns (``res_ready`` to the head register's clock gate) and
 hold +0.071 ns:

@@ -20,16 +20,19 @@ not run (below), and TM2.c, the TopMetal2 density (0% against 25%), the
 chip top's layer, which is open as in release 1.1. With the faults'
 inputs mended, ``--only faults`` passed on both configurations (10 of 10
 on ``psi140_fill``, 9 of 9 on ``psi140``, commit ``61a0c81``). The whole
-verdicts of that commit are those of run 013. Every own
-check passed on both layouts (scan shift through all nine chains, the
-four-state reset check, SRAM supply, the floorplan and pin check, port
-and loop slack, the clock report with the SRAM lead, the hand-off views
-with the Liberty check, the equivalence of the final netlist, the strict
-antenna deck, and on the filled layout the antenna margins and the
-density report). The sign-off planted eight faults in ``psi140`` and ten
-in ``psi140_fill``, and each own check failed on its own. The
-equivalence fault was added while the ``psi140`` run was under way, so in
-this run it was planted only in ``psi140_fill``.
+verdicts of that commit are those of run 013.
+
+Every own check passed on both layouts, run as make targets beside the
+sign-offs: scan shift through all nine chains, the four-state reset
+check, SRAM supply, port and loop slack, the clock report with the SRAM
+lead, the hand-off views with the Liberty check and its self-test, the
+equivalence of the final netlist, the strict antenna deck, and on the
+filled layout the antenna margins and the density report. The floorplan
+and pin check ran on the placed grade (``make GRADE=psi140 ci-flow``),
+whose placement the output buffers do not touch. The whole ``psi140`` run
+caught all eight of its planted faults; the equivalence fault was added
+while it was under way. Those of ``psi140_fill`` were caught only in the
+``--only faults`` rerun.
 
 Figures
 -------
