@@ -97,10 +97,15 @@ addr     name            rw    reset  contents
 0 to 8   ``coef0..8``    rw    0      ``M[r][c]`` at address ``3r + c``, signed Q3.12
 9        ``leak``        rw    0      bits 7:0, ``L``; bits 15:8 read 0
 10       ``line_length`` rw    0      bits 11:0, ``N``; bits 15:12 read 0
-11       ``control``     w     0      bit 0: apply (reads 0)
+11       ``control``     w     0      bit 0: apply; bit 1: restart, from release 1.3 (reads 0)
 12       ``status``      rw1c  0      see below
 13       ``line_count``  r     0      lines accepted by the core, modulo 2^16
+14       ``revision``    r     --     from release 1.3: 0x0103, bits 15:8 major, 7:0 minor
 =======  ==============  ====  =====  ================================================
+
+Address 15 reads 0 and drops writes. Up to release 1.2, address 14 does
+too. From release 1.3 on, writes to ``revision`` are dropped; its value
+comes from tie cells and does not depend on either reset.
 
 Status bits:
 
@@ -144,6 +149,17 @@ After a core reset the core asks for a set (a level that the ring side
 synchronizes). The ring side answers with a transfer of the applied set if
 it is configured, and otherwise waits for an apply.
 
+Restart (release 1.3 on). A write of 3 to ``control`` is an apply with
+restart. If the apply is accepted, the applied set carries a restart bit
+of 1 (bit 164 of the transfer; a write of 1 gives 0), and the core arms a
+restart when it captures that set. The first row that the core queues from
+that capture on starts the height integration again: it reads ``h_up`` as
+zero, as the first row of a fill does, and disarms the restart. A capture
+of a set without the bit leaves an armed restart armed. A write of 2, and
+a refused apply whatever its bit 1, change nothing but what release 1.2
+changes. The set resent after a core reset carries the bit of the last
+accepted apply; the first row after a core reset is a first row anyway.
+
 Status transfer
 ---------------
 
@@ -168,6 +184,7 @@ event                     effect
                           a configured ring side sends its applied set. Pixels are
                           ignored until the core holds a set, and the next line
                           starts a new fill with ``h_up = 0`` in its first row.
+                          From release 1.3 on it also disarms a restart.
 ``ring_rst_n`` alone      Ring registers, the configured bit and status are cleared;
                           ``ring_out_valid`` falls at once. The core keeps its banks
                           and keeps producing rows unchanged. A transfer in progress
@@ -212,6 +229,15 @@ An apply while a row lags the input.        The lagging row keeps the bank named
                                             descriptor. The new set is captured into the
                                             free bank, or waits (transfer pending) until a
                                             bank is free.
+An apply with restart while rows lag        The queued rows keep their first-row flags; the
+(release 1.3 on).                           first row queued from the capture on, which is
+                                            the first to use the new set, is a first row.
+A line starts in the cycle in which the     That line's row, if one is queued, is the first
+core captures a set with restart            row; the restart is then disarmed in the same
+(release 1.3 on).                           cycle.
+Two accepted applies, the first with        The restart stays armed until a row is queued.
+restart, before the next row is queued
+(release 1.3 on).
 A second apply while a transfer is          Refused, ``apply refused`` is set, the pending
 pending.                                    transfer goes on with the first set.
 A ring read or write of a register that     The ring registers change only by ring writes

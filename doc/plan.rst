@@ -89,8 +89,9 @@ Height
 with ``L`` the unsigned 8-bit leak, ``h_left = h(x-1)`` of the same row and
 ``h_left = 0`` at ``x = 0``, and ``h_up`` the height at ``x`` in the previous
 row that the block produced. ``h_up = 0`` for the first row after a fill
-starts (see below). All sums are exact; the largest magnitude before the
-shift is below 2^25.
+starts (see below) and, from release 1.3 on, for the first row queued after
+a restart (see "Release 1.3"). All sums are exact; the largest magnitude
+before the shift is below 2^25.
 
 The result row is ``(h(x), albedo(x))`` for ``x = 0 .. N-1``, in order, with
 ``res_last`` on ``x = N-1``.
@@ -539,3 +540,72 @@ The outline freezes with it: a die of 2,509.92 x 1,254.96 um, twice as wide as
 high, which ``scripts/outline.tcl`` derives from the measured cell and SRAM
 area at 53% utilization. A later RTL change needs a reason from a report, a
 review or a failing test.
+
+Release 1.3: height restart and revision
+----------------------------------------
+
+From release 1.3 on, both grades have two additions to the interface, and
+nothing else changes. Release 1.3 reaches the released layouts as a
+functional ECO (see "ECO of release 1.3" below); the frozen RTL of
+releases 1.0 to 1.2 stays as it is, and the change is a patch in ``eco/``
+that the build applies to a copy.
+
+Height restart
+~~~~~~~~~~~~~~
+
+The camera software restarts the height integration at a chosen line
+without a core reset, for example at a rail joint or a switch, where the
+surface changes abruptly and the leak would carry the old profile into
+many rows. A core reset would do it too, but drops the rows in flight and
+both configuration banks.
+
+* ``control`` bit 1, *restart*, acts only together with an accepted apply,
+  that is a write of 3. The applied set then carries a restart bit, set to
+  the written bit 1, and the configuration transfer takes it to the core
+  with the rest of the set (165 bits, restart in bit 164).
+* Bit 1 without bit 0 does nothing. A refused apply does nothing either,
+  whatever bit 1 is: it sets ``apply refused`` as before and leaves the
+  applied set, restart bit included, as it was. ``control`` still reads 0.
+* The core keeps one *restart armed* register in ``psi_config``. A capture
+  of a set whose restart bit is 1 arms it. A capture of a set whose bit is
+  0 leaves it as it is, so a second apply before the next row cannot drop
+  an armed restart.
+* The first row that the core queues from the capture on is a *first row*:
+  it reads ``h_up`` as zero, exactly as the first row after a fill starts,
+  and its push disarms the restart. In the capture cycle the restart goes
+  straight to the descriptor, as the new line length does, so a line that
+  starts in that cycle queues that first row. With the row for line
+  ``k-2`` queued at the start of line ``k``, the first row is the first one
+  that uses the new set.
+* A row queued before the capture keeps its own first-row flag and bank,
+  so rows lagging the input by up to two lines are as in release 1.2.
+* ``rst_n`` disarms the restart. After a core reset the ring side sends its
+  applied set again, restart bit included, and the first row after the
+  reset is a first row anyway.
+* Rows in which no restart falls, the fills, the flags, the overrun
+  handling and every format are as in release 1.2.
+
+Revision
+~~~~~~~~
+
+Address 14, ``revision``, is read only and reads 0x0103: bits 15:8 the
+major release (1), bits 7:0 the minor (3). Writes to it are dropped, and
+address 15 still reads 0. Each bit comes from its own pair of tie cells,
+one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` behind a wrapper
+``psi_revision_bit``, of which the one that gives the bit drives it. The
+other cell of the pair is placed beside it and drives nothing, so that a
+later release can change any bit in the metal layers alone.
+
+RTL of the change
+~~~~~~~~~~~~~~~~~
+
+The patch touches four units. ``psi_ring_node`` decodes bit 1 of
+``control``, keeps the restart bit in the applied set and reads
+``revision``. The configuration transfer is one bit wider. ``psi_config``
+holds the restart armed register, a plain register with a reset that holds
+its value by feedback, and gives ``cfg_restart``, which is high while the
+restart is armed and in a capture cycle of a set with the bit. In
+``psi_linebuf`` the first-row flag of a pushed descriptor is that of a
+fill start or ``cfg_restart``. The restart reaches the integrator only
+through that flag, so nothing new enters the integration loop, the result
+stream or any other path class of the 140 MHz grade's thin margins.
