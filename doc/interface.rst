@@ -8,32 +8,32 @@ it is in ``plan.rst``.
 Ports
 -----
 
-=================  ===  =====  ====  ==========================================
-port               dir  width  edge  meaning
-=================  ===  =====  ====  ==========================================
-``clk``            in   1      W     core clock, 8.70 ns
-``rst_n``          in   1      W     core reset, active low
-``pix_valid``      in   1      W     a pixel is on ``pix_data``
-``pix_first``      in   1      W     first pixel of a line
-``pix_data``       in   12     W     intensity, unsigned
-``pix_strobe``     in   2      W     strobe ID, valid with ``pix_first``
-``pix_stamp``      in   24     W     encoder stamp, valid with ``pix_first``
-``res_valid``      out  1      E     a result is on ``res_height``
-``res_ready``      in   1      E     the classifier takes the result
-``res_height``     out  16     E     signed height
-``res_albedo``     out  12     E     albedo
-``res_last``       out  1      E     last pixel of a row
-``ring_clk``       in   1      N     ring clock, 50 ns
-``ring_rst_n``     in   1      N     ring reset, active low
-``ring_in_valid``  in   1      N     a word from the previous node
-``ring_in_data``   in   16     N     ring word
-``ring_out_valid`` out  1      N     a word to the next node
-``ring_out_data``  out  16     N     ring word
-``scan_en``        in   1      S     shift enable; opens every clock gate
-``scan_mode``      in   1      S     test mode; bypasses the reset synchronizers
-``scan_in``        in   9      S     chain inputs (8 to 0 in ``clk``, 8 in ``ring_clk``)
-``scan_out``       out  9      S     chain outputs
-=================  ===  =====  ====  ==========================================
+==================  ===  =====  ====  ==========================================
+port                dir  width  edge  meaning
+==================  ===  =====  ====  ==========================================
+``clk``             in   1      W     core clock, 8.70 ns
+``rst_n``           in   1      W     core reset, active low
+``pix_valid``       in   1      W     a pixel is on ``pix_data``
+``pix_first``       in   1      W     first pixel of a line
+``pix_data``        in   12     W     intensity, unsigned
+``pix_strobe``      in   2      W     strobe ID, valid with ``pix_first``
+``pix_stamp``       in   24     W     encoder stamp, valid with ``pix_first``
+``res_valid``       out  1      E     a result is on ``res_height``
+``res_ready``       in   1      E     the classifier takes the result
+``res_height``      out  16     E     signed height
+``res_albedo``      out  12     E     albedo
+``res_last``        out  1      E     last pixel of a row
+``ring_clk``        in   1      N     ring clock, 50 ns
+``ring_rst_n``      in   1      N     ring reset, active low
+``ring_in_valid``   in   1      N     a word from the previous node
+``ring_in_data``    in   16     N     ring word
+``ring_out_valid``  out  1      N     a word to the next node
+``ring_out_data``   out  16     N     ring word
+``scan_en``         in   1      S     shift enable; opens every clock gate
+``scan_mode``       in   1      S     test mode; bypasses the reset synchronizers
+``scan_in``         in   9      S     chain inputs (8 to 0 in ``clk``, 8 in ``ring_clk``)
+``scan_out``        out  9      S     chain outputs
+==================  ===  =====  ====  ==========================================
 
 All inputs are sampled on the rising edge of their clock. In functional use
 ``scan_en`` and ``scan_mode`` are 0.
@@ -91,17 +91,17 @@ Registers
 
 All registers are in ``ring_clk`` and reset by ``ring_rst_n``.
 
-=======  ==============  ====  =====  ================================================
-addr     name            rw    reset  contents
-=======  ==============  ====  =====  ================================================
-0 to 8   ``coef0..8``    rw    0      ``M[r][c]`` at address ``3r + c``, signed Q3.12
-9        ``leak``        rw    0      bits 7:0, ``L``; bits 15:8 read 0
-10       ``line_length`` rw    0      bits 11:0, ``N``; bits 15:12 read 0
-11       ``control``     w     0      bit 0: apply; bit 1: restart, from release 1.3 (reads 0)
-12       ``status``      rw1c  0      see below
-13       ``line_count``  r     0      lines accepted by the core, modulo 2^16
-14       ``revision``    r     --     from release 1.3: 0x0103, bits 15:8 major, 7:0 minor
-=======  ==============  ====  =====  ================================================
+=======  ===============  ====  =====  ================================================
+addr     name             rw    reset  contents
+=======  ===============  ====  =====  ================================================
+0 to 8   ``coef0..8``     rw    0      ``M[r][c]`` at address ``3r + c``, signed Q3.12
+9        ``leak``         rw    0      bits 7:0, ``L``; bits 15:8 read 0
+10       ``line_length``  rw    0      bits 11:0, ``N``; bits 15:12 read 0
+11       ``control``      w     0      bit 0: apply; bit 1: restart, from release 1.3 (reads 0)
+12       ``status``       rw1c  0      see below
+13       ``line_count``   r     0      lines accepted by the core, modulo 2^16
+14       ``revision``     r     --     from release 1.3: 0x0103, bits 15:8 major, 7:0 minor
+=======  ===============  ====  =====  ================================================
 
 Address 15 reads 0 and drops writes. Up to release 1.2, address 14 does
 too. From release 1.3 on, writes to ``revision`` are dropped; its value
