@@ -47,11 +47,18 @@ set classes [list \
   ring_ports             [list -through [get_ports ring_*]] \
   all                    {}]
 
+# The first line names the script and its precision, and the comparison of
+# an ECO against its release requires it in both files.
 set report [open $results/${stage}_classes.txt w]
+puts $report "# scripts/path_classes.tcl: worst slack by path class in ns, 3 decimals"
 puts $report [format "%-24s %10s %10s" class setup_ns hold_ns]
 foreach {name selection} $classes {
-  set setup [worst_path_slack {*}$selection -path_delay max -scenes slow]
-  set hold [worst_path_slack {*}$selection -path_delay min -scenes fast]
-  puts $report [format "%-24s %10s %10s" $name $setup $hold]
+  set figures {}
+  foreach {delay scene} {max slow min fast} {
+    set slack [worst_path_slack {*}$selection -path_delay $delay -scenes $scene -digits 3]
+    if {$slack ne "none"} { set slack [format %.3f $slack] }
+    lappend figures $slack
+  }
+  puts $report [format "%-24s %10s %10s" $name {*}$figures]
 }
 close $report

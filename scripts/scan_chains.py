@@ -2,6 +2,8 @@
 """Scan chains of a stitched netlist: their lengths, and a broken copy for the self-test."""
 
 import argparse
+import fnmatch
+import os
 import re
 import sys
 from collections import defaultdict
@@ -274,9 +276,16 @@ def find_chains(netlist):
     return [trace_chain(netlist, chain, limit) for chain in range(count)]
 
 
-def check_cover(netlist, chains):
-    """Scan flops off every chain or on two, flops without scan, and scan enables not from the port."""
+def check_cover(netlist, chains, exempt_patterns=()):
+    """Scan flops off every chain or on two, flops without scan, and scan enables not from the port.
+
+    A scan flop that matches an exempt pattern may be off the chains and have
+    any scan enable, and must be on no chain. Gives the problems and the
+    exempt flops.
+    """
     problems = []
+    exempt = []
+    matched = set()
     models = netlist.models
     placed = defaultdict(list)
     for chain, (flops, _) in enumerate(chains):
@@ -289,12 +298,24 @@ def check_cover(netlist, chains):
         if "SCD" not in models.inputs[cell]:
             problems.append(f"flop without scan: {instance} ({cell})")
             continue
+        patterns = [pattern for pattern in exempt_patterns if fnmatch.fnmatchcase(instance, pattern)]
+        if patterns:
+            matched.update(patterns)
+            on = placed.get(instance, ())
+            if on:
+                problems.append(f"exempt flop on chain {' '.join(str(chain) for chain in on)}: {instance}")
+            else:
+                exempt.append(instance)
+            continue
         if len(placed.get(instance, ())) != 1:
             problems.append(f"scan flop on {len(placed.get(instance, ()))} chains: {instance}")
         enable = enable_source(netlist, netlist.net(netlist.pins[instance].get("SCE", "")), cache)
         if enable != "scan_en":
             problems.append(f"scan enable of {instance} comes from {enable}")
-    return problems
+    for pattern in exempt_patterns:
+        if pattern not in matched:
+            problems.append(f"exempt pattern {pattern} matches no scan flop")
+    return problems, exempt
 
 
 def read(netlist_path, model_paths):
@@ -313,16 +334,25 @@ def lengths(arguments):
         chains = find_chains(netlist)
     except ValueError as error:
         raise SystemExit(f"scan trace: {error}")
-    problems = check_cover(netlist, chains)
+    problems, exempt = check_cover(netlist, chains, arguments.exempt)
 
     with open(arguments.table, "w", encoding="utf-8") as table:
         table.write(f"{'chain':>5} {'flops':>6} {'inverted':>8}  first flop / last flop\n")
         for chain, (flops, inverted) in enumerate(chains):
             table.write(f"{chain:>5} {len(flops):>6} {'yes' if inverted else 'no':>8}  {flops[0]} / {flops[-1]}\n")
         table.write(f"{'all':>5} {sum(len(flops) for flops, _ in chains):>6}\n")
-    with open(arguments.plusargs, "w", encoding="utf-8") as plusargs:
-        for chain, (flops, inverted) in enumerate(chains):
-            plusargs.write(f"+chain_length_{chain}={len(flops)}\n+chain_inverted_{chain}={int(inverted)}\n")
+        for instance in exempt:
+            table.write(f"exempt {instance}: {arguments.exempt_reason}\n")
+
+    # The simulation must not run on lengths of a netlist that failed, so a
+    # plusargs file left by an earlier pass goes as well
+    if problems:
+        if os.path.exists(arguments.plusargs):
+            os.remove(arguments.plusargs)
+    else:
+        with open(arguments.plusargs, "w", encoding="utf-8") as plusargs:
+            for chain, (flops, inverted) in enumerate(chains):
+                plusargs.write(f"+chain_length_{chain}={len(flops)}\n+chain_inverted_{chain}={int(inverted)}\n")
 
     with open(arguments.table, encoding="utf-8") as table:
         sys.stdout.write(table.read())
@@ -366,6 +396,9 @@ def main():
     trace.add_argument("--models", nargs="+", required=True, help="Verilog models of the cells")
     trace.add_argument("--table", required=True)
     trace.add_argument("--plusargs", required=True)
+    trace.add_argument("--exempt", action="append", default=[], metavar="PATTERN",
+                       help="instance names (glob) of scan flops that stay off the chains, such as tied spare flops")
+    trace.add_argument("--exempt-reason", metavar="TEXT", help="why they are exempt, for the table")
     trace.set_defaults(run=lengths)
 
     broken = commands.add_parser("break", help="swap two scan data pins of one chain")
@@ -376,6 +409,8 @@ def main():
     broken.set_defaults(run=break_chain)
 
     arguments = parser.parse_args()
+    if arguments.command == "lengths" and bool(arguments.exempt) != bool(arguments.exempt_reason):
+        trace.error("--exempt and --exempt-reason go together")
     arguments.run(arguments)
 
 
