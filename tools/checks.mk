@@ -74,7 +74,8 @@ xcheck-final: $(FINAL).odb
 
 $(FINAL_SCAN_DIR)/chains.f: $(FINAL).odb scripts/scan_chains.py
 	@mkdir -p $(FINAL_SCAN_DIR)
-	python3 scripts/scan_chains.py lengths $(FINAL_NETLIST) --models $(CELL_MODELS) --table $(FINAL_SCAN_DIR)/chains.txt --plusargs $@
+	python3 scripts/scan_chains.py lengths $(FINAL_NETLIST) --models $(CELL_MODELS) --table $(FINAL_SCAN_DIR)/chains.txt --plusargs $@ \
+	  $(SCAN_EXEMPT_OPTIONS)
 
 scan-sim-final: $(FINAL_SCAN_DIR)/chains.f
 	$(call SIM_CHECK,psi_scan_tb,-f $(FINAL_SCAN_DIR)/chains.f tb/psi_scan_tb.sv $(FINAL_NETLIST) $(CELL_MODELS),$(FINAL_SCAN_DIR)/scan_sim.log,SCAN)

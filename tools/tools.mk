@@ -21,10 +21,10 @@ PNR_OPTIONS = $(PNR_RUN) $(THREADS)
 define EQUIV_RUN
 rm -rf $(1) && mkdir -p $(1)/in
 gatesyn ref --top $(DESIGN_TOP) --lib $(SLOW_LIB) --lib $(MACRO_SLOW_LIB) --remove-port scan_out --threads $(THREADS) \
-  -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(RTL) > $(1)/reference.log 2>&1 \
+  -o $(1)/in/reference.v --findings $(1)/in/findings.txt $(EQUIV_RTL) > $(1)/reference.log 2>&1 \
   || { tail -20 $(1)/reference.log; exit 1; }
 python3 tools/eqcheck/drop_ports.py scan_out < $(2) > $(1)/in/placed.v
-cp -r $(BUILD)/hints $(1)/in/hints
+cp -r $(EQUIV_HINTS) $(1)/in/hints
 cp $(SLOW_LIB) $(1)/in/cells.lib
 cp $(MACRO_SLOW_LIB) $(1)/in/sram.lib
 cp tools/eqcheck/psi.yaml $(1)/psi.yaml
