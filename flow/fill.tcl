@@ -7,18 +7,22 @@ read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $results/6_final.odb
+# Release 1.1 fills the routed 1.0 database; the ECO of release 1.3 names its own
+set fill_from [expr {[info exists ::env(FILL_FROM)] ? $::env(FILL_FROM) : "6_final"}]
+set fill_to [expr {[info exists ::env(FILL_TO)] ? $::env(FILL_TO) : "7_fill"}]
+set fill_before "[lindex [split $fill_to _] 0]_before"
+read_db $results/$fill_from.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 source $rc_script
 set_routing_layers -signal $routing_layers
 set block [ord::get_db_block]
-set report [open $results/7_fill.txt w]
+set report [open $results/$fill_to.txt w]
 
 # Timing before
-write_corner_parasitics $results/7_before
-read_corner_parasitics $results/7_before
+write_corner_parasitics $results/$fill_before
+read_corner_parasitics $results/$fill_before
 foreach scene {slow fast} {
   puts $report "before setup_wns_${scene}_ns [format %.3f [sta::worst_slack -max -scene $scene]]"
   puts $report "before hold_wns_${scene}_ns [format %.3f [sta::worst_slack -min -scene $scene]]"
@@ -27,13 +31,13 @@ foreach scene {slow fast} {
 # Antenna ratios at the inputs
 # The abstract gives the top's router the block's side of each input pin.
 # KLayout reads every LEF beside the DEF, so the abstracts go one folder down.
-file mkdir $results/7_fill_abstracts
-write_abstract_lef -bloat_occupied_layers $results/7_fill_abstracts/before.lef
+file mkdir $results/${fill_to}_abstracts
+write_abstract_lef -bloat_occupied_layers $results/${fill_to}_abstracts/before.lef
 # The check fails on the inputs that need a diode, so its exit status is dropped
-catch {exec python3 scripts/antenna_margins.py $results/7_fill_abstracts/before.lef \
-  --table $results/7_fill_antennas_before.txt} before_antennas
+catch {exec python3 scripts/antenna_margins.py $results/${fill_to}_abstracts/before.lef \
+  --table $results/${fill_to}_antennas_before.txt} before_antennas
 puts $report "before [regsub {\nchild process exited abnormally$} $before_antennas {}]"
-set needing [exec python3 scripts/antenna_margins.py --needing $results/7_fill_abstracts/before.lef]
+set needing [exec python3 scripts/antenna_margins.py --needing $results/${fill_to}_abstracts/before.lef]
 
 # Cells and nets before the edit
 set before {}
@@ -80,18 +84,18 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 dict for {name net} $diode_nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-global_route -end_incremental -congestion_report_file $results/7_fill_congestion.rpt
+global_route -end_incremental -congestion_report_file $results/${fill_to}_congestion.rpt
 
 # Filler cells and detailed route
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $results/7_fill_drc.rpt -bottom_routing_layer $bottom_routing_layer \
+detailed_route -output_drc $results/${fill_to}_drc.rpt -bottom_routing_layer $bottom_routing_layer \
   -top_routing_layer $top_routing_layer -verbose 1
 set_thread_count $::env(THREADS)
 global_connect
-check_antennas -report_file $results/7_fill_antennas.txt
+check_antennas -report_file $results/${fill_to}_antennas.txt
 
 # Decap cells for Activ
 # The Activ fill outside the cells leaves the die short of the kit's 35%
@@ -177,21 +181,21 @@ if {$in_sram} { utl::error FLW 3 "$in_sram fill shapes on Metal1 to Metal4 over 
 
 # Views
 # They are written ahead of extraction, which drops the router's patches.
-write_db $results/7_fill.odb
-write_def $results/7_fill.def
-write_verilog -remove_cells [concat $fill_cells sg13g2_decap_4] $results/7_fill.v
-write_abstract_lef -bloat_occupied_layers $results/7_fill_abstracts/after.lef
-if {[catch {exec python3 scripts/antenna_margins.py $results/7_fill_abstracts/after.lef \
-  --table $results/7_fill_antennas_after.txt} after_antennas]} { utl::error FLW 4 $after_antennas }
+write_db $results/$fill_to.odb
+write_def $results/$fill_to.def
+write_verilog -remove_cells [concat $fill_cells sg13g2_decap_4] $results/$fill_to.v
+write_abstract_lef -bloat_occupied_layers $results/${fill_to}_abstracts/after.lef
+if {[catch {exec python3 scripts/antenna_margins.py $results/${fill_to}_abstracts/after.lef \
+  --table $results/${fill_to}_antennas_after.txt} after_antennas]} { utl::error FLW 4 $after_antennas }
 puts $report "after $after_antennas"
 
 # Timing with the fill
-write_corner_parasitics $results/7_fill
-read_corner_parasitics $results/7_fill
+write_corner_parasitics $results/$fill_to
+read_corner_parasitics $results/$fill_to
 foreach scene {slow fast} {
   puts $report "after setup_wns_${scene}_ns [format %.3f [sta::worst_slack -max -scene $scene]]"
   puts $report "after hold_wns_${scene}_ns [format %.3f [sta::worst_slack -min -scene $scene]]"
 }
 close $report
-foreach scene [dict keys $rc_spread] { file delete $results/7_before_$scene.spef }
-timing_report $results/7_fill_func
+foreach scene [dict keys $rc_spread] { file delete $results/${fill_before}_$scene.spef }
+timing_report $results/${fill_to}_func
