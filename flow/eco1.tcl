@@ -277,6 +277,25 @@ if {$farthest > $eco_max_displacement} {
 # Each new flop goes into the chain of its clock domain just ahead of the
 # nearest flop of that domain, which is neither a chain's first flop nor the
 # second stage of a synchronizer.
+# The scan enable branch of the nearest start flop that has room for one more load
+proc scan_enable_near {flop} {
+  global start_cells eco_max_fanout
+  lassign [$flop getLocation] x y
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SCE] eq "NULL" || ![dict exists $start_cells [$inst getName]]} continue
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > $eco_max_fanout} continue
+    lassign [$inst getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set domain_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || ![dict exists $start_cells [$inst getName]]} continue
@@ -306,8 +325,50 @@ foreach entry $eco_registers {
   [$best findITerm SCD] disconnect
   [$flop findITerm SCD] connect $scan_net
   [$best findITerm SCD] connect [[$flop findITerm Q] getNet]
-  [$flop findITerm SCE] connect [[$best findITerm SCE] getNet]
+  [$flop findITerm SCE] connect [scan_enable_near $flop]
   puts $report "scan $name ahead of [$best getName] in $domain"
+}
+
+# Fanout
+# A cone that now reads a start net can take it over the Liberty limit of
+# eight loads. The new loads past the limit then move behind a buffer of
+# their own, placed among them.
+set fanout_buffers {}
+set patch_pins [net_pins]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $start_pins $name] && [dict get $start_pins $name] eq [dict get $patch_pins $name]} continue
+  set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+  set excess [expr {[llength $loads] + [llength [$net getBTerms]] - $eco_max_fanout}]
+  if {$excess <= 0} continue
+  set movable [lmap term $loads { expr {[dict exists $start_cells [[$term getInst] getName]] ? [continue] : $term} }]
+  if {[llength $movable] < $excess + 1} {
+    utl::error FLW 309 "ECO: net [$net getName] has [llength $loads] loads, of which only [llength $movable] are new"
+  }
+  set moving [lrange $movable 0 $excess]
+  set name "${eco_prefix}_fanout_[llength $fanout_buffers]"
+  set buffer [odb::dbInst_create $block [$db findMaster $eco_fanout_buffer] $name]
+  set buffered [odb::dbNet_create $block ${name}_net]
+  set sum_x 0
+  set sum_y 0
+  foreach term $moving {
+    lassign [[$term getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $term disconnect
+    $term connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation [expr {$sum_x / [llength $moving]}] [expr {$sum_y / [llength $moving]}]
+  $buffer setPlacementStatus PLACED
+  lappend fanout_buffers $buffer
+  puts $report "fanout [$net getName] [llength $loads] loads, [llength $moving] behind $name"
+}
+if {[llength $fanout_buffers]} {
+  global_connect
+  legalize_new $fanout_buffers
 }
 
 set rerouted [clear_changed $start_pins {}]

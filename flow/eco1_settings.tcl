@@ -14,6 +14,10 @@ set spare_pattern spare_*
 # than this stops the stage.
 set eco_max_displacement 100.0
 
+# Fanout limit of the Liberty, which the new cones keep by buffers of this kind
+set eco_max_fanout 8
+set eco_fanout_buffer sg13g2_buf_1
+
 # Hold
 # Repaired on the extracted routes at both corners of both modes, in up to
 # this many rounds. The release keeps at least 0.05 ns at the fast corner
