@@ -609,3 +609,46 @@ restart is armed and in a capture cycle of a set with the bit. In
 fill start or ``cfg_restart``. The restart reaches the integrator only
 through that flag, so nothing new enters the integration loop, the result
 stream or any other path class of the 140 MHz grade's thin margins.
+
+ECO of release 1.3
+~~~~~~~~~~~~~~~~~~
+
+Both grades are already placed by the chip top, so release 1.3 changes
+their routed release databases (1.0's for 115 MHz, 1.2's for 140 MHz)
+and keeps the outline, the pins, their order and the abstract. The build
+first rebuilds each release database and checks its DEF against the hash
+of its release (``runs/release-1.x.sha256``). One stage serves both grades
+(``flow/eco1.tcl``, settings in ``flow/eco1_settings.tcl``):
+
+#. The patch is applied to a copy of the sources, and the patched RTL is
+   synthesized against the grade's constraints.
+#. ``scripts/eco_cones.py`` compares the new netlist with the release's by
+   register name. The registers of ``eco/registers.txt`` (the 16 bits of
+   ``ring_out_data`` and the three descriptor ``first`` flags) and the
+   registers that only the new netlist has (``cfg_data[164]`` and
+   ``restart_armed``) get their data cones copied, down to the outputs of
+   registers, SRAMs and input buffers of the release. The start cells that
+   the old cones leave without load are swept. The used tie cell of each
+   revision bit comes with its cone, and its partner is added beside it.
+#. The new cells are placed from the mean place of their neighbours and
+   legalized with every start cell locked, so no start cell moves. Loads
+   past the Liberty fanout of eight go behind a buffer.
+#. The spare groups of ``eco/spare_sites.txt`` are placed at the same
+   sites in both grades, their inputs tied low by four ``sg13g2_tielo``
+   of their own, eight inputs each.
+#. Each new flop becomes a scan flop and goes into the chain of its clock
+   just ahead of the nearest flop of that clock.
+#. Only the nets whose pins changed are routed again. Hold is checked on
+   the extracted routes at both corners of both modes and repaired where
+   it falls below 0.05 ns.
+#. The fill stage of release 1.1 follows (diodes, decap cells and fill).
+
+Spare groups hold two each of ``inv_1``, ``nand2_1`` and ``nor2_1``, one
+each of ``mux2_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1`` and ``buf_2``, two
+``sdfrbpq_1`` and four tie cells. At 250 um pitch only 18 grid points fall
+over logic, because the logic fills only the channels and the east region
+(about 1 mm2), so the groups stand on a 185 um grid: 47 groups with 611
+gates and flops (1.6% of the 38,000 standard cells of a release layout)
+and 188 tie cells. ``scripts/spare_sites.py`` picks each cell's
+site where both grades' layouts are free within 30 um of its group's
+anchor.
