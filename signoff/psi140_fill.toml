@@ -1,4 +1,4 @@
-include = ["signoff/psi140.limits.toml", "signoff/psi_sources.toml", "signoff/psi140_modes.toml", "signoff/psi_design.toml"]
+include = ["signoff/psi140.limits.toml", "signoff/psi_sources.toml", "signoff/psi140_modes.toml", "signoff/psi_design.toml", "signoff/psi_workload.toml"]
 design = "designs/psi140.json"
 
 # The 140 MHz grade with diodes at the exposed inputs, decap cells and

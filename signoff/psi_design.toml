@@ -1,4 +1,4 @@
-# Memories, scan, workload and crossings of the imager, for the configurations of both grades
+# Memories, scan and crossings of the imager, for the configurations of both grades
 
 # Memories
 # The platform's copy of the SRAM Liberty limits the outputs to a load that no
@@ -15,9 +15,6 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, clock-gate test enables and chains are inserted after the floorplan and stitched after global placement"
-
-[power]
-workload = "test=workload"
 
 # Crossings between clk and ring_clk
 [[crossing]]

@@ -1,4 +1,4 @@
-include = ["signoff/psi.limits.toml", "signoff/psi_sources.toml", "signoff/psi_modes.toml", "signoff/psi_design.toml"]
+include = ["signoff/psi.limits.toml", "signoff/psi_sources.toml", "signoff/psi_modes.toml", "signoff/psi_design.toml", "signoff/psi_eco1_workload.toml"]
 design = "designs/psi_eco1.json"
 
 [files]
@@ -7,10 +7,11 @@ def = "build/psi/8_eco1.def"
 gds = "build/psi/8_eco1.gds"
 
 # Release 1.3: the functional ECO on the routed release database. No start
-# cell moves, and pins, pin order and outline stay those of the release.
+# cell moves, pins, pin order and outline stay those of the release, and the
+# clock tree gains only the clocked cells of the except list.
 [frozen]
 start = "build/psi/6_final.def"
-keep = ["placement", "pins", "pin_order", "outline"]
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 # Begin of the lines written by scripts/frozen_except.py from the patch
 # Start cells that the new cones leave without load, which the ECO
 # sweeps (213), the new flops (2) and the spare flops (94).

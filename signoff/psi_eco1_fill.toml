@@ -1,4 +1,4 @@
-include = ["signoff/psi.limits.toml", "signoff/psi_sources.toml", "signoff/psi_modes.toml", "signoff/psi_design.toml"]
+include = ["signoff/psi.limits.toml", "signoff/psi_sources.toml", "signoff/psi_modes.toml", "signoff/psi_design.toml", "signoff/psi_eco1_workload.toml"]
 design = "designs/psi_eco1.json"
 
 # Release 1.1: the routed 1.0 database with diodes at six inputs, decap

@@ -1,0 +1,3 @@
+# Run whose activity gives the power of the released configurations
+[power]
+workload = "test=workload"
