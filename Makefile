@@ -376,18 +376,20 @@ signoff-fill: layout-fill
 	done; \
 	exit $$status
 
-# Every configuration: the layouts of both grades side by side, then the
-# four sign-offs, SIGNOFF_JOBS at a time, each into its own log. A whole
-# sign-off of this design peaks at about SIGNOFF_MEMORY.
+# Every configuration of release 1.3: the ECO layouts of both grades side
+# by side (each rebuilding its release database first), then the four
+# sign-offs, SIGNOFF_JOBS at a time, each into its own log. A whole
+# sign-off of this design peaks at about 6 GB.
 GRADES := psi psi140
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LOGS := build/signoff/logs
-SIGNOFF_RUNS := $(foreach grade,$(GRADES),signoff-run-$(grade)-routed signoff-run-$(grade)-fill)
+SIGNOFF_RUNS := $(foreach grade,$(GRADES),signoff-run-$(grade)-eco1 signoff-run-$(grade)-eco1-fill)
+ECO1_CONFIGS := $(foreach grade,$(GRADES),$(grade)_eco1 $(grade)_eco1_fill)
 .PHONY: layouts $(SIGNOFF_RUNS) $(foreach grade,$(GRADES),layouts-$(grade))
 
 $(foreach grade,$(GRADES),layouts-$(grade)):
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory GRADE=$(@:layouts-%=%) layout layout-fill > $(SIGNOFF_LOGS)/$@.log 2>&1 \
+	$(MAKE) --no-print-directory GRADE=$(@:layouts-%=%) layout-eco1 layout-eco1-fill > $(SIGNOFF_LOGS)/$@.log 2>&1 \
 	  || { tail -20 $(SIGNOFF_LOGS)/$@.log; exit 1; }
 
 layouts:
@@ -395,7 +397,7 @@ layouts:
 
 $(SIGNOFF_RUNS):
 	@mkdir -p $(SIGNOFF_LOGS)
-	@run=$(@:signoff-run-%=%); grade=$${run%-*}; kind=$${run##*-}; \
+	@run=$(@:signoff-run-%=%); grade=$${run%%-*}; kind=$${run#*-}; \
 	if $(MAKE) --no-print-directory GRADE=$$grade signoff-$$kind > $(SIGNOFF_LOGS)/$$run.log 2>&1; then \
 	  echo "$$run: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log | tail -1); own checks passed"; \
 	else echo "$$run: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log | tail -1); FAILED, see $(SIGNOFF_LOGS)/$$run.log"; exit 1; fi
@@ -443,21 +445,27 @@ paths-excerpt: port-slack
 	@echo "timing excerpt in build/signoff/paths_excerpt_$(SIGNOFF_NAME).txt"
 
 # Releases
-# Release 1.2 is the 140 MHz grade. Its release run is the whole sign-off of
-# every configuration, then the command's release bars on the grade's two
-# configurations on the same build, and the layouts of releases 1.0 and 1.1
-# against their hashes from the release commits.
+# Release 1.3 is the ECO of both grades. Its release run is the whole
+# sign-off of its four configurations, then the command's release bars on
+# them on the same build, and the release databases against their hashes.
 release:
 	@status=0; pids=""; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory signoff || status=1; \
-	for config in psi140 psi140_fill; do \
+	for config in $(ECO1_CONFIGS); do \
 	  signoff run signoff/$$config.toml --release --out build/signoff/release_$$config \
 	    > $(SIGNOFF_LOGS)/release_$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/release_psi140.log $(SIGNOFF_LOGS)/release_psi140_fill.log; \
-	echo "== layouts of releases 1.0 and 1.1"; sha256sum -c runs/release-1.x.sha256 || status=1; \
+	grep -h '^SIGNOFF ' $(foreach config,$(ECO1_CONFIGS),$(SIGNOFF_LOGS)/release_$(config).log); \
+	echo "== release layouts"; sha256sum -c $(RELEASE_HASHES) || status=1; \
 	exit $$status
+
+# Release 1.2, the 140 MHz grade as first released
+release-1.2:
+	$(MAKE) --no-print-directory GRADE=psi140 signoff-routed
+	$(MAKE) --no-print-directory GRADE=psi140 signoff-fill
+	signoff run signoff/psi140.toml --release --out build/signoff/release_psi140
+	signoff run signoff/psi140_fill.toml --release --out build/signoff/release_psi140_fill
 
 release-1.1:
 	$(MAKE) --no-print-directory GRADE=psi signoff-fill
@@ -772,7 +780,8 @@ signoff-eco1-fill: layout-eco1-fill
 CI_CHECKS := model-test unit-test signoff-rtl check-floorplan-selftest ci-flow equiv signoff-early \
              check-sram-supply check-sram-supply-selftest mutant-equivalence \
              xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest antenna-strict-selftest \
-             antenna-margins-selftest
+             antenna-margins-selftest eco-model-test eco-unit-test eco-signoff-rtl check-revision-selftest \
+             check-path-classes-selftest
 CI_GRADE_CHECKS := check-floorplan-selftest ci-flow equiv signoff-early
 
 ci:
