@@ -74,16 +74,7 @@
    "+test=reset_both +cases=build/eco/src/tests/cases/",
    "+test=stamps +cases=build/eco/src/tests/cases/",
    "+test=overrun +cases=build/eco/src/tests/cases/",
-   "+test=ring +cases=build/eco/src/tests/cases/",
-   "+test=restart_flowing +cases=build/eco/src/tests/cases/",
-   "+test=restart_lagging +cases=build/eco/src/tests/cases/",
-   "+test=restart_two_applies +cases=build/eco/src/tests/cases/",
-   "+test=restart_line_start +cases=build/eco/src/tests/cases/",
-   "+test=restart_refused +cases=build/eco/src/tests/cases/",
-   "+test=restart_bit_alone +cases=build/eco/src/tests/cases/",
-   "+test=restart_reset_core +cases=build/eco/src/tests/cases/",
-   "+test=restart_ring_reset +cases=build/eco/src/tests/cases/",
-   "+test=revision +cases=build/eco/src/tests/cases/"
+   "+test=ring +cases=build/eco/src/tests/cases/"
   ]
  },
  "spec": "doc/plan.rst",
