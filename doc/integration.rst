@@ -451,6 +451,67 @@ most 2 ps on every setup, hold and clock-to-output arc. The reset
 length stays 4 ``ring_clk`` cycles (200 ns), which is 28 cycles of the
 faster ``clk``. The figures of this section come from run 012.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the height restart and the ``revision`` register
+(``interface.rst``) to both grades by an ECO on their routed release
+databases, so the top keeps its placement of the block. Each grade's
+views come from its filled ECO database:
+
+::
+
+    make GRADE=psi FINAL_STAGE=9_eco1_fill handoff       # 115 MHz, into build/psi/handoff_9_eco1_fill/
+    make GRADE=psi140 FINAL_STAGE=9_eco1_fill handoff    # 140 MHz, into build/psi140/handoff_9_eco1_fill/
+
+What the top must take again: the GDS, both netlists, the Liberty models
+of the three corners, the SPEF and the SDC of each grade. The logic
+behind the ring node's read register and the line buffer's descriptors
+changed, new cells stand in the rows, and the scan chains 3 and 8 (or the
+chains that the new flops joined, see below) are one flop longer.
+
+What stays the same: the LEF of each grade (``make check-lef`` compares
+it with the release's, routed with routed and filled with filled, and
+finds no difference), the outline, every pin with its shape, layer and
+position, the pin order, and the supply straps. The ports, their timing
+budgets and the clocks are those of releases 1.1 and 1.2.
+
+Spare cells and revision cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both grades hold 47 spare groups at the same sites
+(``eco/spare_sites.txt``, on a 185 um grid over the channels and the east
+region, see ``plan.rst``, "ECO of release 1.3"). Each group holds two each
+of ``inv_1``, ``nand2_1`` and ``nor2_1``, one each of ``mux2_1``,
+``a21oi_1``, ``o21ai_1``, ``xor2_1`` and ``buf_2``, two ``sdfrbpq_1`` and
+four ``tielo``. Every input, the flops' clock, data, scan and reset pins
+included, is tied low, every output is open, and the flops are on no scan
+chain. They are named ``spare_NN_CELL_a`` and ``_b`` with the group number
+``NN`` from 00 to 46, and they are fixed and kept out of every repair.
+
+The 16 revision bits stand as pairs of tie cells, ``revision_<bit>_high``
+(``sg13g2_tiehi``) and ``revision_<bit>_low`` (``sg13g2_tielo``), each pair
+side by side, within about 170 x 125 um south-west of the ring node's read
+register (``ring_out_data``, at 1,720 to 1,746 um across and 1,187 to
+1,236 um up). In each pair the cell of the bit's value drives the read
+multiplexer and the other drives nothing. ``make check-revision`` lists
+which cell drives each bit.
+
+A later metal-only change uses them so:
+
+* A new revision: for each bit that changes, the wire from the driving tie
+  cell moves to its partner, on Metal1 and Metal2 within the pair. 0x0104
+  moves bits 0 and 1 to ``_low`` and bit 2 to ``_high``.
+* A logic fix: the inputs of the needed spare gates are cut from their
+  group's tie net and wired to the logic, and their outputs to the loads.
+  A spare flop takes the clock from the nearest leaf of its domain, and its
+  reset from the reset net of its neighbours, and must be stitched into a
+  chain or listed as exempt. The base layers, and so the GDS below Metal1,
+  stay the same.
+
+The picture ``doc/layout_eco1.png`` shows the spare groups (green), the
+revision cells (yellow) and the ECO's new cells (cyan) of the 140 MHz grade.
+
 Figures that rest on estimates
 ------------------------------
 

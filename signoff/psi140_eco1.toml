@@ -428,7 +428,7 @@ says = "CLASSES FAIL: loop"
 
 [[fault]]
 name = "abstract_pin_moved"
-build = "make GRADE=psi140 FINAL_STAGE=8_eco1 -o build/psi140/8_eco1.odb handoff-views && python3 tests/lef/alter_abstract.py build/psi140/handoff_8_eco1/psi.lef build/lef_fault && cp build/lef_fault/pin_moved.lef build/psi140/handoff_8_eco1/psi.lef"
-command = "make GRADE=psi140 FINAL_STAGE=8_eco1 -o build/psi140/8_eco1.odb -o build/psi140/handoff_8_eco1/psi.lef check-lef"
+build = "make GRADE=psi140 FINAL_STAGE=8_eco1 -o build/psi140/8_eco1.odb build/psi140/handoff_8_eco1/psi.lef && python3 tests/lef/alter_abstract.py build/psi140/handoff_8_eco1/psi.lef build/lef_fault && cp build/lef_fault/pin_moved.lef build/psi140/handoff_8_eco1/psi.lef"
+command = "make GRADE=psi140 FINAL_STAGE=8_eco1 -o build/psi140/8_eco1.odb check-lef"
 needs = ["build/psi140/8_eco1.odb", "build/psi140/handoff_8_eco1/*", "build/psi140/handoff/psi.lef"]
 says = "LEF DIFFERENT: 1 difference"

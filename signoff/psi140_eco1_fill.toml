@@ -109,7 +109,7 @@ says = "CLASSES FAIL: loop"
 
 [[fault]]
 name = "abstract_pin_moved"
-build = "make GRADE=psi140 FINAL_STAGE=9_eco1_fill -o build/psi140/9_eco1_fill.odb handoff-views && python3 tests/lef/alter_abstract.py build/psi140/handoff_9_eco1_fill/psi.lef build/lef_fault && cp build/lef_fault/pin_moved.lef build/psi140/handoff_9_eco1_fill/psi.lef"
-command = "make GRADE=psi140 FINAL_STAGE=9_eco1_fill -o build/psi140/9_eco1_fill.odb -o build/psi140/handoff_9_eco1_fill/psi.lef check-lef"
+build = "make GRADE=psi140 FINAL_STAGE=9_eco1_fill -o build/psi140/9_eco1_fill.odb build/psi140/handoff_9_eco1_fill/psi.lef && python3 tests/lef/alter_abstract.py build/psi140/handoff_9_eco1_fill/psi.lef build/lef_fault && cp build/lef_fault/pin_moved.lef build/psi140/handoff_9_eco1_fill/psi.lef"
+command = "make GRADE=psi140 FINAL_STAGE=9_eco1_fill -o build/psi140/9_eco1_fill.odb check-lef"
 needs = ["build/psi140/9_eco1_fill.odb", "build/psi140/handoff_9_eco1_fill/*", "build/psi140/handoff_7_fill/psi.lef"]
 says = "LEF DIFFERENT: 1 difference"

@@ -415,7 +415,7 @@ says = "CLASSES FAIL: loop"
 
 [[fault]]
 name = "abstract_pin_moved"
-build = "make FINAL_STAGE=8_eco1 -o build/psi/8_eco1.odb handoff-views && python3 tests/lef/alter_abstract.py build/psi/handoff_8_eco1/psi.lef build/lef_fault && cp build/lef_fault/pin_moved.lef build/psi/handoff_8_eco1/psi.lef"
-command = "make FINAL_STAGE=8_eco1 -o build/psi/8_eco1.odb -o build/psi/handoff_8_eco1/psi.lef check-lef"
+build = "make FINAL_STAGE=8_eco1 -o build/psi/8_eco1.odb build/psi/handoff_8_eco1/psi.lef && python3 tests/lef/alter_abstract.py build/psi/handoff_8_eco1/psi.lef build/lef_fault && cp build/lef_fault/pin_moved.lef build/psi/handoff_8_eco1/psi.lef"
+command = "make FINAL_STAGE=8_eco1 -o build/psi/8_eco1.odb check-lef"
 needs = ["build/psi/8_eco1.odb", "build/psi/handoff_8_eco1/*", "build/psi/handoff/psi.lef"]
 says = "LEF DIFFERENT: 1 difference"

@@ -91,7 +91,7 @@ says = "CLASSES FAIL: loop"
 
 [[fault]]
 name = "abstract_pin_moved"
-build = "make FINAL_STAGE=9_eco1_fill -o build/psi/9_eco1_fill.odb handoff-views && python3 tests/lef/alter_abstract.py build/psi/handoff_9_eco1_fill/psi.lef build/lef_fault && cp build/lef_fault/pin_moved.lef build/psi/handoff_9_eco1_fill/psi.lef"
-command = "make FINAL_STAGE=9_eco1_fill -o build/psi/9_eco1_fill.odb -o build/psi/handoff_9_eco1_fill/psi.lef check-lef"
+build = "make FINAL_STAGE=9_eco1_fill -o build/psi/9_eco1_fill.odb build/psi/handoff_9_eco1_fill/psi.lef && python3 tests/lef/alter_abstract.py build/psi/handoff_9_eco1_fill/psi.lef build/lef_fault && cp build/lef_fault/pin_moved.lef build/psi/handoff_9_eco1_fill/psi.lef"
+command = "make FINAL_STAGE=9_eco1_fill -o build/psi/9_eco1_fill.odb check-lef"
 needs = ["build/psi/9_eco1_fill.odb", "build/psi/handoff_9_eco1_fill/*", "build/psi/handoff_7_fill/psi.lef"]
 says = "LEF DIFFERENT: 1 difference"
