@@ -727,6 +727,10 @@ $(BUILD)/9_eco1_fill.gds: $(BUILD)/eco1_fill_gds.stamp $(BUILD)/6_final.gds
 	rm $(BUILD)/9_eco1_fill_streamed.gds
 	$(GDS_VIAS) $@
 
+# Picture of an ECO layout with its spare, revision and new cells highlighted
+$(BUILD)/%_eco.png: $(BUILD)/%.odb flow/eco1_picture.tcl
+	FINAL_STAGE=$* openroad -gui -no_splash -exit flow/eco1_picture.tcl > $(BUILD)/$*_eco_picture.log 2>&1
+
 layout-eco1: $(BUILD)/8_eco1.odb $(BUILD)/8_eco1.gds $(BUILD)/8_eco1_shift_timing.txt $(BUILD)/8_eco1.png
 layout-eco1-fill: $(BUILD)/9_eco1_fill.odb $(BUILD)/9_eco1_fill.gds $(BUILD)/9_eco1_fill_shift_timing.txt $(BUILD)/9_eco1_fill.png
 

@@ -289,3 +289,127 @@ the grade was built.
        more than 50 ps short of the setting.
      - The planted fault ``sram_lead_short`` in both grade configurations
        (run 012).
+
+Release 1.3 ECO
+---------------
+
+The plan for the height restart and the revision register, made as an ECO
+on both grades' routed release databases, was read against the
+requirements, the released specification, interface and RTL of the ring
+node, configuration, line buffer and integrator, and the sign-off
+configurations. The rows E1 to E5 come from that reading, the later rows
+from building the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO sweeps the start cells that its new cones leave without
+       load, and adds new and spare flops. ``[frozen]`` placement reports
+       each swept cell as removed and the clock-tree comparison each new
+       clocked cell as added, so the routed ECO configurations fail.
+     - high
+     - The swept cells, the two new flops and the 94 spare flops are listed
+       under ``except`` by name, with the reason, and nothing else is
+       (``scripts/frozen_except.py`` writes the list from the patch).
+       Goals: ``cells_moved`` 0, ``cells_removed`` at most the swept count,
+       ``nets_rerouted`` at most three nets for each net that the patch
+       touches.
+     - ``psi_eco1`` and ``psi140_eco1``, check frozen with placement and
+       clock tree, and the goals (run 014).
+   * - E2
+     - The scan trace reports every scan flop on no chain and every scan
+       enable not driven from ``scan_en``. The tied spare flops trip both,
+       no ``chains.f`` is written, and the scan simulation fails on every
+       ECO layout.
+     - high
+     - ``scripts/scan_chains.py`` takes ``--exempt`` with a reason, given
+       only in the ECO stages for ``spare_*``. Without it the four release
+       netlists give the same tables as before.
+     - Scan simulation through all nine chains on the four ECO layouts;
+       ``make scan-exempt-selftest``, in which an unhooked functional flop
+       still fails under the exemption (run 014).
+   * - E3
+     - The sign-off reports one worst setup and one worst hold slack, so a
+       goal per path class cannot be written, and a goal on the worst
+       setup alone would let the loop lose 100 ps unseen while
+       ``res_ready`` stays the worst path. The filled figures come from the
+       flow's extraction.
+     - medium
+     - ``make check-path-classes`` compares every class with the release's
+       on the same extraction and fails on a setup loss over 20 ps.
+     - That check on all four ECO layouts, and the planted fault
+       ``loop_path_slower`` (run 014).
+   * - E4
+     - The unused tie cell of each revision bit drives nothing, so the cone
+       copy never brings it over and a sweep would remove it. A later
+       0x0104 could then not be made in metal alone.
+     - medium
+     - The ECO adds each missing partner by name (``revision_<bit>_high``
+       and ``_low``) at its partner's place and keeps ``revision_*`` out of
+       the sweep. ``make check-revision`` counts the 32 cells and reads the
+       value from the cells that drive.
+     - That check on all four ECO layouts, its planted fault
+       ``revision_pair_missing``, and the bench's ``revision`` test on the
+       RTL.
+   * - E5
+     - A restart kept as a bit of each bank is lost when a second apply
+       without it captures into the same unused bank, and a line starting
+       in the capture cycle would see it one row late.
+     - medium
+     - One ``restart_armed`` register in ``psi_config``, set by a capture
+       with the bit, left by one without it, passed straight to the
+       descriptor in the capture cycle, cleared by the push that carries
+       it and by ``rst_n``.
+     - Bench tests ``restart_two_applies``, ``restart_line_start``,
+       ``restart_lagging`` and ``restart_reset_core``, bit-exact against the
+       patched model; ``psi_config_tb``.
+   * - E6
+     - At 250 um pitch only 18 grid points lie over logic, because the
+       logic fills only the channels and the east region. That gives 0.66%
+       of the cells in spares, not the 1.7% asked for.
+     - medium
+     - The groups stand on a 185 um grid: 47 groups, 611 gates and flops
+       (1.6%).
+     - ``scripts/spare_sites.py`` and ``eco/spare_sites.txt``.
+   * - E7
+     - One tie cell for a group's 32 inputs breaks the Liberty fanout of
+       eight.
+     - medium
+     - Four tie cells a group, eight inputs each.
+     - Sign-off, electrical, on the four ECO layouts (run 014).
+   * - E8
+     - The new read multiplexer reads ``header_addr`` and a few input
+       buffers directly. Their nets reached 9 to 12 loads, over the fanout
+       limit.
+     - medium
+     - The ECO puts the new loads past eight behind a buffer of their own
+       (six nets), and new flops take a scan enable branch with room.
+     - The flow's fanout count (0) and sign-off, electrical (run 014).
+   * - E9
+     - With the release's hold margin of 0.06 ns, hold repair reopened
+       shift paths that the release had left at 0.055 ns, far from the
+       patch, and resized 461 start cells.
+     - medium
+     - The ECO repairs to 0.05 ns, the floor that the specification sets
+       (Corners), and changes no start cell where hold holds.
+     - The ECO's report: no start cell resized, hold 0.059 ns in shift
+       at the fast corner (run 014).
+   * - E10
+     - The power workload was named ``test=workload``, which no run of the
+       patched bench is called, since its runs carry the cases' folder.
+     - low
+     - The workload is set per release line (``signoff/psi_workload.toml``,
+       ``signoff/psi_eco1_workload.toml``).
+     - Sign-off, checks power and ir (run 014).
+
+Checked and found sound: no new logic enters the loop, the result stream,
+the dividers, the albedo sum or the SRAM reads; the LEF and pins stay the
+release's; the restart bit crosses inside the configuration transfer,
+which the crossing settings name as ``u_ring_node.cfg_data``.
