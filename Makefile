@@ -392,7 +392,9 @@ $(foreach grade,$(GRADES),layouts-$(grade)):
 	$(MAKE) --no-print-directory GRADE=$(@:layouts-%=%) layout-eco1 layout-eco1-fill > $(SIGNOFF_LOGS)/$@.log 2>&1 \
 	  || { tail -20 $(SIGNOFF_LOGS)/$@.log; exit 1; }
 
+# The patched copy is shared by both grades: it is made once, ahead of them.
 layouts:
+	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory -j2 $(foreach grade,$(GRADES),layouts-$(grade))
 
 $(SIGNOFF_RUNS):
