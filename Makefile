@@ -227,10 +227,13 @@ port-slack: $(FINAL).odb
 	$(PNR_RUN) scripts/port_slack.tcl > $(FINAL)_port_slack.log 2>&1 || { tail -20 $(FINAL)_port_slack.log; exit 1; }
 	@cat $(FINAL)_ports.txt
 
-# Worst slack by path class of the final layout
+# Worst slack by path class of the final layout. On an ECO layout
+# (FINAL_STAGE=8_eco1 or 9_eco1_fill) it is also compared with the release,
+# and fails on a loss over CLASS_MAX_LOSS.
 path-classes: $(FINAL).odb
 	$(PNR_RUN) scripts/path_classes.tcl > $(FINAL)_path_classes.log 2>&1 || { tail -20 $(FINAL)_path_classes.log; exit 1; }
 	@cat $(FINAL)_classes.txt
+	$(if $(ECO_STAGE),@$(MAKE) --no-print-directory check-path-classes)
 
 # Clock latency, skew, SRAM lead and port registers of the final layout
 clock-report: $(FINAL).odb
@@ -644,7 +647,7 @@ ECO_SOURCES := $(RTL) model/psi_model.py $(wildcard tb/*.sv) tests/gen_cases.py 
                $(wildcard tests/unit/*.sv) $(ECO_PATCHES)
 ECO_DIR := $(BUILD)/eco1
 RELEASE_HASHES := runs/release-1.x.sha256
-.PHONY: eco-src eco-model-test eco-unit-test eco-signoff-rtl layout-eco1 layout-eco1-fill signoff-eco1 signoff-eco1-fill \
+.PHONY: eco-src eco-model-test eco-unit-test eco-signoff-rtl eco-released-bench layout-eco1 layout-eco1-fill signoff-eco1 signoff-eco1-fill \
         release-1.2 release-check
 
 eco-src: $(ECO_SRC)/patched
@@ -756,6 +759,33 @@ eco-unit-test: $(ECO_SRC)/patched
 	done; \
 	exit $$status
 
+# The released bench, unchanged, on the patched RTL. Each of its runs is
+# recorded as passing or failing with its first failure line, and the
+# record must equal eco/released_bench.expected, which names the runs that
+# fail and why. RELEASED_BENCH_RTL=rtl runs it on the released RTL instead,
+# where the record differs (ring passes) and the target fails.
+RELEASED_BENCH_RTL ?= patched
+RELEASED_BENCH := build/eco/released_bench_$(RELEASED_BENCH_RTL)
+RELEASED_BENCH_FILES := $(if $(filter rtl,$(RELEASED_BENCH_RTL)),$(RTL),$(ECO_RTL))
+RELEASED_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+eco-released-bench: $(ECO_SRC)/patched
+	@rm -rf $(RELEASED_BENCH) && mkdir -p $(RELEASED_BENCH)
+	verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  -Wno-TIMESCALEMOD +define+FUNCTIONAL --top-module psi_tb -Mdir $(RELEASED_BENCH)/obj \
+	  tb/psi_tb.sv $(RELEASED_BENCH_FILES) $(CELL_MODELS) > $(RELEASED_BENCH)/build.log 2>&1 \
+	  || { tail -5 $(RELEASED_BENCH)/build.log; exit 1; }
+	@for run in $(RELEASED_BENCH_RUNS); do \
+	  args=$$(echo $$run | tr , ' '); name=$$(echo $$run | sed 's/^+test=//; s/,.*//'); \
+	  timeout 600 $(RELEASED_BENCH)/obj/Vpsi_tb $$args > $(RELEASED_BENCH)/$$name.log 2>&1; \
+	  if grep -q '^BENCH PASS' $(RELEASED_BENCH)/$$name.log; then echo "$$name PASS"; \
+	  else echo "$$name FAIL $$(grep -m1 '^BENCH FAIL' $(RELEASED_BENCH)/$$name.log || echo 'no verdict line') " | sed 's/ (cycle.*//; s/ *$$//'; fi; \
+	done > $(RELEASED_BENCH)/record.txt
+	@cat $(RELEASED_BENCH)/record.txt
+	@diff -u eco/released_bench.expected $(RELEASED_BENCH)/record.txt \
+	  || { echo "the released bench on the $(RELEASED_BENCH_RTL) RTL differs from eco/released_bench.expected"; exit 1; }
+	@echo "the released bench on the $(RELEASED_BENCH_RTL) RTL gives the expected record"
+
 eco-signoff-rtl: $(ECO_SRC)/patched
 	signoff run signoff/$(GRADE)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rtl_$(GRADE)_eco1
 
@@ -786,7 +816,7 @@ signoff-eco1-fill: layout-eco1-fill
 CI_CHECKS := model-test unit-test signoff-rtl check-floorplan-selftest ci-flow equiv signoff-early \
              check-sram-supply check-sram-supply-selftest mutant-equivalence \
              xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest antenna-strict-selftest \
-             antenna-margins-selftest eco-model-test eco-unit-test eco-signoff-rtl check-revision-selftest \
+             antenna-margins-selftest eco-model-test eco-unit-test eco-signoff-rtl eco-released-bench check-revision-selftest \
              check-path-classes-selftest
 CI_GRADE_CHECKS := check-floorplan-selftest ci-flow equiv signoff-early
 
