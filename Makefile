@@ -789,13 +789,14 @@ eco-released-bench: $(ECO_SRC)/patched
 eco-signoff-rtl: $(ECO_SRC)/patched
 	signoff run signoff/$(GRADE)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rtl_$(GRADE)_eco1
 
-# Sign-off of the ECO layouts, with the own checks of release 1.2 and those of the ECO
+# Sign-off of the ECO layouts, with the own checks of release 1.2 and those of the ECO.
+# The release's views come first: the LEF comparison and its planted fault read them.
 ECO1_CHECKS := check-revision check-lef check-path-classes
 
 signoff-eco1: layout-eco1
 	@status=0; \
-	signoff run signoff/$(GRADE)_eco1.toml --out build/signoff/$(GRADE)_eco1 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory FINAL_STAGE=6_final handoff-views || status=1; \
+	signoff run signoff/$(GRADE)_eco1.toml --out build/signoff/$(GRADE)_eco1 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS) $(ECO1_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory FINAL_STAGE=8_eco1 $$check || status=1; \
 	done; \
@@ -803,8 +804,8 @@ signoff-eco1: layout-eco1
 
 signoff-eco1-fill: layout-eco1-fill
 	@status=0; \
-	signoff run signoff/$(GRADE)_eco1_fill.toml --out build/signoff/$(GRADE)_eco1_fill $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory FINAL_STAGE=7_fill handoff-views || status=1; \
+	signoff run signoff/$(GRADE)_eco1_fill.toml --out build/signoff/$(GRADE)_eco1_fill $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_FILL_CHECKS) $(ECO1_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory FINAL_STAGE=9_eco1_fill $$check || status=1; \
 	done; \

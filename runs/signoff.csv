@@ -44,6 +44,21 @@ psi140_fill,setup_slack_ns,0.131792
 psi140_fill,synth_cells,32463
 psi140_fill,timed_endpoints,21236
 psi140_fill,wire_length_um,1.98769e+06
+psi_eco1,bench_cycles,21601
+psi_eco1,bench_line_cycles,2076
+psi_eco1,cell_area_um2,635421
+psi_eco1,core_area_um2,3.06808e+06
+psi_eco1,die_area_um2,3.14985e+06
+psi_eco1,excepted_endpoints,1492
+psi_eco1,exceptions,14
+psi_eco1,hold_slack_ns,0.075418
+psi_eco1,max_delays_ns,8.7
+psi_eco1,period_ns,8.7
+psi_eco1,power_mw,25.8313
+psi_eco1,setup_slack_ns,1.49331
+psi_eco1,synth_cells,32244
+psi_eco1,timed_endpoints,21246
+psi_eco1,wire_length_um,1.98386e+06
 psi_fill,bench_cycles,21601
 psi_fill,bench_line_cycles,2076
 psi_fill,cell_area_um2,621860
