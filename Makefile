@@ -382,7 +382,8 @@ signoff-fill: layout-fill
 # Every configuration of release 1.3: the ECO layouts of both grades side
 # by side (each rebuilding its release database first), then the four
 # sign-offs, SIGNOFF_JOBS at a time, each into its own log. A whole
-# sign-off of this design peaks at about 6 GB.
+# sign-off of this design peaks at about 7 GB and runs several DRC decks
+# beside it; four at a time ran out of the machine's 47 GB.
 GRADES := psi psi140
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LOGS := build/signoff/logs
@@ -452,15 +453,14 @@ paths-excerpt: port-slack
 # Releases
 # Release 1.3 is the ECO of both grades. Its release run is the whole
 # sign-off of its four configurations, then the command's release bars on
-# them on the same build, and the release databases against their hashes.
+# them on the same build, SIGNOFF_JOBS at a time (four at a time ran out of
+# the machine's 47 GB), and the release databases against their hashes.
 release:
-	@status=0; pids=""; mkdir -p $(SIGNOFF_LOGS); \
+	@status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory signoff || status=1; \
-	for config in $(ECO1_CONFIGS); do \
-	  signoff run signoff/$$config.toml --release --out build/signoff/release_$$config \
-	    > $(SIGNOFF_LOGS)/release_$$config.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	printf '%s\n' $(ECO1_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG sh -c \
+	  'signoff run signoff/CONFIG.toml --release --out build/signoff/release_CONFIG > $(SIGNOFF_LOGS)/release_CONFIG.log 2>&1' \
+	  || status=1; \
 	grep -h '^SIGNOFF ' $(foreach config,$(ECO1_CONFIGS),$(SIGNOFF_LOGS)/release_$(config).log); \
 	echo "== release layouts"; sha256sum -c $(RELEASE_HASHES) || status=1; \
 	exit $$status

@@ -467,8 +467,10 @@ views come from its filled ECO database:
 What the top must take again: the GDS, both netlists, the Liberty models
 of the three corners, the SPEF and the SDC of each grade. The logic
 behind the ring node's read register and the line buffer's descriptors
-changed, new cells stand in the rows, and the scan chains 3 and 8 (or the
-chains that the new flops joined, see below) are one flop longer.
+changed, new cells stand in the rows, and in each grade scan chains 3 and
+8 are one flop longer (``restart_armed`` in chain 3, the new
+configuration bit in chain 8): 537 and 387 flops in the 115 MHz grade, 538
+and 387 in the 140 MHz grade.
 
 What stays the same: the LEF of each grade (``make check-lef`` compares
 it with the release's, routed with routed and filled with filled, and
@@ -491,9 +493,12 @@ chain. They are named ``spare_NN_CELL_a`` and ``_b`` with the group number
 
 The 16 revision bits stand as pairs of tie cells, ``revision_<bit>_high``
 (``sg13g2_tiehi``) and ``revision_<bit>_low`` (``sg13g2_tielo``), each pair
-side by side, within about 170 x 125 um south-west of the ring node's read
-register (``ring_out_data``, at 1,720 to 1,746 um across and 1,187 to
-1,236 um up). In each pair the cell of the bit's value drives the read
+side by side, south of the ring node's read register (``ring_out_data``,
+at 1,719 to 1,746 um across and 1,187 to 1,236 um up in both grades): at
+1,651 to 1,813 um across and 1,024 to 1,142 um up in the 115 MHz grade,
+and at 1,596 to 1,764 um across and 1,024 to 1,149 um up in the 140 MHz
+grade (lower-left corners, from the filled DEFs of run 014), so 40 to 200
+um from the register, where the rows had room. In each pair the cell of the bit's value drives the read
 multiplexer and the other drives nothing. ``make check-revision`` lists
 which cell drives each bit.
 
