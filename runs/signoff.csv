@@ -29,6 +29,36 @@ psi140,setup_slack_ns,0.131792
 psi140,synth_cells,32463
 psi140,timed_endpoints,21236
 psi140,wire_length_um,1.98765e+06
+psi140_eco1,bench_cycles,21713
+psi140_eco1,bench_line_cycles,2076
+psi140_eco1,cell_area_um2,634966
+psi140_eco1,core_area_um2,3.06808e+06
+psi140_eco1,die_area_um2,3.14985e+06
+psi140_eco1,excepted_endpoints,1492
+psi140_eco1,exceptions,14
+psi140_eco1,hold_slack_ns,0.063318
+psi140_eco1,max_delays_ns,7.14
+psi140_eco1,period_ns,7.14
+psi140_eco1,power_mw,31.7203
+psi140_eco1,setup_slack_ns,0.131156
+psi140_eco1,synth_cells,32510
+psi140_eco1,timed_endpoints,21246
+psi140_eco1,wire_length_um,2.02214e+06
+psi140_eco1_fill,bench_cycles,21713
+psi140_eco1_fill,bench_line_cycles,2076
+psi140_eco1_fill,cell_area_um2,634993
+psi140_eco1_fill,core_area_um2,3.06808e+06
+psi140_eco1_fill,die_area_um2,3.14985e+06
+psi140_eco1_fill,excepted_endpoints,1492
+psi140_eco1_fill,exceptions,14
+psi140_eco1_fill,hold_slack_ns,0.06208
+psi140_eco1_fill,max_delays_ns,7.14
+psi140_eco1_fill,period_ns,7.14
+psi140_eco1_fill,power_mw,31.7703
+psi140_eco1_fill,setup_slack_ns,0.131156
+psi140_eco1_fill,synth_cells,32510
+psi140_eco1_fill,timed_endpoints,21246
+psi140_eco1_fill,wire_length_um,2.02218e+06
 psi140_fill,bench_cycles,21713
 psi140_fill,bench_line_cycles,2076
 psi140_fill,cell_area_um2,621296
@@ -59,6 +89,21 @@ psi_eco1,setup_slack_ns,1.49331
 psi_eco1,synth_cells,32244
 psi_eco1,timed_endpoints,21246
 psi_eco1,wire_length_um,1.98386e+06
+psi_eco1_fill,bench_cycles,21601
+psi_eco1_fill,bench_line_cycles,2076
+psi_eco1_fill,cell_area_um2,635454
+psi_eco1_fill,core_area_um2,3.06808e+06
+psi_eco1_fill,die_area_um2,3.14985e+06
+psi_eco1_fill,excepted_endpoints,1492
+psi_eco1_fill,exceptions,14
+psi_eco1_fill,hold_slack_ns,0.075418
+psi_eco1_fill,max_delays_ns,8.7
+psi_eco1_fill,period_ns,8.7
+psi_eco1_fill,power_mw,25.8815
+psi_eco1_fill,setup_slack_ns,1.49331
+psi_eco1_fill,synth_cells,32244
+psi_eco1_fill,timed_endpoints,21246
+psi_eco1_fill,wire_length_um,1.98401e+06
 psi_fill,bench_cycles,21601
 psi_fill,bench_line_cycles,2076
 psi_fill,cell_area_um2,621860
