@@ -26,6 +26,8 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 011  19f7918  140: sign-off    +0.08   0.00    +0.071    0         0      32,463      621,930     +0.47, +0.43 with fill
 012  814d0d1  140: sign-off    +0.13   0.00    +0.060    0         0      32,463      621,269     +0.51, +0.48 with fill
 013  61a0c81  1.2 release      +0.13   0.00    +0.060    0         1      32,463      621,269     +0.51, +0.48 with fill
+014  cb4760c  1.3 ECO, 115      +1.49   0.00    +0.075    --        0      32,244      635,421     +1.52, +1.49 with fill
+014  cb4760c  1.3 ECO, 140      +0.13   0.00    +0.063    --        0      32,510      634,966     +0.51, +0.48 with fill
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -74,15 +76,30 @@ Records
   ``013-signoff-excerpt.txt`` holds the check lines of each whole run and
   ``013-paths-fill.txt`` the worst paths of the filled grade.
 
+* ``014-release-1.3-eco.rst``: the ECO of release 1.3 on both grades'
+  release databases: cells added, removed and moved, nets rerouted, the
+  goals and how they were set, timing, power and drop against the
+  releases, the scan chain lengths, the own checks and the released bench
+  on the patched RTL. ``014-path-classes.txt`` holds the path classes
+  before and after, for both grades routed and filled, and
+  ``014-signoff-excerpt.txt`` the check lines of the four whole runs.
+
 Rows 010 to 013 are the 140 MHz grade at 7.14 ns; their cell area is that
 of synthesis without the SRAMs in row 010 and the sign-off's placed area
 after. In rows 008, 009 and 013 the WNS and hold are the sign-off's, whose extraction
 does not see the fill; the loop slack is the flow's, with the fill. DRC
-counts the kit's TM2.c, the chip top's layer.
+counts the kit's TM2.c, the chip top's layer. Rows 014 are the routed
+ECO layouts of the two grades at 8.70 and 7.14 ns; their cells are those
+of the patched RTL's synthesis, their area the sign-off's placed area
+with the 799 spare cells, and the ECO routes only changed nets, so it has
+no global routing overflow figure of its own.
 
 ``signoff.csv`` holds the main figures of run 005 for ``psi``, of run 008
-for ``psi_fill`` and of run 012 for ``psi140`` and ``psi140_fill``, written
+for ``psi_fill``, of run 012 for ``psi140`` and ``psi140_fill``, and of run
+014 for the four release 1.3 configurations, written
 by the sign-off command's ``--record``. The check ``record`` holds later
 runs to them. ``release-1.x.sha256`` holds the SHA-256 of the 1.0 final DEF
 and the 1.1 filled DEF as built from the release commits (runs 007 and
-009); ``make release`` compares the rebuilt ones with it.
+009), and of the 1.2 routed and filled DEFs (run 013); ``make release``
+compares the rebuilt ones with it, and the ECO stage checks its grade's
+routed release DEF against it before it starts.
