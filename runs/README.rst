@@ -28,6 +28,8 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 013  61a0c81  1.2 release      +0.13   0.00    +0.060    0         1      32,463      621,269     +0.51, +0.48 with fill
 014  cb4760c  1.3 ECO, 115      +1.49   0.00    +0.075    --        0      32,244      635,421     +1.52, +1.49 with fill
 014  cb4760c  1.3 ECO, 140      +0.13   0.00    +0.063    --        0      32,510      634,966     +0.51, +0.48 with fill
+015  40cb23c  1.3 release      +1.49   0.00    +0.075    --        1      32,244      635,421     +1.52, +1.49 with fill
+015  40cb23c  1.3 release 140  +0.13   0.00    +0.063    --        1      32,510      634,966     +0.51, +0.48 with fill
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -84,6 +86,12 @@ Records
   before and after, for both grades routed and filled, and
   ``014-signoff-excerpt.txt`` the check lines of the four whole runs.
 
+* ``015-release-1.3.rst``: release 1.3, ``make release`` from a clean
+  checkout, with the verdicts and release bars of the four ECO
+  configurations and the hashes of the rebuilt 1.x layouts.
+  ``015-signoff-excerpt.txt`` holds the check lines of each whole run and
+  of each release bar run.
+
 Rows 010 to 013 are the 140 MHz grade at 7.14 ns; their cell area is that
 of synthesis without the SRAMs in row 010 and the sign-off's placed area
 after. In rows 008, 009 and 013 the WNS and hold are the sign-off's, whose extraction
@@ -92,7 +100,8 @@ counts the kit's TM2.c, the chip top's layer. Rows 014 are the routed
 ECO layouts of the two grades at 8.70 and 7.14 ns; their cells are those
 of the patched RTL's synthesis, their area the sign-off's placed area
 with the 799 spare cells, and the ECO routes only changed nets, so it has
-no global routing overflow figure of its own.
+no global routing overflow figure of its own. Rows 015 repeat them from a
+clean checkout; their DRC counts TM2.c of the filled layouts.
 
 ``signoff.csv`` holds the main figures of run 005 for ``psi``, of run 008
 for ``psi_fill``, of run 012 for ``psi140`` and ``psi140_fill``, and of run

@@ -8,7 +8,10 @@ row of 16-bit height and 12-bit albedo per input line, one pixel per clock.
 It holds about 32,000 cells and seven 512x64 SRAMs, and is configured over
 a 20 MHz register ring. It comes in two speed grades for the same slot, with
 the same RTL, outline and pins: 115 MHz (releases 1.0 and 1.1) and 140 MHz
-(release 1.2).
+(release 1.2). Release 1.3 adds a height restart and a revision register
+to both grades as a functional ECO on their routed release databases,
+with outline, pins, pin order and abstract unchanged, and places spare
+cells for later metal-only changes.
 
 ![Routed layout](doc/layout.png)
 
@@ -18,7 +21,95 @@ previous-row SRAM upright in the east. The 115 MHz grade has the same
 floorplan. The filled layouts add diodes, decap cells and fill, which the
 picture does not show.*
 
+![Release 1.3 ECO](doc/layout_eco1.png)
+
+*The 140 MHz grade after the release 1.3 ECO (run 014), drawn by
+`flow/eco1_picture.tcl`: the 47 spare groups in green, the 32 revision tie
+cells in yellow, and the ECO's new cells in cyan: most of them beside the
+ring node's read register at the east end of the channel below the first
+SRAM tier, the rest beside the line buffer's descriptors further west.
+The 115 MHz grade has its spare groups at the same sites.*
+
 ## Status
+
+**Release 1.3, both grades, is commit 40cb23c (runs 014 and 015).** It is
+an ECO on the routed release database of each grade (1.0 at 115 MHz, 1.2
+at 140 MHz), each rebuilt and checked against its hash first: the height
+restart (`control` bit 1 with an accepted apply) and the `revision`
+register at address 14, which reads 0x0103 ([doc/interface.rst](doc/interface.rst),
+[doc/plan.rst](doc/plan.rst), "Release 1.3"). The change to the RTL,
+model, bench and unit tests is a patch in `eco/`, which `make` applies to a
+copy, so the released design stays as it was and releases 1.0 to 1.2
+still rebuild byte for byte. One scripted stage serves both grades: it
+synthesizes the patched RTL, copies the fan-in cones of the changed and
+new registers into the database by register name, sweeps the gates left
+without load, places the new cells and 47 spare groups in free space
+without moving any other cell, stitches the two new flops into chains of
+their clocks, reroutes what changed, checks hold in both modes, and then
+runs the fill stage of release 1.1.
+
+`make release` from a clean checkout of 40cb23c (run 015) gave `SIGNOFF
+PASS psi_eco1: 32 passed` and `SIGNOFF PASS psi140_eco1: 32 passed` in the
+whole runs and again at the release bars, and every own check passed on
+both. **The routed ECO layouts of both grades are signed off.** The filled
+configurations, whose views are the hand-off, gave `SIGNOFF OPEN
+psi_eco1_fill` and `SIGNOFF OPEN psi140_eco1_fill`, 31 passed, open only
+`drc` on TM2.c, the TopMetal2 density of the chip top's layer, as in
+releases 1.1 and 1.2; their release bars fail on that row alone, so **the
+filled hand-off is not signed off by the release bars while that row
+stands**. Every own check passed on them. The same run rebuilt the 1.0,
+1.1 and 1.2 layouts and matched their hashes. The commits after 40cb23c
+change only records, documents and tool log excerpts; the figures below
+are those of run 014, which run 015 matched within the record's 2%.
+
+| target | specification | 115 MHz (`psi_eco1`) | 140 MHz (`psi140_eco1`) | source |
+|---|---|---|---|---|
+| setup, slow corner | met | +1.493 ns (release 1.0: +1.493); filled +1.381 ns (flow) | +0.131 ns (1.2: +0.132); filled +0.064 ns (flow) | sign-off, run 014 |
+| hold, fast corner, both modes | met | +0.075 ns shift, +0.089 ns func | +0.063 ns shift, +0.065 ns func | sign-off, run 014 |
+| loop at the slow corner | met, no exception | +1.519 ns, +1.488 ns filled (unchanged) | +0.511 ns, +0.483 ns filled (unchanged) | `make GRADE=… FINAL_STAGE=8_eco1 path-classes` |
+| path classes against the release | no loss over 20 ps | worst loss 2 ps (divider c) | worst loss 6 ps (albedo sum, routed) | [runs/014-path-classes.txt](runs/014-path-classes.txt) |
+| `cells_moved` | 0 | 0 | 0 | sign-off goals |
+| `cells_removed` | at most the swept cells | 213 (bound 213) | 208 (bound 208) | sign-off goals |
+| `nets_rerouted` | at most 3 per net of the patch | 1,260 (bound 1,680) | 1,246 (bound 1,692) | sign-off goals |
+| outline, pins, pin order, abstract | unchanged | `[frozen]` passed; `LEF SAME` routed and filled | the same | sign-off, `make check-lef` |
+| revision register | 0x0103 from 16 tie-cell pairs | `REVISION PASS 0x0103`, 32 cells | the same | `make check-revision` |
+| spare cells | about 40 groups of about 14 at about 250 um | 47 groups of 17 at 185 um, 799 cells, same sites in both grades | the same | [doc/plan.rst](doc/plan.rst), design review E6, E7 |
+| final netlists against the patched RTL | equivalent | equivalent, routed and filled (`scan_en` at 0) | the same | `make equiv-final` |
+| patched bench | passes, bit-exact | 12 runs pass on RTL and final netlist | the same | sign-off bench and gatesim |
+| mutants, coverage | the release's bars | 26 of 30, 19 of 20 in control; lines 100%, branches 99.2% | the same | sign-off |
+| released bench on the patched RTL | recorded | 11 of 12 runs pass; `ring` fails only on address 14 reading 0x0103 | (same RTL) | `make eco-released-bench` |
+| scan | every chain, lengths recorded | 9 chains, 4,669 flops, chains 3 and 8 one longer (537, 387) | 9 chains, chains 3 and 8 one longer (538, 387) | `make scan-sim-final` |
+| power at the workload | about 31 mW (140 MHz) | 25.83 mW (1.0: 25.82), filled 25.88 mW | 31.72 mW (1.2: 31.70), filled 31.77 mW | sign-off |
+| static IR drop | the block's 0.5% | 0.068%, filled 0.068% | 0.081%, filled 0.076% | sign-off |
+| DRC, LVS, antennas | clean | clean; filled: only TM2.c (pending) | the same | sign-off |
+
+The cell and net counts, the goals and how they were set, the timing
+against the releases and the scan chain lengths are in
+[runs/014-release-1.3-eco.rst](runs/014-release-1.3-eco.rst). Open and
+weak points of release 1.3:
+
+* The filled configurations are open only on TM2.c, the TopMetal2
+  density of the chip top's layer, as in releases 1.1 and 1.2, so their
+  release bars fail on that row ([signoff/pending](signoff/pending)).
+* The sign-off's extraction does not see the fill (the `tool:` row
+  `fill_extraction`); the flow's extraction stands in for the filled
+  slack.
+* The spare groups stand on a 185 um grid, since at 250 um only 18 points
+  lie over logic, and hold 17 cells with four tie cells, since one tie
+  cell for 32 inputs breaks the fanout limit of eight (design review E6,
+  E7).
+* The revision cells stand 40 to 200 um south of the read register, where
+  the rows had room.
+* The bound on removed cells is the sweep's count of a trial run of the
+  ECO stage, so it is exact.
+* No bench case makes a restart wait for a free bank in its capture
+  cycle, and a core reset that disarms a restart is seen only through the
+  next first row.
+
+### Release 1.2
+
+Release 1.3 takes over as the hand-off at 140 MHz; release 1.2 is its
+base, and its figures follow.
 
 **Release 1.2, the 140 MHz grade, is commit 61a0c81 (run 013).** `make
 release` from a clean checkout of that commit gave `SIGNOFF PASS psi140: 32
@@ -31,8 +122,9 @@ on it ([signoff/pending](signoff/pending)). **The filled grade, which is the
 hand-off, is therefore not signed off by the release bars while that row
 stands**, as for release 1.1. Every other check passed on it, with the
 kit's extra DRC rules in the whole run, and so did every own check. The
-same run reproduced releases 1.0 and 1.1 (below). The commits after
-61a0c81 change only the records and the documents.
+same run reproduced releases 1.0 and 1.1 (below). Release 1.3 leaves the
+released design as it was (run 015 rebuilt the 1.2 DEFs to their
+hashes).
 
 The sign-off command's extraction does not see metal fill, so its slack on
 a filled layout is that of the layout without fill. This is a `tool:` row of
@@ -60,9 +152,12 @@ port-slack path-classes`).
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off |
 | power at the workload | about 31 mW | 31.7 mW | sign-off |
 
-**Release 1.1, the 115 MHz grade (commit bfc85f6, run 009),** stays the
-hand-off at 115 MHz with the same open row, and release 1.0 (205d09e,
-run 007) its unfilled form. Both rebuild byte for byte from commit
+### Releases 1.1 and 1.0
+
+**Release 1.1, the 115 MHz grade (commit bfc85f6, run 009),** was the
+hand-off at 115 MHz until release 1.3, with the same open row, and
+release 1.0 (205d09e, run 007), the base of the 1.3 ECO at 115 MHz, its
+unfilled form. Both rebuild byte for byte from commit
 61a0c81: in run 013 the 1.0 final DEF and the 1.1 filled DEF matched the
 hashes of the release builds in
 [runs/release-1.x.sha256](runs/release-1.x.sha256), and their sign-offs
@@ -96,23 +191,31 @@ per-port slack of release 1.0 is in [runs/005-paths.txt](runs/005-paths.txt).
 
 | release | grade | commit | run | verdict | what it is |
 |---|---|---|---|---|---|
+| 1.3 (hand-off of both grades) | 115 and 140 MHz | 40cb23c | 014, 015 | `psi_eco1`, `psi140_eco1`: `SIGNOFF PASS`, 31 passed, also at the release bars; `psi_eco1_fill`, `psi140_eco1_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | ECO of 1.0 and 1.2: height restart, `revision` register, spare cells, then the fill stage of 1.1 |
 | 1.2 (hand-off at 140 MHz) | 140 MHz | 61a0c81 | 013 | `psi140`: `SIGNOFF PASS psi140: 32 passed`, also at the release bars; `psi140_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | the grade, routed, and filled by the ECO stage of 1.1 |
 | 1.1 (hand-off at 115 MHz) | 115 MHz | bfc85f6 | 009, again in 013 | `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`; `FAIL` at the release bars for that row | 1.0 with input diodes, decap cells and fill, by ECO |
 | 1.0 | 115 MHz | 205d09e | 007, again in 013 | `SIGNOFF PASS psi: 31 passed`, also at the release bars | without fill |
 
-`make release` builds release 1.2 from a clean checkout: the layouts of
-both grades, the whole sign-off and the own checks of all four
-configurations, the release bars of `psi140` and `psi140_fill`, and the
-hash comparison of the 1.x layouts. `make release-1.1` and
-`make release-1.0` sign off a 1.x configuration alone.
+`make release` builds release 1.3 from a clean checkout: the release
+databases of both grades against their hashes, the ECO and fill stages of
+both grades, the whole sign-off and the own checks of the four ECO
+configurations two at a time, their release bars, and the hash comparison
+of the 1.x layouts. `make release-1.2`, `make release-1.1` and
+`make release-1.0` reproduce the earlier releases.
 
 The views for the chip top come from the filled database of the grade
-that the top places:
+that the top places. Which views belong to which release:
 
-    make GRADE=psi140 layout-fill
-    make GRADE=psi140 FINAL_STAGE=7_fill handoff     # release 1.2, into build/psi140/handoff_7_fill/
-    make FINAL_STAGE=7_fill handoff                  # release 1.1, into build/psi/handoff_7_fill/
+| release | grade | database | command | folder |
+|---|---|---|---|---|
+| 1.3 | 115 MHz | `build/psi/9_eco1_fill.odb` | `make GRADE=psi FINAL_STAGE=9_eco1_fill handoff` | `build/psi/handoff_9_eco1_fill/` |
+| 1.3 | 140 MHz | `build/psi140/9_eco1_fill.odb` | `make GRADE=psi140 FINAL_STAGE=9_eco1_fill handoff` | `build/psi140/handoff_9_eco1_fill/` |
+| 1.2 | 140 MHz | `build/psi140/7_fill.odb` | `make GRADE=psi140 FINAL_STAGE=7_fill handoff` | `build/psi140/handoff_7_fill/` |
+| 1.1 | 115 MHz | `build/psi/7_fill.odb` | `make FINAL_STAGE=7_fill handoff` | `build/psi/handoff_7_fill/` |
 
+From 1.1 and 1.2 to 1.3 the top takes the GDS, both netlists, Liberty,
+SPEF and SDC again; the LEF, pins, pin order and supply straps stay the
+same, and `make check-lef` shows it.
 Each set holds the GDS with fill and the LEF, the netlist without and with
 supplies, Liberty at the slow, typical and fast corners (each from its own
 session), SPEF per corner with the fill, the functional and the scan-shift
@@ -128,15 +231,16 @@ them and what differs between the grades.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `psi.sv` is the top |
-| `tb/` | the top-level testbench and the reset and scan check benches |
+| `tb/` | the top-level testbench and the reset and scan check benches, as released |
+| `eco/` | release 1.3: the patch of the RTL, unit tests, model, cases and bench, the registers whose cones change, the spare sites, and the released bench's expected record on the patched RTL |
 | `model/` | the bit-exact reference model |
 | `tests/` | `gen_cases.py` and the cases it writes (`cases/`), unit tests, self-test inputs of the checks |
 | `constraints/` | SDC by grade and mode (`psi_func`, `psi_shift`, `psi140_func`, `psi140_shift`) |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing and hand-off scripts (OpenROAD commands); `settings.tcl`, and `psi140.tcl` with the values of the 140 MHz grade |
-| `scripts/` | own checks and reports: outline, floorplan, scan chains, clocks, port slack, pin order, hand-off views |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing, ECO (`eco1.tcl`, `eco1_settings.tcl`) and hand-off scripts (OpenROAD commands); `settings.tcl`, and `psi140.tcl` with the values of the 140 MHz grade |
+| `scripts/` | own checks and reports: outline, floorplan, scan chains, clocks, port slack, pin order, hand-off views, path classes, revision cells, abstracts; the ECO's cone copy (`eco_cones.py`), spare sites and frozen lists |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
-| `signoff/` | sign-off configurations (`psi`, `psi_fill`, `psi140`, `psi140_fill`), the specification's locked limits of each grade, modes, feed points, open items |
-| `designs/` | the design file of the 140 MHz grade (`design.json` is that of the 115 MHz grade) |
+| `signoff/` | sign-off configurations (`psi`, `psi_fill`, `psi140`, `psi140_fill`, and for release 1.3 `psi_eco1`, `psi_eco1_fill`, `psi140_eco1`, `psi140_eco1_fill`), the specification's locked limits of each grade, modes, feed points, power workloads, open items |
+| `designs/` | the design files of the 140 MHz grade and of the two ECO layouts (`design.json` is that of the 115 MHz grade) |
 | `doc/` | specification ([plan.rst](doc/plan.rst)), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst), pin order |
 | `runs/` | table of runs, their records, and the recorded sign-off figures |
 
@@ -157,7 +261,11 @@ the flow through placement with its checks, the equivalence of the placed
 netlist with the RTL, the early sign-off of the placed DEF, the floorplan,
 SRAM supply, reset and scan checks with their self-tests, the self-tests of
 the strict antenna count and the antenna margin check, and the exhaustive
-square-root check of the undecided mutants. For the 140 MHz grade it runs
+square-root check of the undecided mutants. For release 1.3 it applies the
+patch to a copy and runs the patched model's tests, the patched unit tests,
+`signoff run --only lock,design,bench,coverage,mutants` of `psi_eco1`, the
+released bench on the patched RTL, and the self-tests of the revision and
+path-class checks. For the 140 MHz grade it runs
 the flow through placement with its checks, the equivalence of the placed
 netlist, the early sign-off and the floorplan check's self-test. It ends
 with a line `N passed, N failed`.
@@ -165,8 +273,9 @@ with a line `N passed, N failed`.
 Every target takes `GRADE=psi140` for the 140 MHz grade, which builds into
 `build/psi140/`; the default is the 115 MHz grade in `build/psi/`. The own
 checks, the hand-off and the reports read the routed database unless
-`FINAL_STAGE=7_fill` is given, and then write into folders of their own
-(`handoff_7_fill/` and so on).
+`FINAL_STAGE` names another stage: `7_fill` (releases 1.1 and 1.2),
+`8_eco1` and `9_eco1_fill` (release 1.3, routed and filled); they then
+write into folders of their own (`handoff_7_fill/` and so on).
 
 | target | what it builds |
 |---|---|
@@ -175,18 +284,28 @@ checks, the hand-off and the reports read the routed database unless
 | `make layout-fill` | the ECO stage on that database (diodes, decap cells, fill), `7_fill.odb`, and its GDS with fill |
 | `make signoff-routed` | the routed layout, the whole sign-off of `signoff/GRADE.toml`, the own checks on that layout and the timing excerpt |
 | `make signoff-fill` | the same on the filled layout with `signoff/GRADE_fill.toml`, with the antenna margin and density checks |
-| `make signoff` | the layouts of both grades side by side, then the four sign-offs above two at a time (`SIGNOFF_JOBS`), logs in `build/signoff/logs/`; fails if any fails |
-| `make release` | `make signoff`, the release bars of `psi140` and `psi140_fill`, and the 1.x layouts against their hashes |
-| `make release-1.1`, `make release-1.0` | one 1.x configuration's sign-off and its release bars |
-| `make path-classes` | worst slack by path class (ports, loop, dividers, albedo sum, SRAMs) of the final layout |
+| `make layout-eco1` | the release 1.3 ECO on the grade's routed release database (checked against its hash first): `8_eco1.odb`, GDS and picture |
+| `make layout-eco1-fill` | the fill stage of 1.1 on the ECO layout, `9_eco1_fill.odb`, and its GDS |
+| `make signoff-eco1`, `make signoff-eco1-fill` | the whole sign-off of `signoff/GRADE_eco1.toml` or `GRADE_eco1_fill.toml`, every own check of 1.2 on that layout, and the revision, abstract and path-class checks against the release |
+| `make signoff` | the layouts of both grades side by side, then the four release 1.3 sign-offs two at a time (`SIGNOFF_JOBS`), logs in `build/signoff/logs/`; fails if any fails |
+| `make release` | `make signoff`, the release bars of the four, and the 1.x layouts against their hashes |
+| `make release-1.2`, `make release-1.1`, `make release-1.0` | an earlier release's sign-off and its release bars |
+| `make eco-src`, `make eco-model-test`, `make eco-unit-test` | the patched copy in `build/eco/src/`, its model tests and unit tests |
+| `make eco-released-bench` | the released bench, unchanged, on the patched RTL, against `eco/released_bench.expected` |
+| `make check-revision`, `make check-lef` | the 32 revision tie cells and the value they give; the ECO's abstract against its release's |
+| `make path-classes` | worst slack by path class (ports, loop, dividers, albedo sum, SRAMs) of the final layout; on an ECO layout also against the release, failing on a loss over 20 ps |
 | `make antenna-strict` | the kit's antenna deck in its stricter reading on the final GDS (also run by the sign-off targets) |
 | `make density-report` | the kit's density deck on the final GDS, a report |
 | `make liberty-check` | the slow and fast timing models against the routed timing |
 | `make handoff` | the views for the chip top (GDS, LEF, netlists, Liberty per corner, SPEF, SDC, pin order) |
 
-A whole sign-off of one configuration takes 18 to 27 minutes and up to
-6 GB. From a clean checkout `make signoff` took 83 minutes on 15 cores and
-`make release` 116 (run 013), and `make ci` about 6 minutes.
+A whole sign-off of one configuration takes 20 to 50 minutes two at a
+time and up to 7 GB, with DRC decks beside it; four at a time ran out of
+the machine's 47 GB (run 014). From a clean checkout `make release` of
+release 1.3 took 151 minutes on 15 cores, of which the layouts 4, the
+four sign-offs with their own checks 109 and the release bars 39 (run
+015). `make ci` passed from a clean clone with an empty HOME in 17
+minutes, running beside that release run (27 passed, 0 failed).
 
 `build/` is not committed; a stage is rebuilt when the content of its inputs
 changes, not their dates.
