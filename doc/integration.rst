@@ -497,9 +497,10 @@ side by side, south of the ring node's read register (``ring_out_data``,
 at 1,719 to 1,746 um across and 1,187 to 1,236 um up in both grades): at
 1,651 to 1,813 um across and 1,024 to 1,142 um up in the 115 MHz grade,
 and at 1,596 to 1,764 um across and 1,024 to 1,149 um up in the 140 MHz
-grade (lower-left corners, from the filled DEFs of run 014), so 40 to 200
-um from the register, where the rows had room. In each pair the cell of the bit's value drives the read
-multiplexer and the other drives nothing. ``make check-revision`` lists
+grade (lower-left corners, from the filled DEFs of run 014), so 40 to 210
+um from the register, where the rows had room. In each pair the cell of
+the bit's value drives the read multiplexer and the other drives
+nothing. ``make check-revision`` lists
 which cell drives each bit.
 
 A later metal-only change uses them so:

@@ -15,7 +15,7 @@ on 15 cores and 47 GB:
    both grades.
 2. ``make signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record`` at ``34a02bf``.
    Both release databases were rebuilt and matched their hashes, and the
-   ECO and fill stages ran on both grades in about 10 minutes. Of the four
+   ECO and fill stages ran on both grades in about 5 minutes. Of the four
    sign-offs run side by side, three were killed by the kernel for want of
    memory (each sign-off process grew to 5 to 7 GB, with the DRC decks
    beside it), and ``psi_eco1`` failed one planted fault, whose clean
@@ -24,7 +24,9 @@ on 15 cores and 47 GB:
    bars two at a time as well.
 3. The four sign-off targets at ``cb4760c``, two at a time, with
    ``--record``: the figures below. The routed pair took 36 minutes with
-   the own checks.
+   the own checks. The rows of ``psi_eco1`` in ``runs/signoff.csv`` were
+   first written by the failed run of step 2 and committed with
+   ``cb4760c``; step 3 wrote the same values again.
 
 Verdicts
 --------
@@ -168,7 +170,12 @@ Benches
 
 The patched bench passed its twelve runs on the RTL and on each final
 netlist (sign-off, bench and gatesim), with mutants at 26 of 30 and 19 of
-20 in control, and line and branch coverage at 100% and 99.2%.
+20 in control, and line and branch coverage at 100% and 99.2%. The
+survivors are those of release 1.0, which run 005 explains one by one:
+``stall_normal``, ``stall_albedo`` and ``read_zero`` without reset, whose
+reset values are never read, and two square-root mutants
+(``half_recip[3]``, ``resid_half_recip[1]``). This run did not argue them
+again on the patched RTL; the patch does not touch their logic.
 
 The released bench, unchanged, on the patched RTL
 (``make eco-released-bench``): eleven runs pass, and ``ring`` fails only
@@ -187,8 +194,8 @@ Not checked, and weaknesses
   ``nets_rerouted`` leaves a quarter of its room unused.
 * Spare groups stand at 185 um, not the 250 um asked for (E6), and each
   holds 17 cells (four ties) rather than 14 (E7).
-* The revision cells stand 40 to 200 um south of the read register, where
-  the rows had room, not beside it.
+* The revision cells stand 40 to 210 um south and south-west of the read
+  register, where the rows had room, not beside it.
 * The timing of the sign-off does not include the fill (pending row
   ``fill_extraction``).
 * Hold is checked in both modes at both corners, and no repair was needed;

@@ -3,14 +3,15 @@ Run 015: release 1.3
 
 ``make release SIGNOFF_JOBS=2`` from a clean checkout of commit
 ``40cb23c``, with an empty build folder, on 15 cores, while CI ran beside
-it for its first 17 minutes. It rebuilt the routed release databases of
+it from its 5th to its 22nd minute. It rebuilt the routed release databases of
 both grades and checked them against ``runs/release-1.x.sha256``, ran the
 ECO and fill stages of both grades, the whole sign-off and the own checks
 of the four release 1.3 configurations two at a time, then their release
 bars two at a time, and compared the 1.x layouts with their hashes. The
 layouts and the four sign-offs took 113 minutes, the release
-bars 39, in all 151 more. The commits after ``40cb23c`` change only records,
-documents and tool log excerpts.
+bars 39 more, 151 in all. The commits after ``40cb23c`` change only records,
+documents, tool log excerpts and the pending row ``spare_pitch``, which
+matches no sign-off check.
 
 Verdicts
 --------

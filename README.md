@@ -59,7 +59,8 @@ releases 1.1 and 1.2; their release bars fail on that row alone, so **the
 filled hand-off is not signed off by the release bars while that row
 stands**. Every own check passed on them. The same run rebuilt the 1.0,
 1.1 and 1.2 layouts and matched their hashes. The commits after 40cb23c
-change only records, documents and tool log excerpts; the figures below
+change only records, documents, tool log excerpts and a pending row
+(`spare_pitch`) that matches no sign-off check; the figures below
 are those of run 014, which run 015 matched within the record's 2%.
 
 | target | specification | 115 MHz (`psi_eco1`) | 140 MHz (`psi140_eco1`) | source |
@@ -97,9 +98,9 @@ weak points of release 1.3:
 * The spare groups stand on a 185 um grid, since at 250 um only 18 points
   lie over logic, and hold 17 cells with four tie cells, since one tie
   cell for 32 inputs breaks the fanout limit of eight (design review E6,
-  E7).
-* The revision cells stand 40 to 200 um south of the read register, where
-  the rows had room.
+  E7; pending row `spare_pitch`).
+* The revision cells stand 40 to 210 um south and south-west of the read
+  register, where the rows had room.
 * The bound on removed cells is the sweep's count of a trial run of the
   ECO stage, so it is exact.
 * No bench case makes a restart wait for a free bank in its capture
@@ -191,7 +192,7 @@ per-port slack of release 1.0 is in [runs/005-paths.txt](runs/005-paths.txt).
 
 | release | grade | commit | run | verdict | what it is |
 |---|---|---|---|---|---|
-| 1.3 (hand-off of both grades) | 115 and 140 MHz | 40cb23c | 014, 015 | `psi_eco1`, `psi140_eco1`: `SIGNOFF PASS`, 31 passed, also at the release bars; `psi_eco1_fill`, `psi140_eco1_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | ECO of 1.0 and 1.2: height restart, `revision` register, spare cells, then the fill stage of 1.1 |
+| 1.3 (hand-off of both grades) | 115 and 140 MHz | 40cb23c | 014, 015 | `psi_eco1`, `psi140_eco1`: `SIGNOFF PASS`, 32 passed in run 015 (31 and `record` not applicable in run 014, which wrote it), also at the release bars; `psi_eco1_fill`, `psi140_eco1_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | ECO of 1.0 and 1.2: height restart, `revision` register, spare cells, then the fill stage of 1.1 |
 | 1.2 (hand-off at 140 MHz) | 140 MHz | 61a0c81 | 013 | `psi140`: `SIGNOFF PASS psi140: 32 passed`, also at the release bars; `psi140_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | the grade, routed, and filled by the ECO stage of 1.1 |
 | 1.1 (hand-off at 115 MHz) | 115 MHz | bfc85f6 | 009, again in 013 | `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`; `FAIL` at the release bars for that row | 1.0 with input diodes, decap cells and fill, by ECO |
 | 1.0 | 115 MHz | 205d09e | 007, again in 013 | `SIGNOFF PASS psi: 31 passed`, also at the release bars | without fill |
@@ -299,8 +300,8 @@ write into folders of their own (`handoff_7_fill/` and so on).
 | `make liberty-check` | the slow and fast timing models against the routed timing |
 | `make handoff` | the views for the chip top (GDS, LEF, netlists, Liberty per corner, SPEF, SDC, pin order) |
 
-A whole sign-off of one configuration takes 20 to 50 minutes two at a
-time and up to 7 GB, with DRC decks beside it; four at a time ran out of
+A whole sign-off of one configuration with its own checks took 36 to 59
+minutes two at a time and up to 7 GB, with DRC decks beside it; four at a time ran out of
 the machine's 47 GB (run 014). From a clean checkout `make release` of
 release 1.3 took 151 minutes on 15 cores, of which the layouts 4, the
 four sign-offs with their own checks 109 and the release bars 39 (run
