@@ -306,7 +306,8 @@ the machine's 47 GB (run 014). From a clean checkout `make release` of
 release 1.3 took 151 minutes on 15 cores, of which the layouts 4, the
 four sign-offs with their own checks 109 and the release bars 39 (run
 015). `make ci` passed from a clean clone with an empty HOME in 17
-minutes, running beside that release run (27 passed, 0 failed).
+minutes beside that release run, and alone in 9 minutes (517 s) on commit
+c659fa3 (27 passed, 0 failed both times).
 
 `build/` is not committed; a stage is rebuilt when the content of its inputs
 changes, not their dates.
