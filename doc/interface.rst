@@ -100,7 +100,7 @@ addr     name             rw    reset  contents
 11       ``control``      w     0      bit 0: apply; bit 1: restart, from release 1.3 (reads 0)
 12       ``status``       rw1c  0      see below
 13       ``line_count``   r     0      lines accepted by the core, modulo 2^16
-14       ``revision``     r     --     from release 1.3: 0x0103, bits 15:8 major, 7:0 minor
+14       ``revision``     r     --     bits 15:8 major, 7:0 minor; 0x0103 in release 1.3, 0x0104 from 1.4
 =======  ===============  ====  =====  ================================================
 
 Address 15 reads 0 and drops writes. Up to release 1.2, address 14 does
@@ -120,17 +120,28 @@ bit    name                meaning
 5      configured          an apply has been accepted since the ring reset (read only)
 6      transfer pending    a transfer of the applied set is in progress (read only)
 7      core ready          the core holds a set, as last reported by the core (read only)
+8      length refused      sticky; an apply came with an invalid line length (release 1.4 on)
 =====  ==================  =========================================================
 
-Writing 1 to bits 4 to 0 clears them. A flag that is set by the core or by an
-apply in the same cycle as a write clears it stays set.
+Writing 1 to bits 4 to 0 clears them, and from release 1.4 on to bit 8 as
+well. A flag that is set by the core or by an apply in the same cycle as a
+write clears it stays set. Bits 15:9 read 0, and so does bit 8 up to
+release 1.3.
+
+Bit 4 has two causes that software handles differently: a pending
+transfer (retry the apply later) and an invalid line length (write a new
+length first). From release 1.4 on, bit 8 tells them apart. Every apply
+whose line length is invalid sets it, whether a transfer is pending or
+not, and bit 4 is set as before. An apply refused only because a transfer
+is pending leaves bit 8 as it is.
 
 Configuration transfer
 ----------------------
 
 An apply (a write of 1 to ``control`` bit 0) checks the line length (a
 multiple of 4 from 16 to 2,048). If it is invalid or a transfer is pending,
-the apply is refused and ``apply refused`` is set. Otherwise the registers 0
+the apply is refused and ``apply refused`` is set, and from release 1.4 on
+an invalid length also sets ``length refused``. Otherwise the registers 0
 to 10 are copied into the *applied set*, ``configured`` is set, and a
 transfer of the applied set to the core starts (``transfer pending`` is 1
 until the core has taken it). Later register writes do not change the

@@ -652,3 +652,48 @@ gates and flops (1.6% of the 38,000 standard cells of a release layout)
 and 188 tie cells. ``scripts/spare_sites.py`` picks each cell's
 site where both grades' layouts are free within 30 um of its group's
 anchor.
+
+Release 1.4: length refused and revision 0x0104
+-----------------------------------------------
+
+Release 1.4 adds one status flag and moves the revision to 0x0104, and
+nothing else in the interface changes. The chip top already holds the
+release 1.3 layouts with their base layers, so the change reaches both
+grades in the metal layers alone, with the spare groups and revision tie
+pairs that release 1.3 placed (see "ECO of release 1.4" below).
+
+Length refused
+~~~~~~~~~~~~~~
+
+``apply refused`` (status bit 4) has two causes, a pending transfer and an
+invalid line length. Software retries the first later, but must write a
+new line length before it retries the second, and it cannot tell them
+apart from bit 4 alone. Status bit 8, *length refused*, does that.
+
+* Every apply (a write to ``control`` with bit 0 set) whose line length is
+  invalid sets bit 8, whether a transfer is pending or not. Bit 4 is set
+  as before, so an invalid length while a transfer is pending sets both.
+* An apply refused only because a transfer is pending sets bit 4 alone.
+* Bit 8 is sticky and cleared by writing 1 to it, like bits 4 to 0. A set
+  in the same cycle as the write of 1 wins.
+* ``ring_rst_n`` clears it, and ``rst_n`` alone leaves it as it is.
+* Bits 15:9 of ``status`` still read 0.
+
+In the ring node, bit 8 joins the sticky flags behind their clock gate.
+The gate's enable already covers the set (an apply with an invalid length
+is a refused apply) and the clear (a write to ``status``), so its
+register needs no enable of its own:
+
+.. code-block:: none
+
+   flag8 <= (flag8 & ~(status_write & data[8])) | (apply_command & ~length_valid)
+
+The read multiplexer gains bit 8 of ``status``. The revision wrapper's
+values become 0x0104, that is bits 0 and 1 go to 0 and bit 2 to 1, and
+the other 13 bits stay.
+
+The change is a second patch in ``eco/``, ``release-1.4.patch``, applied
+after the release 1.3 patch to the same copy of the sources. It covers
+the RTL, the model, the unit tests and the bench. The frozen RTL and the
+release 1.3 patch stay as they are, so releases 1.0 to 1.3 still rebuild
+byte for byte.
