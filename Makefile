@@ -3,14 +3,23 @@ DESIGN_TOP := psi
 RTL := $(sort $(wildcard rtl/*.sv))
 
 # Speed grades: psi is the 115 MHz grade of releases 1.0 and 1.1, psi140
-# the 140 MHz grade. Each has its own constraints and build folder, and a
-# grade other than psi its own layout settings in flow/GRADE.tcl.
+# the 140 MHz grade. Each has its own core clock period and build folder,
+# and a grade other than psi its own layout settings in flow/GRADE.tcl.
 GRADE ?= psi
 BUILD := build/$(GRADE)
 GRADE_TAG := $(if $(filter psi,$(GRADE)),,_$(GRADE))
 GRADE_SETTINGS := $(if $(GRADE_TAG),flow/$(GRADE).tcl doc/pin_order.txt)
-SDC_FUNC := constraints/$(GRADE)_func.sdc
-SDC_SHIFT := constraints/$(GRADE)_shift.sdc
+
+# Constraints
+# Both grades share one file for each mode, which takes the core period from
+# clk_period. Synthesis and the layout scripts set it from CLK_PERIOD, and
+# sign-off from signoff/GRADE_modes.toml, so a new period goes into both.
+CLK_PERIOD_psi := 8.70
+CLK_PERIOD_psi140 := 7.14
+CLK_PERIOD := $(CLK_PERIOD_$(GRADE))
+$(if $(CLK_PERIOD),,$(error no clock period for the grade $(GRADE)))
+SDC_FUNC := constraints/psi_func.sdc
+SDC_SHIFT := constraints/psi_shift.sdc
 DESIGN_JSON := $(if $(GRADE_TAG),designs/$(GRADE).json,design.json)
 export GRADE
 
@@ -40,6 +49,11 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
 
 include tools/tools.mk
 
+# The period reaches the constraints from the environment and not from a
+# file, so it goes into the options whose change reruns a stage.
+SYNTH_OPTIONS += clk_period=$(CLK_PERIOD)
+PNR_OPTIONS += clk_period=$(CLK_PERIOD)
+
 # Layout that the own checks and the hand-off read: the final 1.0 database,
 # or with FINAL_STAGE=7_fill the filled one of release 1.1. The checks of
 # the latter write into folders of their own.
@@ -48,7 +62,7 @@ FINAL := $(BUILD)/$(FINAL_STAGE)
 CHECKS_TAG := $(if $(filter 6_final,$(FINAL_STAGE)),,_$(FINAL_STAGE))
 export FINAL_STAGE
 
-export DESIGN_TOP THREADS ROUTE_THREADS PDK_ROOT PLATFORM_DIR SLOW_LIB MACRO_SLOW_LIB SDC_FUNC
+export DESIGN_TOP THREADS ROUTE_THREADS PDK_ROOT PLATFORM_DIR SLOW_LIB MACRO_SLOW_LIB SDC_FUNC CLK_PERIOD
 export RESULTS := $(BUILD)
 export RTL_FILES := $(RTL)
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef

@@ -1,7 +1,12 @@
 # Imager, functional mode
 source /opt/signoff/sdc.tcl
 
-set clk_period 8.70
+# The core period is that of the 115 MHz grade unless the reader has set the
+# global clk_period first, as synthesis, the flow and sign-off do for the
+# 140 MHz grade (7.14 ns). A clk_period local to a proc is not seen here.
+if {![info exists clk_period]} {
+  set clk_period 8.70
+}
 set ring_period 50.0
 
 # Clocks

@@ -3,6 +3,12 @@ source /opt/signoff/sdc.tcl
 
 set shift_period 50.0
 set port_budget 20.0
+# Functional period of the core, which bounds the crossings in both modes.
+# As in the functional constraints, the reader sets clk_period for a grade
+# other than the 115 MHz one.
+if {![info exists clk_period]} {
+  set clk_period 8.70
+}
 
 # Clocks
 create_clock -name clk -period $shift_period [get_ports clk]
@@ -50,9 +56,9 @@ set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
 # Each chain stays in one clock, and the functional crossings still go
 # through psi_sync or held data. Bound the core-to-ring wires by the core's
 # functional period instead of timing them as synchronous paths.
-set_max_delay 8.70 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound for the ring-to-core wires.
-set_max_delay 8.70 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold relation exists between the two clocks, which the tester runs apart.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Likewise from ring to core.

@@ -85,7 +85,7 @@
  "flow": {
   "config": "flow/settings.tcl",
   "sdc": [
-   "constraints/psi140_func.sdc"
+   "constraints/psi_func.sdc"
   ]
  },
  "goal": {

@@ -86,7 +86,7 @@
  "flow": {
   "config": "flow/settings.tcl",
   "sdc": [
-   "constraints/psi140_func.sdc"
+   "constraints/psi_func.sdc"
   ]
  },
  "goal": {

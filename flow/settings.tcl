@@ -16,6 +16,7 @@ set rc_script $platform/setRC.tcl
 set site CoreSite
 set results $::env(RESULTS)
 set sdc_func $::env(SDC_FUNC)
+set clk_period $::env(CLK_PERIOD)
 set_thread_count $::env(THREADS)
 
 # Outline

@@ -3,7 +3,7 @@
 lassign $argv def_file settings_file
 
 # Settings, read without the layout tool
-foreach {name value} {PLATFORM_DIR /opt/orfs/flow/platforms/ihp-sg13g2 PDK_ROOT /opt/pdk RESULTS build/psi SDC_FUNC {} THREADS 1} {
+foreach {name value} {PLATFORM_DIR /opt/orfs/flow/platforms/ihp-sg13g2 PDK_ROOT /opt/pdk RESULTS build/psi SDC_FUNC {} CLK_PERIOD {} THREADS 1} {
   if {![info exists ::env($name)]} { set ::env($name) $value }
 }
 proc set_thread_count {args} {}

@@ -236,7 +236,7 @@ them and what differs between the grades.
 | `eco/` | release 1.3: the patch of the RTL, unit tests, model, cases and bench, the registers whose cones change, the spare sites, and the released bench's expected record on the patched RTL |
 | `model/` | the bit-exact reference model |
 | `tests/` | `gen_cases.py` and the cases it writes (`cases/`), unit tests, self-test inputs of the checks |
-| `constraints/` | SDC by grade and mode (`psi_func`, `psi_shift`, `psi140_func`, `psi140_shift`) |
+| `constraints/` | SDC by mode (`psi_func`, `psi_shift`) for both grades, with the core period taken from `clk_period` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing, ECO (`eco1.tcl`, `eco1_settings.tcl`) and hand-off scripts (OpenROAD commands); `settings.tcl`, and `psi140.tcl` with the values of the 140 MHz grade |
 | `scripts/` | own checks and reports: outline, floorplan, scan chains, clocks, port slack, pin order, hand-off views, path classes, revision cells, abstracts; the ECO's cone copy (`eco_cones.py`), spare sites and frozen lists |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
@@ -277,6 +277,13 @@ checks, the hand-off and the reports read the routed database unless
 `FINAL_STAGE` names another stage: `7_fill` (releases 1.1 and 1.2),
 `8_eco1` and `9_eco1_fill` (release 1.3, routed and filled); they then
 write into folders of their own (`handoff_7_fill/` and so on).
+
+Both grades read the same constraints, `constraints/psi_func.sdc` and
+`constraints/psi_shift.sdc`. The core period comes from the global Tcl
+variable `clk_period`, which synthesis and the layout scripts set from the
+Makefile's `CLK_PERIOD` (8.70 ns or 7.14 ns), and sign-off from the `vars`
+of each mode in `signoff/GRADE_modes.toml`. A tool that reads the files
+without setting it gets 8.70 ns, the period of the 115 MHz grade.
 
 | target | what it builds |
 |---|---|
