@@ -36,6 +36,7 @@ if {$units_only} {
 
 # Design
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
+set clk_period $::env(CLK_PERIOD)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # Cells by unit, with buffers and ties counted apart from the logic. Only kept
