@@ -697,3 +697,59 @@ after the release 1.3 patch to the same copy of the sources. It covers
 the RTL, the model, the unit tests and the bench. The frozen RTL and the
 release 1.3 patch stay as they are, so releases 1.0 to 1.3 still rebuild
 byte for byte.
+
+ECO of release 1.4
+~~~~~~~~~~~~~~~~~~
+
+The chip top holds the release 1.3 layouts with their base layers, so
+release 1.4 is made in metal alone. No cell is added, removed, moved or
+resized, and Via4, Metal5 and the top metals stay as they are. The build
+first rebuilds each grade's release 1.3 databases, routed and filled, and
+checks their DEFs against the hashes that a clean build of the release
+commit gave (``runs/release-1.x.sha256``). One stage serves both grades and
+both starts (``flow/eco2.tcl``, settings in ``flow/eco2_settings.tcl``):
+
+#. The mapping of the grade (``eco/mapping_psi.txt``,
+   ``eco/mapping_psi140.txt``) names every connection: the spare cell and
+   pin, the net of the grade's 1.3 netlist that it reads or drives, and
+   its function. ``scripts/check_mapping.py`` checks it against that
+   netlist before any run: every net exists or is a new ``eco2_`` net with
+   one driver, no net goes past the Liberty fanout of eight, and every
+   spare cell named is free.
+#. The prune pass cuts each mapped pin from its old net (the group's tie
+   net, the revision tie cell that lets go, the old scan neighbour) and
+   routes those nets in a scratch session read from the DEF, where every
+   other net is held as special wiring. The router only trims the wire
+   that led to the cut pins. A net left with one pin loses its wire.
+#. The connect pass joins the mapped pins on Metal2 and Metal3, again with
+   every other net held. A net whose wire stays on Metal1 to Metal3 is
+   routed as it is, and the router adds the new pins to it. A net that
+   reaches higher (the flags' clock, ``scan_en``, ``line_length[11]``)
+   keeps its wire as special wiring of its own, and its new pins are
+   routed to a block pin placed on the nearest via of that wire.
+#. ``scripts/def_splice.py`` puts each routed net into the DEF, and for a
+   held net adds the new branch to its old wire. On the filled start the
+   metal fill is taken out on Metal1 to Metal3 within 12 um of each changed
+   net before the connect pass and put back there after it. Filler and
+   decap cells stay.
+#. The views are read from the spliced DEF: netlist, parasitics, timing of
+   both modes at both corners, antennas and the router's DRC check.
+
+The length check needs no net of its own in either grade. In the 115 MHz
+grade it is built from ``line_length[11]``, the 1.3 nets that tell
+``line_length[10:0]`` is not zero, that ``line_length[1:0]`` is zero and
+that the length is at least 16, and the apply command. The 140 MHz grade
+has other nets for the same terms (its step and minimum test is one net),
+so its mapping differs. Spare group 40, about 25 um from the sticky flags
+in both grades, takes the flag register and its logic. Group 44, beside
+the port register of ``ring_out_data[8]``, ORs the read of bit 8 into that
+register's data: a read of ``status`` leaves bit 8 of the release 1.3 word
+at 0, so the OR changes nothing else.
+
+The flag's flop (``spare_40_sdfrbpq_1_b``) takes the gated clock of the
+sticky flags (``clknet_0__00465_``), the synchronized ``ring_rst_n`` of a
+flags register, and the scan enable of a flags register. It enters the
+``ring_clk`` chain right after ``flags[4]``, which is on the same gated
+clock, so the shift hop into it needs no hold buffer, and the flop that
+followed ``flags[4]`` now follows it. The first spare flop of group 40 was
+not used, because a Metal2 wire of another net runs over its output pin.
