@@ -375,7 +375,7 @@ signoff-rtl:
 SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff \
                   liberty-check liberty-check-selftest equiv-final antenna-strict paths-excerpt
 SIGNOFF_FILL_CHECKS := $(SIGNOFF_CHECKS) antenna-margins density-report
-SIGNOFF_NAME := $(GRADE)$(patsubst _7_fill,_fill,$(patsubst _8_eco1,_eco1,$(patsubst _9_eco1_fill,_eco1_fill,$(CHECKS_TAG))))
+SIGNOFF_NAME := $(GRADE)$(patsubst _7_fill,_fill,$(patsubst _8_eco1,_eco1,$(patsubst _9_eco1_fill,_eco1_fill,$(patsubst _10_eco2,_eco2,$(patsubst _11_eco2_fill,_eco2_fill,$(CHECKS_TAG))))))
 
 signoff-routed: layout
 	@status=0; \
@@ -401,18 +401,22 @@ signoff-fill: layout-fill
 GRADES := psi psi140
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LOGS := build/signoff/logs
-SIGNOFF_RUNS := $(foreach grade,$(GRADES),signoff-run-$(grade)-eco1 signoff-run-$(grade)-eco1-fill)
-ECO1_CONFIGS := $(foreach grade,$(GRADES),$(grade)_eco1 $(grade)_eco1_fill)
+# RELEASE_ECO names the ECO of the release: eco2 for release 1.4, eco1 for
+# release 1.3 (make release-1.3).
+RELEASE_ECO ?= eco2
+RELEASE_LAYOUTS := layout-eco1 layout-eco1-fill $(if $(filter eco2,$(RELEASE_ECO)),layout-eco2 layout-eco2-fill)
+SIGNOFF_RUNS := $(foreach grade,$(GRADES),signoff-run-$(grade)-$(RELEASE_ECO) signoff-run-$(grade)-$(RELEASE_ECO)-fill)
+RELEASE_CONFIGS := $(foreach grade,$(GRADES),$(grade)_$(RELEASE_ECO) $(grade)_$(RELEASE_ECO)_fill)
 .PHONY: layouts $(SIGNOFF_RUNS) $(foreach grade,$(GRADES),layouts-$(grade))
 
 $(foreach grade,$(GRADES),layouts-$(grade)):
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory GRADE=$(@:layouts-%=%) layout-eco1 layout-eco1-fill > $(SIGNOFF_LOGS)/$@.log 2>&1 \
+	$(MAKE) --no-print-directory GRADE=$(@:layouts-%=%) $(RELEASE_LAYOUTS) > $(SIGNOFF_LOGS)/$@.log 2>&1 \
 	  || { tail -20 $(SIGNOFF_LOGS)/$@.log; exit 1; }
 
-# The patched copy is shared by both grades: it is made once, ahead of them.
+# The patched copies are shared by both grades: they are made once, ahead of them.
 layouts:
-	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-src $(if $(filter eco2,$(RELEASE_ECO)),eco2-src)
 	$(MAKE) --no-print-directory -j2 $(foreach grade,$(GRADES),layouts-$(grade))
 
 $(SIGNOFF_RUNS):
@@ -465,19 +469,23 @@ paths-excerpt: port-slack
 	@echo "timing excerpt in build/signoff/paths_excerpt_$(SIGNOFF_NAME).txt"
 
 # Releases
-# Release 1.3 is the ECO of both grades. Its release run is the whole
-# sign-off of its four configurations, then the command's release bars on
-# them on the same build, SIGNOFF_JOBS at a time (four at a time ran out of
-# the machine's 47 GB), and the release databases against their hashes.
+# Releases 1.3 and 1.4 are ECOs of both grades. A release run is the whole
+# sign-off of the release's four configurations, then the command's release
+# bars on them on the same build, SIGNOFF_JOBS at a time (four at a time ran
+# out of the machine's 47 GB), and the release databases against their hashes.
 release:
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory signoff || status=1; \
-	printf '%s\n' $(ECO1_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG sh -c \
+	printf '%s\n' $(RELEASE_CONFIGS) | xargs -P $(SIGNOFF_JOBS) -I CONFIG sh -c \
 	  'signoff run signoff/CONFIG.toml --release --out build/signoff/release_CONFIG > $(SIGNOFF_LOGS)/release_CONFIG.log 2>&1' \
 	  || status=1; \
-	grep -h '^SIGNOFF ' $(foreach config,$(ECO1_CONFIGS),$(SIGNOFF_LOGS)/release_$(config).log); \
+	grep -h '^SIGNOFF ' $(foreach config,$(RELEASE_CONFIGS),$(SIGNOFF_LOGS)/release_$(config).log); \
 	echo "== release layouts"; sha256sum -c $(RELEASE_HASHES) || status=1; \
 	exit $$status
+
+# Release 1.3, the functional ECO of both grades
+release-1.3:
+	$(MAKE) --no-print-directory RELEASE_ECO=eco1 release
 
 # Release 1.2, the 140 MHz grade as first released
 release-1.2:
@@ -524,9 +532,11 @@ include flow/handoff.mk
 
 # Own checks of the ECO against the release database of its grade
 ECO_STAGES := 8_eco1 9_eco1_fill
-RELEASE_STAGE ?= $(if $(filter 7_fill 9_eco1_fill,$(FINAL_STAGE)),7_fill,6_final)
+ECO2_STAGES := 10_eco2 11_eco2_fill
+ECO2_RELEASE_STAGE := $(if $(filter 11_eco2_fill,$(FINAL_STAGE)),9_eco1_fill,8_eco1)
+RELEASE_STAGE ?= $(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),$(ECO2_RELEASE_STAGE),$(if $(filter 7_fill 9_eco1_fill,$(FINAL_STAGE)),7_fill,6_final))
 RELEASE_HANDOFF := $(BUILD)/handoff$(if $(filter 6_final,$(RELEASE_STAGE)),,_$(RELEASE_STAGE))
-REVISION := 0x0103
+REVISION := $(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),0x0104,0x0103)
 CLASS_MAX_LOSS := 0.020
 ECO_CHECKS := $(CHECKS_DIR)/eco$(CHECKS_TAG)
 
@@ -618,13 +628,13 @@ fault-slow-loop-path: $(FINAL).odb
 # Scan chains of the final netlist
 # The ECO's spare flops are tied and on no chain, so they are exempt, by
 # name, in its stages alone.
-SCAN_EXEMPT := $(if $(filter $(ECO_STAGES),$(FINAL_STAGE)),spare_*)
-SCAN_EXEMPT_REASON := spare cell of release 1.3, inputs tied
+SCAN_EXEMPT = $(if $(filter $(ECO_STAGES),$(FINAL_STAGE)),spare_*,$(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),$(shell cat $(ECO2_UNUSED_FLOPS))))
+SCAN_EXEMPT_REASON = $(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),spare flop of release 1.3 that release 1.4 leaves unused, inputs tied,spare cell of release 1.3, inputs tied)
 SCAN_EXEMPT_OPTIONS = $(if $(SCAN_EXEMPT),$(foreach pattern,$(SCAN_EXEMPT),--exempt '$(pattern)') --exempt-reason '$(SCAN_EXEMPT_REASON)')
 
 # Equivalence of an ECO layout is with the patched RTL and its synthesis
-EQUIV_RTL = $(if $(filter $(ECO_STAGES),$(FINAL_STAGE)),$(ECO_RTL),$(RTL))
-EQUIV_HINTS = $(if $(filter $(ECO_STAGES),$(FINAL_STAGE)),$(ECO_DIR)/hints,$(BUILD)/hints)
+EQUIV_RTL = $(if $(filter $(ECO_STAGES),$(FINAL_STAGE)),$(ECO_RTL),$(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),$(ECO2_RTL),$(RTL)))
+EQUIV_HINTS = $(if $(filter $(ECO_STAGES),$(FINAL_STAGE)),$(ECO_DIR)/hints,$(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),$(ECO2_DIR)/hints,$(BUILD)/hints))
 
 # On copies of the release netlist: a tied spare flop must fail without the
 # exemption and pass with it, a functional flop cut out of its chain must
@@ -758,10 +768,11 @@ layout-eco1-fill: $(BUILD)/9_eco1_fill.odb $(BUILD)/9_eco1_fill.gds $(BUILD)/9_e
 eco-model-test: $(ECO_SRC)/patched
 	python3 $(ECO_SRC)/tests/test_model.py
 
+ECO_UNIT_WORK ?= build/eco/unit
 eco-unit-test: $(ECO_SRC)/patched
 	@status=0; \
 	for bench in $(basename $(notdir $(wildcard $(ECO_SRC)/tests/unit/*_tb.sv))); do \
-	  work=build/eco/unit/$$bench; rm -rf $$work; mkdir -p build/eco/unit; size=""; \
+	  work=$(ECO_UNIT_WORK)/$$bench; rm -rf $$work; mkdir -p $(ECO_UNIT_WORK); size=""; \
 	  case $$bench in psi_albedo_slope_tb) size=-GSEED_ENTRIES=$(MUTANT_SEED_ENTRIES) ;; esac; \
 	  verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	    -Wno-TIMESCALEMOD +define+FUNCTIONAL $$size --top-module $$bench -Mdir $$work \
@@ -779,7 +790,8 @@ eco-unit-test: $(ECO_SRC)/patched
 # fail and why. RELEASED_BENCH_RTL=rtl runs it on the released RTL instead,
 # where the record differs (ring passes) and the target fails.
 RELEASED_BENCH_RTL ?= patched
-RELEASED_BENCH := build/eco/released_bench_$(RELEASED_BENCH_RTL)
+RELEASED_BENCH ?= build/eco/released_bench_$(RELEASED_BENCH_RTL)
+RELEASED_BENCH_EXPECTED ?= eco/released_bench.expected
 RELEASED_BENCH_FILES := $(if $(filter rtl,$(RELEASED_BENCH_RTL)),$(RTL),$(ECO_RTL))
 RELEASED_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
@@ -796,8 +808,8 @@ eco-released-bench: $(ECO_SRC)/patched
 	  else echo "$$name FAIL $$(grep -m1 '^BENCH FAIL' $(RELEASED_BENCH)/$$name.log || echo 'no verdict line') " | sed 's/ (cycle.*//; s/ *$$//'; fi; \
 	done > $(RELEASED_BENCH)/record.txt
 	@cat $(RELEASED_BENCH)/record.txt
-	@diff -u eco/released_bench.expected $(RELEASED_BENCH)/record.txt \
-	  || { echo "the released bench on the $(RELEASED_BENCH_RTL) RTL differs from eco/released_bench.expected"; exit 1; }
+	@diff -u $(RELEASED_BENCH_EXPECTED) $(RELEASED_BENCH)/record.txt \
+	  || { echo "the released bench on the $(RELEASED_BENCH_RTL) RTL differs from $(RELEASED_BENCH_EXPECTED)"; exit 1; }
 	@echo "the released bench on the $(RELEASED_BENCH_RTL) RTL gives the expected record"
 
 eco-signoff-rtl: $(ECO_SRC)/patched
@@ -846,3 +858,5 @@ ci:
 	[ -z "$$missed" ] || echo "failed:$$missed"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+include flow/eco2.mk
