@@ -26,12 +26,12 @@ spare_40_a21oi_1_a                     B1       eco2_length_set              fla
 spare_40_a21oi_1_a                     Y        eco2_length_next_n           flag next state, low active
 spare_40_inv_1_b                       A        eco2_length_next_n           flag next state
 spare_40_inv_1_b                       Y        eco2_length_next             flag next state
-spare_40_sdfrbpq_1_a                   CLK      clknet_0__00465_             length refused: gated clock of the sticky flags
-spare_40_sdfrbpq_1_a                   RESET_B  net7767                      length refused: synchronized ring_rst_n of flags[4]
-spare_40_sdfrbpq_1_a                   D        eco2_length_next             length refused: next state
-spare_40_sdfrbpq_1_a                   SCD      u_ring_node.flags[4]         length refused: scan in from flags[4]
-spare_40_sdfrbpq_1_a                   SCE      scan_en_branch_0_474         length refused: scan enable of flags[1]
-spare_40_sdfrbpq_1_a                   Q        eco2_length_refused          status bit 8, length refused
+spare_40_sdfrbpq_1_b                   CLK      clknet_0__00465_             length refused: gated clock of the sticky flags
+spare_40_sdfrbpq_1_b                   RESET_B  net7767                      length refused: synchronized ring_rst_n of flags[4]
+spare_40_sdfrbpq_1_b                   D        eco2_length_next             length refused: next state
+spare_40_sdfrbpq_1_b                   SCD      u_ring_node.flags[4]         length refused: scan in from flags[4]
+spare_40_sdfrbpq_1_b                   SCE      scan_en_branch_0_474         length refused: scan enable of flags[1]
+spare_40_sdfrbpq_1_b                   Q        eco2_length_refused          status bit 8, length refused
 u_ring_node.line_length[4]$_DFF_PP0_   SCD      eco2_length_refused          scan: the flop after flags[4] now follows the flag
 
 # Status read of bit 8, spare group 44 beside the port register
