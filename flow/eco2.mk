@@ -109,8 +109,8 @@ endef
 $(eval $(call ECO2_STAGE_RULES,10_eco2,8_eco1,))
 $(eval $(call ECO2_STAGE_RULES,11_eco2_fill,9_eco1_fill,--fills))
 
-# GDS, merged as those of the earlier releases; the filled one gets its
-# Activ and GatPoly fill from the cell outlines, which are those of release 1.3
+# GDS, merged as those of the earlier releases. The filled one takes its
+# Activ fill from the release 1.3 GDS, which is the top's base layer.
 ECO2_GDS_MERGE = klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD)/$(1).def \
   -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd out_file=$(BUILD)/$(1)$(2).gds \
   -rd tech_file=$(BUILD)/6_final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
@@ -122,12 +122,13 @@ $(BUILD)/10_eco2.gds: $(BUILD)/eco2_gds.stamp $(BUILD)/6_final.gds
 	$(call ECO2_GDS_MERGE,10_eco2,) > $(BUILD)/10_gds.log 2>&1 || { tail -20 $(BUILD)/10_gds.log; exit 1; }
 	$(GDS_VIAS) $@
 
-$(BUILD)/eco2_fill_gds.stamp: $(BUILD)/11_eco2_fill.odb FORCE
-	@$(call stamp,$@,$(subst 7_fill.def,11_eco2_fill.def,$(FILL_GDS_INPUTS)),$(call ECO2_GDS_MERGE,11_eco2_fill,_streamed))
+$(BUILD)/eco2_fill_gds.stamp: $(BUILD)/11_eco2_fill.odb $(BUILD)/9_eco1_fill.gds FORCE
+	@$(call stamp,$@,$(subst 7_fill.def,11_eco2_fill.def,$(FILL_GDS_INPUTS)) $(BUILD)/9_eco1_fill.def,$(call ECO2_GDS_MERGE,11_eco2_fill,_streamed))
 
-$(BUILD)/11_eco2_fill.gds: $(BUILD)/eco2_fill_gds.stamp $(BUILD)/6_final.gds
+$(BUILD)/11_eco2_fill.gds: $(BUILD)/eco2_fill_gds.stamp $(BUILD)/6_final.gds $(BUILD)/9_eco1_fill.gds
 	$(call ECO2_GDS_MERGE,11_eco2_fill,_streamed) > $(BUILD)/11_gds.log 2>&1 || { tail -20 $(BUILD)/11_gds.log; exit 1; }
-	PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) scripts/fill_gds.py $(BUILD)/11_eco2_fill_streamed.gds -o $@ | tee -a $(BUILD)/11_gds.log
+	PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) scripts/fill_gds.py $(BUILD)/11_eco2_fill_streamed.gds --activ-from $(BUILD)/9_eco1_fill.gds \
+	  -o $@ | tee -a $(BUILD)/11_gds.log
 	rm $(BUILD)/11_eco2_fill_streamed.gds
 	$(GDS_VIAS) $@
 

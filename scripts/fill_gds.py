@@ -27,6 +27,7 @@ def main():
     parser.add_argument("--tile", type=float, default=4.6, help="side of the large Activ tiles, um")
     parser.add_argument("--small", type=float, default=2.0, help="side of the tiles in what is left, um")
     parser.add_argument("--edge", type=float, default=1.0, help="distance kept from the die's edge, um")
+    parser.add_argument("--activ-from", help="GDS whose Activ fill is taken as it is, for a metal-only change")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -52,6 +53,23 @@ def main():
     fill_cell = fill_cells[0].cell_index
     fill_cells[0].flatten()
     layout.delete_cell(fill_cell)
+
+    # A metal-only change keeps the Activ fill of its start. The tiles below
+    # keep clear of every instance of the top cell, routed vias included, so
+    # new vias outside the cells would move some of them.
+    if args.activ_from:
+        start = db.Layout()
+        start.read(args.activ_from)
+        start_top = start.cell(args.top)
+        if start_top is None or abs(start.dbu - dbu) > 1e-12:
+            sys.exit(f"no cell {args.top} at the same unit in {args.activ_from}")
+        fill = db.Region(start_top.shapes(start.layer(*ACTIV_FILLER)))
+        if fill.is_empty():
+            sys.exit(f"no Activ fill in {args.activ_from}")
+        top.shapes(layout.layer(*ACTIV_FILLER)).insert(fill)
+        layout.write(args.output)
+        print(f"activ fill: {fill.count()} tiles taken from {args.activ_from}, {fill.area() * dbu * dbu:.0f} um2")
+        return
 
     # Room outside every cell
     die = db.Region(top.bbox())
