@@ -413,3 +413,123 @@ Checked and found sound: no new logic enters the loop, the result stream,
 the dividers, the albedo sum or the SRAM reads; the LEF and pins stay the
 release's; the restart bit crosses inside the configuration transfer,
 which the crossing settings name as ``u_ring_node.cfg_data``.
+
+Release 1.4 ECO
+---------------
+
+The plan for status bit 8 and revision 0x0104, made in metal alone on both
+grades' release 1.3 databases, was read against the requirements, the
+interface, the ring node's RTL, the release 1.3 stage, patch, spare sites,
+integration notes and sign-off configurations, and the sign-off command's
+help on frozen checks and ECOs. The rows M1 to M5 come from that reading,
+the later rows from building the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The scan check exempts ``spare_*`` by name and fails an exempt flop
+       found on a chain. The used spare flop keeps its name once stitched,
+       so the scan simulation fails on every layout, and dropping the
+       exemption fails the 93 tied spare flops instead.
+     - high
+     - The exemption is the list of spare flops that the mapping leaves
+       unused, written by the mapping check. The used flop enters the
+       ``ring_clk`` chain right after ``flags[4]``, on the same gated
+       clock, so its shift hop needs no hold buffer.
+     - Scan simulation through all nine chains on the four layouts, chain 8
+       one flop longer (388); ``make scan-exempt-selftest``.
+   * - M2
+     - The 1.3 stage's incremental route moves neighbours and clock trunks
+       (1,260 nets against 862 cleared in run 014), on Metal5 too, so Via4
+       and Metal5 of other nets change. On the filled start, removing the
+       fillers takes the decap cells with them, which the LEF declares as
+       spacers.
+     - high
+     - Both passes route in a scratch session from the DEF with every other
+       net held as special wiring, the new wire stays on Metal2 and Metal3,
+       and ``scripts/def_splice.py`` puts the routed nets into the DEF.
+       Fillers and decap cells stay, and fill is redone only on Metal1 to
+       Metal3 within 12 um of the changed nets.
+     - ``[frozen]`` with ``base_layers`` and ``layers``, and the goal
+       ``nets_rerouted``, in the four sign-offs; ``make compare-gds``.
+   * - M3
+     - The release 1.3 DEFs were never hashed, so a rebuild that differed
+       from the release by one buffer would be the base of masks that the
+       top does not hold.
+     - medium
+     - The four DEFs of a clean build of the release commit 40cb23c are in
+       ``runs/release-1.x.sha256``, the stage checks its start against
+       them, and that build's GDS was compared layer by layer with a
+       rebuild.
+     - The hash check before each ECO stage and in ``make release``.
+   * - M4
+     - Without synthesis the equivalence has no reference, and the flag sits
+       in a spare flop whose name matches no register of the RTL.
+     - medium
+     - The 1.4 RTL is synthesized as the reference and for its hints, and
+       ``scripts/eco2_hints.py`` names the spare flop in the hints under
+       the flag register's name.
+     - Sign-off equiv and ``make equiv-final`` on the four layouts.
+   * - M5
+     - One mapping cannot name nets of both grades, whose gate and net names
+       differ, and a net that it reads may be missing or full.
+     - medium
+     - One mapping per grade, checked before any run against the grade's
+       1.3 netlist: nets exist, fanout stays within eight, spare cells are
+       free.
+     - ``make check-mapping`` and its self-test, and the planted fault
+       ``mapping_missing_net``; the spare census on the four layouts.
+   * - M6
+     - The router reroutes from scratch any net with wire above its top
+       layer. Routed on Metal2 and Metal3, the apply command, the flags'
+       clock and four more nets that reach Metal4 or Metal5 lost that wire.
+     - high
+     - Such a net keeps its wire as special wiring of its own, and its new
+       pins are routed to a block pin placed on its nearest via, so the
+       branch starts at a point of the old wire. A net that stays on Metal1
+       to Metal3 is routed as it is.
+     - The stage stops on any change of Via4 and up (FLW-407);
+       ``[frozen] layers``; the router's wiring check finds no tie, dead end
+       or open.
+   * - M7
+     - Held wires can cover a spare pin: a Metal2 wire of another net runs
+       over the output of ``spare_40_sdfrbpq_1_a`` in the 115 MHz grade, and
+       in the 140 MHz grade a held net's wire covered ``revision_2_high``.
+     - medium
+     - The mapping takes ``spare_40_sdfrbpq_1_b`` in both grades, and the
+       net over the revision cell, which stays on Metal1 to Metal3, is
+       routed as it is, so the router moves it aside.
+     - The router's pin access in the connect pass, which stops on a pin
+       that it cannot reach.
+   * - M8
+     - The tiles of the generated Activ fill keep clear of every instance in
+       the top cell, routed vias included, so new vias outside the cells
+       moved four Activ fill tiles of the 115 MHz grade.
+     - high
+     - The filled release 1.4 GDS takes its Activ fill from the release 1.3
+       GDS (``scripts/fill_gds.py --activ-from``).
+     - ``make compare-gds`` on the filled layouts: no layer below Metal1
+       differs.
+   * - M9
+     - A set and a clear of bit 8 in one cycle cannot occur: both come from
+       ring writes, one word a cycle. So the bench cannot show that the set
+       wins, and a mutant in which the clear wins survives. Nor can the bench
+       see a core reset disarm a restart at the disarm: the next row after a
+       core reset is a first row anyway, and the bench reads only ports.
+     - low
+     - Listed as open. The set-wins logic is proved by equivalence, and the
+       disarm is tested by ``psi_config_tb`` through ``cfg_restart``.
+     - Sign-off equiv; unit tests.
+
+Checked and found sound: the flags' clock-gate enable already covers the
+set and the clear of bit 8; the set-wins rule and the ring reset map onto
+``sdfrbpq_1`` with its reset pin; status bit 8 is free; 0x0103 to 0x0104
+moves exactly bits 0 and 1 low and bit 2 high; the ring paths at 50 ns have
+ample slack, and no core path class reads the new logic.
