@@ -488,8 +488,10 @@ the later rows from building the ECO.
        ``mapping_missing_net``; the spare census on the four layouts.
    * - M6
      - The router reroutes from scratch any net with wire above its top
-       layer. Routed on Metal2 and Metal3, the apply command, the flags'
-       clock and four more nets that reach Metal4 or Metal5 lost that wire.
+       layer. Routed on Metal2 and Metal3, seven nets of the 115 MHz grade
+       and five of the 140 MHz grade that reach Metal4 or Metal5 (the apply
+       command, the flags' clock, ``scan_en`` and ``line_length[11]`` among
+       them) would lose that wire.
      - high
      - Such a net keeps its wire as special wiring of its own, and its new
        pins are routed to a block pin placed on its nearest via, so the
