@@ -15,6 +15,10 @@ ECO2_OVERRIDES = ECO_SRC=$(ECO2_SRC) ECO_RTL="$(ECO2_RTL)" ECO_PATCHES="$(ECO2_P
 .PHONY: eco2-src eco2-model-test eco2-unit-test eco2-released-bench eco2-signoff-rtl
 
 eco2-src: $(ECO2_SRC)/patched
+
+# The unit tests and the released bench run the targets of release 1.3 in a
+# make of their own, whose generic rules then make this copy
+ifneq ($(ECO_SRC),$(ECO2_SRC))
 $(ECO2_SRC)/stamp: FORCE
 	@$(call stamp,$@,$(ECO2_SOURCES),$(PYTHON_EXE))
 
@@ -26,6 +30,7 @@ $(ECO2_SRC)/patched: $(ECO2_SRC)/stamp
 	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; done
 	python3 $(ECO2_SRC)/tests/gen_cases.py > $(ECO2_SRC)/gen_cases.log
 	touch $@
+endif
 
 eco2-model-test: $(ECO2_SRC)/patched
 	python3 $(ECO2_SRC)/tests/test_model.py
