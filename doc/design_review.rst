@@ -455,7 +455,7 @@ the later rows from building the ECO.
      - Both passes route in a scratch session from the DEF with every other
        net held as special wiring, the new wire stays on Metal2 and Metal3,
        and ``scripts/def_splice.py`` puts the routed nets into the DEF.
-       Fillers and decap cells stay, and fill is redone only on Metal1 to
+       Fillers and decap cells stay, and fill is redone only on Metal2 and
        Metal3 within 12 um of the changed nets.
      - ``[frozen]`` with ``base_layers`` and ``layers``, and the goal
        ``nets_rerouted``, in the four sign-offs; ``make compare-gds``.

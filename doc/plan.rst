@@ -729,7 +729,7 @@ both starts (``flow/eco2.tcl``, settings in ``flow/eco2_settings.tcl``):
    routed to a block pin placed on the nearest via of that wire.
 #. ``scripts/def_splice.py`` puts each routed net into the DEF, and for a
    held net adds the new branch to its old wire. On the filled start the
-   metal fill is taken out on Metal1 to Metal3 within 12 um of each changed
+   metal fill is taken out on Metal2 and Metal3 within 12 um of each changed
    net before the connect pass and put back there after it. Filler and
    decap cells stay.
 #. The views are read from the spliced DEF: netlist, parasitics, timing of

@@ -77,7 +77,7 @@ $(ECO2_UNUSED_FLOPS): $(ECO2_DIR)/mapping.txt
 $(ECO2_DIR)/fill_rules.json: flow/fill.json flow/eco2.mk
 	@mkdir -p $(ECO2_DIR)
 	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); \
-	  rules["layers"] = {name: layer for name, layer in rules["layers"].items() if name in ("Metal1", "Metal2", "Metal3")}; \
+	  rules["layers"] = {name: layer for name, layer in rules["layers"].items() if name in ("Metal2", "Metal3")}; \
 	  json.dump(rules, open(sys.argv[2], "w"), indent=1)' flow/fill.json $@
 
 # Stages
