@@ -138,8 +138,11 @@ $(BUILD)/11_eco2_fill.gds: $(BUILD)/eco2_fill_gds.stamp $(BUILD)/6_final.gds $(B
 	$(GDS_VIAS) $@
 
 .PHONY: layout-eco2 layout-eco2-fill
-layout-eco2: $(BUILD)/10_eco2.odb $(BUILD)/10_eco2.gds $(BUILD)/10_eco2_shift_timing.txt $(BUILD)/10_eco2.png
-layout-eco2-fill: $(BUILD)/11_eco2_fill.odb $(BUILD)/11_eco2_fill.gds $(BUILD)/11_eco2_fill_shift_timing.txt $(BUILD)/11_eco2_fill.png
+# The synthesis of the 1.4 RTL goes with each layout, since the sign-off
+# and the equivalence check read it and its hints
+layout-eco2: $(BUILD)/10_eco2.odb $(BUILD)/10_eco2.gds $(BUILD)/10_eco2_shift_timing.txt $(BUILD)/10_eco2.png $(ECO2_DIR)/1_synth.v
+layout-eco2-fill: $(BUILD)/11_eco2_fill.odb $(BUILD)/11_eco2_fill.gds $(BUILD)/11_eco2_fill_shift_timing.txt $(BUILD)/11_eco2_fill.png \
+                  $(ECO2_DIR)/1_synth.v
 
 # Sign-off of the release 1.4 layouts, with the own checks of release 1.3
 # and those of this release. The views of release 1.3 come first, since
@@ -168,3 +171,7 @@ signoff-eco2-fill: layout-eco2-fill
 # Picture of the new connections
 $(foreach stage,$(ECO2_STAGES),$(BUILD)/$(stage)_eco.png): $(BUILD)/%_eco.png: $(BUILD)/%.odb flow/eco2_picture.tcl
 	FINAL_STAGE=$* openroad -gui -no_splash -exit flow/eco2_picture.tcl > $(BUILD)/$*_eco_picture.log 2>&1
+
+ifneq ($(filter $(ECO2_STAGES),$(FINAL_STAGE)),)
+equiv-final: $(ECO2_DIR)/1_synth.v
+endif
