@@ -14,14 +14,15 @@ save_image $warm_up
 file delete $warm_up
 gui::fit
 
-# Area of the routed nets' pins, with a margin
+# Area of the spare and revision cells that the ECO used, with a margin
 set file [open $results/${stage}_rerouted.txt]
-set names [split [string trim [read $file]] "\n"]
+set names [lmap name [split [string trim [read $file]] "\n"] { string map [list \[ \\\[ \] \\\]] $name }]
 close $file
 set x_min ""
 foreach name $names {
   set net [$block findNet $name]
   foreach term [$net getITerms] {
+    if {![regexp {^(spare|revision)_} [[$term getInst] getName]]} continue
     set box [[$term getInst] getBBox]
     if {$x_min eq ""} { lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max }
     set x_min [expr {min($x_min, [$box xMin])}]
@@ -30,7 +31,7 @@ foreach name $names {
     set y_max [expr {max($y_max, [$box yMax])}]
   }
 }
-set margin [expr {20 * $dbu}]
+set margin [expr {40 * $dbu}]
 set area [lmap value [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]] {
   expr {$value / double($dbu)}
 }]
