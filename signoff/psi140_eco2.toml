@@ -18,9 +18,10 @@ layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
 except = ["spare_40_sdfrbpq_1_b"]
 reason = "the spare flop of group 40 takes the gated clock of the sticky flags, whose register it joins as status bit 8"
 
-# Goals: no cell is added, removed, moved or resized, and only the 35 nets
+# Goals: no cell is added, removed, moved or resized, and only the 34 nets
 # that eco/mapping_psi140.txt names are rerouted (30 that its connections
-# read or drive and 5 tie nets of groups 40 and 44 that give up inputs).
+# read or drive, and 4 more tie nets of groups 40 and 44 that give up inputs).
+
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -39,7 +40,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 35
+max = 34
 
 # Own checks, each shown failing on a fault planted in a copy
 # The copy's files do not keep their dates, so make is told with -o
