@@ -561,3 +561,77 @@ and the Liberty checks in a copy of the project on every whole run, so each
 is seen to fail (``[[fault]]`` in ``signoff/psi.toml`` and
 ``signoff/psi_fill.toml``, which adds one for the antenna margins). The equivalence
 check has no planted fault of its own.
+
+Release 1.4
+-----------
+
+Release 1.4 adds status bit 8, *length refused*, and moves ``revision`` to
+0x0104 (``interface.rst``). The chip top keeps every base-layer mask of
+release 1.3: the change is made in metal alone, with spare cells and
+revision tie pairs that release 1.3 placed. Each grade's views come from
+its filled ECO database:
+
+::
+
+    make GRADE=psi FINAL_STAGE=11_eco2_fill handoff       # 115 MHz, into build/psi/handoff_11_eco2_fill/
+    make GRADE=psi140 FINAL_STAGE=11_eco2_fill handoff    # 140 MHz, into build/psi140/handoff_11_eco2_fill/
+
+Masks. ``make compare-gds`` compares each layout's GDS with that of
+release 1.3, layer by layer, and finds no difference on any layer below
+Metal1, nor on Via4 and above. The masks that the top must make again are:
+
+=========  ======================================  ==========================
+grade      masks                                   why
+=========  ======================================  ==========================
+115 MHz    Via1, Metal2, Via2, Metal3, Via3,        new wire on Metal2 and
+           Metal4                                   Metal3; Via3 and Metal4
+                                                    lose wire of three nets
+                                                    that gave up pins
+140 MHz    Via1, Metal2, Via2, Metal3              new wire on Metal2 and
+                                                    Metal3
+=========  ======================================  ==========================
+
+Metal1 keeps its mask: the new vias land on the cells' pins, and the
+Metal1 fill is not touched. The fill of Metal2 and Metal3 changes only
+within 12 um of the changed nets. In the 115 MHz grade three nets lose
+their way to the pins that the ECO takes over, and that way ran on Metal4:
+the tie nets of groups 40 and 44 (``spare_40_tielo_a_net``,
+``spare_44_tielo_a_net``) and the old data net of ``ring_out_data[8]``
+(``eco1_01991``). ``runs/016-release-1.4-eco.rst`` lists the layers of
+every changed net.
+
+What the top takes again: the GDS, both netlists, the Liberty models of
+the three corners and the SPEF of each grade. The logic behind status bit
+8 and the read register changed, and the ``ring_clk`` scan chain (chain 8)
+is one flop longer, 388 flops in both grades: ``spare_40_sdfrbpq_1_b``
+follows ``u_ring_node.flags[4]``.
+
+What stays the same: the LEF of each grade (``make check-lef`` compares
+it with release 1.3's, routed with routed and filled with filled), the
+base layers and every cell in its place, the outline, every pin with its
+shape, layer and position, the pin order, the supply straps, and the SDC.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+Both grades use 12 spare cells in two groups, named in
+``eco/mapping_psi.txt`` and ``eco/mapping_psi140.txt`` with the nets
+that each reads and drives. ``make spare-census`` lists every group.
+
+=====  =======================================================  ====  ====
+group  cells used                                               used  free
+=====  =======================================================  ====  ====
+40     ``sdfrbpq_1_b`` (the flag), ``mux2_1_a``, ``o21ai_1_a``,  8     9
+       ``a21oi_1_a``, ``inv_1_a``, ``inv_1_b``, ``nand2_1_b``,
+       and ``nand2_1_a`` (115 MHz) or ``nor2_1_a`` (140 MHz)
+44     ``nand2_1_a``, ``nor2_1_a``, ``nor2_1_b``, ``inv_1_a``     4     13
+=====  =======================================================  ====  ====
+
+The 45 other groups are untouched, with 17 free cells each. Of the 611
+gates and flops that release 1.3 placed, 599 are free, and 93 of the 94
+spare flops. Free counts include each group's four tie cells.
+
+The revision pairs of bits 0, 1 and 2 changed drivers: the ``_low`` cells
+of bits 0 and 1 and the ``_high`` cell of bit 2 now drive the read
+multiplexer, and their partners drive nothing. The other 13 pairs are as
+in release 1.3, so every bit can still change in metal alone.

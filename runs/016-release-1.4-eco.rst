@@ -105,8 +105,8 @@ pin). The GDS comparison against release 1.3 (``make compare-gds``):
   and Metal4 change because three nets lose wire there: the tie nets
   ``spare_40_tielo_a_net`` and ``spare_44_tielo_a_net`` and
   ``eco1_01991``, whose way to their old pins ran on Metal4.
-* 140 MHz: Via1, Metal2, Via2 and Metal3 (from the stage's report of each
-  net; run 017 has the GDS comparison).
+* 140 MHz: Via1, Metal2, Via2 and Metal3 (the stage's report of each net,
+  and the GDS comparison of the routed layout in run 017).
 * No layer below Metal1, and neither Metal1 nor Via4 and above, changes.
 
 Timing
