@@ -473,6 +473,7 @@ paths-excerpt: port-slack
 # sign-off of the release's four configurations, then the command's release
 # bars on them on the same build, SIGNOFF_JOBS at a time (four at a time ran
 # out of the machine's 47 GB), and the release databases against their hashes.
+# The filled databases of releases 1.1 and 1.2 are built for that last step alone.
 release:
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory signoff || status=1; \
@@ -480,6 +481,8 @@ release:
 	  'signoff run signoff/CONFIG.toml --release --out build/signoff/release_CONFIG > $(SIGNOFF_LOGS)/release_CONFIG.log 2>&1' \
 	  || status=1; \
 	grep -h '^SIGNOFF ' $(foreach config,$(RELEASE_CONFIGS),$(SIGNOFF_LOGS)/release_$(config).log); \
+	$(MAKE) --no-print-directory GRADE=psi build/psi/7_fill.odb || status=1; \
+	$(MAKE) --no-print-directory GRADE=psi140 build/psi140/7_fill.odb || status=1; \
 	echo "== release layouts"; sha256sum -c $(RELEASE_HASHES) || status=1; \
 	exit $$status
 

@@ -11,7 +11,10 @@ the same RTL, outline and pins: 115 MHz (releases 1.0 and 1.1) and 140 MHz
 (release 1.2). Release 1.3 adds a height restart and a revision register
 to both grades as a functional ECO on their routed release databases,
 with outline, pins, pin order and abstract unchanged, and places spare
-cells for later metal-only changes.
+cells for later metal-only changes. Release 1.4 adds a status flag for a
+refused line length and moves the revision to 0x0104, made in the metal
+layers alone with those spare cells, so the chip top keeps every
+base-layer mask of release 1.3.
 
 ![Routed layout](doc/layout.png)
 
@@ -30,7 +33,82 @@ ring node's read register at the east end of the channel below the first
 SRAM tier, the rest beside the line buffer's descriptors further west.
 The 115 MHz grade has its spare groups at the same sites.*
 
+![Release 1.4 ECO](doc/layout_eco2.png)
+
+*The 115 MHz grade around the release 1.4 ECO (run 016), drawn by
+`flow/eco2_picture.tcl`: the 35 nets that the ECO routed, and the spare
+and revision cells that it used (group 40 beside the sticky flags, group
+44 beside the port register of `ring_out_data[8]`, and the revision
+pairs of bits 0 to 2).*
+
 ## Status
+
+**Release 1.4, both grades, is commit @@COMMIT@@ (runs 016 and 017).** It
+adds status bit 8, *length refused*, set by every apply whose line length
+is invalid, and moves `revision` to 0x0104
+([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst),
+"Release 1.4"). The change reaches both grades' release 1.3 layouts, routed
+and filled, in the metal layers alone: no cell is added, removed, moved or
+resized, and Via4 and every layer above it stay as they are. Each grade's
+mapping (`eco/mapping_psi.txt`, `eco/mapping_psi140.txt`) names the 12
+spare cells used (groups 40 and 44), the three revision tie pairs that
+swap, and the nets of its 1.3 netlist that they read and drive; it is
+checked against that netlist before any run. One stage serves both grades
+and both starts (`flow/eco2.tcl`): it trims the nets that give up pins,
+then routes the new connections on Metal2 and Metal3 in a scratch session
+with every other net held, splices them into the DEF and, on the filled
+start, redoes the fill of Metal2 and Metal3 around them. The 1.4 RTL is a
+second patch in `eco/`, synthesized only as the equivalence reference.
+
+@@VERDICTS@@
+
+| target | specification | 115 MHz (`psi_eco2`) | 140 MHz (`psi140_eco2`) | source |
+|---|---|---|---|---|
+| base | release 1.3 as built from 40cb23c | four DEFs rebuilt to their hashes, GDS equal layer by layer | the same | run 016, `runs/release-1.x.sha256` |
+| cells added, removed, moved, resized | 0 | 0 in the DEFs; the sign-off counts 3 added and 3 removed (the revision swaps, `tool:` rows) | the same | `scripts/def_changes.py`, sign-off goals |
+| `nets_rerouted` | at most the nets the mapping names | 35 of 35 (filled: 35 and the fill, which the sign-off counts as one more) | 34 of 34 | sign-off goals |
+| frozen | base layers, pins, pin order, outline, clock tree; Via4, Metal5, TopVia1, TopMetal1 | passed, the clock tree gains only `spare_40_sdfrbpq_1_b` | the same | sign-off `frozen` |
+| masks changed | only what the connections need | Via1, Metal2, Via2, Metal3, Via3, Metal4; no layer below Metal1 | Via1, Metal2, Via2, Metal3 (routed); no layer below Metal1 | `make compare-gds` |
+| setup, slow corner | met | +1.493 ns (1.3: +1.493); filled +1.381 ns (flow) | +0.131 ns (1.3: +0.131); filled +0.064 ns (flow) | sign-off, run 017 |
+| hold, fast corner, both modes | met | +0.075 ns shift, +0.089 ns func (1.3: the same) | +0.062 ns shift, +0.065 ns func (1.3: +0.063, +0.065) | sign-off, run 017 |
+| path classes against release 1.3 | no loss over 20 ps | no class loses anything, routed and filled | the same | [runs/016-path-classes.txt](runs/016-path-classes.txt) |
+| revision register | 0x0104 | `REVISION PASS 0x0104` | the same | `make check-revision` |
+| final netlists against the 1.4 RTL | equivalent | equivalent, routed and filled (`scan_en` at 0) | the same | sign-off equiv, `make equiv-final` |
+| patched bench | passes, bit-exact, with the new cases | 12 runs pass on RTL and final netlists | the same | sign-off bench and gatesim |
+| mutants, coverage | the release's bars | 26 of 30, 19 of 20 in control; lines 100% | the same | sign-off |
+| released bench on the 1.4 RTL | recorded | 11 of 12 pass; `ring` fails only on address 14 reading 0x0104 | (same RTL) | `make eco2-released-bench` |
+| scan | every chain, lengths recorded | 9 chains, chain 8 (`ring_clk`) 388 flops | 9 chains, chain 8 (`ring_clk`) 388 flops | `make scan-sim-final` |
+| spare cells | unmapped use fails | 12 used, 787 free of 799 | the same | `make spare-census` |
+| power at the workload | recorded against 1.3 | 25.83 mW (1.3: 25.83), filled 25.88 mW | 31.72 mW (1.3: 31.72) | sign-off |
+| static IR drop | the block's 0.5% | 0.068%, filled 0.068% | 0.081% | sign-off |
+| DRC, LVS, antennas | clean | clean; filled: only TM2.c (pending) | the same | sign-off |
+
+The mapping's nets, the passes, the layers changed and why, and the timing
+against release 1.3 are in
+[runs/016-release-1.4-eco.rst](runs/016-release-1.4-eco.rst); the release
+run in [runs/017-release-1.4.rst](runs/017-release-1.4.rst). Open and weak
+points of release 1.4:
+
+* The sign-off counts only connected instances as cells, so the three
+  revision tie pairs that swap count as 3 cells added and 3 removed,
+  although the DEF holds the same cells in the same places; and it counts
+  the redone metal fill of the filled layouts as one more rerouted net.
+  Both stand as `tool:` rows in [signoff/pending](signoff/pending), with
+  the stage's own DEF comparison in their place, so the routed
+  configurations are `SIGNOFF OPEN` and fail the release bars on them.
+* The filled configurations are open on TM2.c as before (the chip top's
+  TopMetal2).
+* In the 115 MHz grade Via3 and Metal4 change too: three nets that gave up
+  pins lose wire there. The 140 MHz grade changes four masks.
+* The bench cannot make a set and a clear of bit 8 meet in one cycle (both
+  come from ring writes), so a mutant in which the clear wins survives;
+  and it cannot see a core reset disarm a restart at the disarm itself,
+  which only the unit test of `psi_config` shows (design review M9).
+* `make release-1.3` was not run whole; its layouts rebuilt to the four
+  recorded DEFs and GDS on the new commit (run 016).
+
+
+### Release 1.3
 
 **Release 1.3, both grades, is commit 40cb23c (runs 014 and 015).** It is
 an ECO on the routed release database of each grade (1.0 at 115 MHz, 1.2
@@ -192,16 +270,18 @@ per-port slack of release 1.0 is in [runs/005-paths.txt](runs/005-paths.txt).
 
 | release | grade | commit | run | verdict | what it is |
 |---|---|---|---|---|---|
-| 1.3 (hand-off of both grades) | 115 and 140 MHz | 40cb23c | 014, 015 | `psi_eco1`, `psi140_eco1`: `SIGNOFF PASS`, 32 passed in run 015 (31 and `record` not applicable in run 014, which wrote it), also at the release bars; `psi_eco1_fill`, `psi140_eco1_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | ECO of 1.0 and 1.2: height restart, `revision` register, spare cells, then the fill stage of 1.1 |
+| 1.4 (hand-off of both grades) | 115 and 140 MHz | @@COMMIT@@ | 016, 017 | @@RELROW@@ | metal-only ECO of 1.3: status bit 8, revision 0x0104, with 12 spare cells and three revision pairs |
+| 1.3 (hand-off of both grades until 1.4) | 115 and 140 MHz | 40cb23c | 014, 015 | `psi_eco1`, `psi140_eco1`: `SIGNOFF PASS`, 32 passed in run 015 (31 and `record` not applicable in run 014, which wrote it), also at the release bars; `psi_eco1_fill`, `psi140_eco1_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | ECO of 1.0 and 1.2: height restart, `revision` register, spare cells, then the fill stage of 1.1 |
 | 1.2 (hand-off at 140 MHz) | 140 MHz | 61a0c81 | 013 | `psi140`: `SIGNOFF PASS psi140: 32 passed`, also at the release bars; `psi140_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | the grade, routed, and filled by the ECO stage of 1.1 |
 | 1.1 (hand-off at 115 MHz) | 115 MHz | bfc85f6 | 009, again in 013 | `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`; `FAIL` at the release bars for that row | 1.0 with input diodes, decap cells and fill, by ECO |
 | 1.0 | 115 MHz | 205d09e | 007, again in 013 | `SIGNOFF PASS psi: 31 passed`, also at the release bars | without fill |
 
-`make release` builds release 1.3 from a clean checkout: the release
-databases of both grades against their hashes, the ECO and fill stages of
-both grades, the whole sign-off and the own checks of the four ECO
-configurations two at a time, their release bars, and the hash comparison
-of the 1.x layouts. `make release-1.2`, `make release-1.1` and
+`make release` builds release 1.4 from a clean checkout: the release 1.0,
+1.2 and 1.3 databases of both grades against their hashes, the release 1.4
+ECO on the routed and the filled 1.3 database of each grade, the whole
+sign-off and the own checks of the four release 1.4 configurations two at
+a time, their release bars, and the hash comparison of the 1.x layouts.
+`make release-1.3`, `make release-1.2`, `make release-1.1` and
 `make release-1.0` reproduce the earlier releases.
 
 The views for the chip top come from the filled database of the grade
@@ -209,6 +289,8 @@ that the top places. Which views belong to which release:
 
 | release | grade | database | command | folder |
 |---|---|---|---|---|
+| 1.4 | 115 MHz | `build/psi/11_eco2_fill.odb` | `make GRADE=psi FINAL_STAGE=11_eco2_fill handoff` | `build/psi/handoff_11_eco2_fill/` |
+| 1.4 | 140 MHz | `build/psi140/11_eco2_fill.odb` | `make GRADE=psi140 FINAL_STAGE=11_eco2_fill handoff` | `build/psi140/handoff_11_eco2_fill/` |
 | 1.3 | 115 MHz | `build/psi/9_eco1_fill.odb` | `make GRADE=psi FINAL_STAGE=9_eco1_fill handoff` | `build/psi/handoff_9_eco1_fill/` |
 | 1.3 | 140 MHz | `build/psi140/9_eco1_fill.odb` | `make GRADE=psi140 FINAL_STAGE=9_eco1_fill handoff` | `build/psi140/handoff_9_eco1_fill/` |
 | 1.2 | 140 MHz | `build/psi140/7_fill.odb` | `make GRADE=psi140 FINAL_STAGE=7_fill handoff` | `build/psi140/handoff_7_fill/` |
@@ -216,7 +298,10 @@ that the top places. Which views belong to which release:
 
 From 1.1 and 1.2 to 1.3 the top takes the GDS, both netlists, Liberty,
 SPEF and SDC again; the LEF, pins, pin order and supply straps stay the
-same, and `make check-lef` shows it.
+same, and `make check-lef` shows it. From 1.3 to 1.4 it takes the GDS
+(new metal masks only), both netlists, Liberty and SPEF again; the LEF,
+pins, base layers and SDC stay ([doc/integration.rst](doc/integration.rst),
+"Release 1.4").
 Each set holds the GDS with fill and the LEF, the netlist without and with
 supplies, Liberty at the slow, typical and fast corners (each from its own
 session), SPEF per corner with the fill, the functional and the scan-shift
@@ -233,14 +318,14 @@ them and what differs between the grades.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `psi.sv` is the top |
 | `tb/` | the top-level testbench and the reset and scan check benches, as released |
-| `eco/` | release 1.3: the patch of the RTL, unit tests, model, cases and bench, the registers whose cones change, the spare sites, and the released bench's expected record on the patched RTL |
+| `eco/` | release 1.3: the patch of the RTL, unit tests, model, cases and bench, the registers whose cones change, the spare sites, and the released bench's expected record on the patched RTL; release 1.4: its patch (`release-1.4.patch`), the mapping of each grade and the released bench's record on the 1.4 RTL |
 | `model/` | the bit-exact reference model |
 | `tests/` | `gen_cases.py` and the cases it writes (`cases/`), unit tests, self-test inputs of the checks |
 | `constraints/` | SDC by mode (`psi_func`, `psi_shift`) for both grades, with the core period taken from `clk_period` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing, ECO (`eco1.tcl`, `eco1_settings.tcl`) and hand-off scripts (OpenROAD commands); `settings.tcl`, and `psi140.tcl` with the values of the 140 MHz grade |
-| `scripts/` | own checks and reports: outline, floorplan, scan chains, clocks, port slack, pin order, hand-off views, path classes, revision cells, abstracts; the ECO's cone copy (`eco_cones.py`), spare sites and frozen lists |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing, ECO (`eco1.tcl`, `eco1_settings.tcl`; release 1.4: `eco2.tcl`, `eco2_views.tcl`, `eco2_settings.tcl`, `eco2.mk`, `eco2_checks.mk`) and hand-off scripts (OpenROAD commands); `settings.tcl`, and `psi140.tcl` with the values of the 140 MHz grade |
+| `scripts/` | own checks and reports: outline, floorplan, scan chains, clocks, port slack, pin order, hand-off views, path classes, revision cells, abstracts; the ECO's cone copy (`eco_cones.py`), spare sites and frozen lists; release 1.4's mapping check, spare census, GDS comparison, DEF splice and DEF comparison |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
-| `signoff/` | sign-off configurations (`psi`, `psi_fill`, `psi140`, `psi140_fill`, and for release 1.3 `psi_eco1`, `psi_eco1_fill`, `psi140_eco1`, `psi140_eco1_fill`), the specification's locked limits of each grade, modes, feed points, power workloads, open items |
+| `signoff/` | sign-off configurations (`psi`, `psi_fill`, `psi140`, `psi140_fill`, for release 1.3 `psi_eco1`, `psi_eco1_fill`, `psi140_eco1`, `psi140_eco1_fill`, and for release 1.4 `psi_eco2`, `psi_eco2_fill`, `psi140_eco2`, `psi140_eco2_fill`), the specification's locked limits of each grade, modes, feed points, power workloads, open items |
 | `designs/` | the design files of the 140 MHz grade and of the two ECO layouts (`design.json` is that of the 115 MHz grade) |
 | `doc/` | specification ([plan.rst](doc/plan.rst)), [interface](doc/interface.rst), [design review](doc/design_review.rst), [integration notes](doc/integration.rst), pin order |
 | `runs/` | table of runs, their records, and the recorded sign-off figures |
@@ -266,7 +351,10 @@ square-root check of the undecided mutants. For release 1.3 it applies the
 patch to a copy and runs the patched model's tests, the patched unit tests,
 `signoff run --only lock,design,bench,coverage,mutants` of `psi_eco1`, the
 released bench on the patched RTL, and the self-tests of the revision and
-path-class checks. For the 140 MHz grade it runs
+path-class checks. For release 1.4 it applies both patches to a copy and
+runs the 1.4 model tests, unit tests, `signoff run --only
+lock,design,bench,coverage,mutants` of `psi_eco2` and the released bench
+on the 1.4 RTL. For the 140 MHz grade it runs
 the flow through placement with its checks, the equivalence of the placed
 netlist, the early sign-off and the floorplan check's self-test. It ends
 with a line `N passed, N failed`.
@@ -275,7 +363,8 @@ Every target takes `GRADE=psi140` for the 140 MHz grade, which builds into
 `build/psi140/`; the default is the 115 MHz grade in `build/psi/`. The own
 checks, the hand-off and the reports read the routed database unless
 `FINAL_STAGE` names another stage: `7_fill` (releases 1.1 and 1.2),
-`8_eco1` and `9_eco1_fill` (release 1.3, routed and filled); they then
+`8_eco1` and `9_eco1_fill` (release 1.3, routed and filled), `10_eco2` and
+`11_eco2_fill` (release 1.4); they then
 write into folders of their own (`handoff_7_fill/` and so on).
 
 Both grades read the same constraints, `constraints/psi_func.sdc` and
@@ -295,9 +384,13 @@ without setting it gets 8.70 ns, the period of the 115 MHz grade.
 | `make layout-eco1` | the release 1.3 ECO on the grade's routed release database (checked against its hash first): `8_eco1.odb`, GDS and picture |
 | `make layout-eco1-fill` | the fill stage of 1.1 on the ECO layout, `9_eco1_fill.odb`, and its GDS |
 | `make signoff-eco1`, `make signoff-eco1-fill` | the whole sign-off of `signoff/GRADE_eco1.toml` or `GRADE_eco1_fill.toml`, every own check of 1.2 on that layout, and the revision, abstract and path-class checks against the release |
-| `make signoff` | the layouts of both grades side by side, then the four release 1.3 sign-offs two at a time (`SIGNOFF_JOBS`), logs in `build/signoff/logs/`; fails if any fails |
+| `make layout-eco2`, `make layout-eco2-fill` | the release 1.4 ECO on the grade's routed or filled 1.3 database (checked against its hash and after the mapping check): `10_eco2.odb` or `11_eco2_fill.odb`, GDS and pictures |
+| `make signoff-eco2`, `make signoff-eco2-fill` | the whole sign-off of `signoff/GRADE_eco2.toml` or `GRADE_eco2_fill.toml` and every own check of 1.3 on that layout, with the spare census and the GDS comparison |
+| `make check-mapping`, `make spare-census`, `make compare-gds` | the grade's mapping against its 1.3 netlist; the spare groups' used and free cells; the GDS against release 1.3's, layer by layer |
+| `make signoff` | the layouts of both grades side by side, then the four release 1.4 sign-offs two at a time (`SIGNOFF_JOBS`), logs in `build/signoff/logs/`; fails if any fails |
 | `make release` | `make signoff`, the release bars of the four, and the 1.x layouts against their hashes |
-| `make release-1.2`, `make release-1.1`, `make release-1.0` | an earlier release's sign-off and its release bars |
+| `make release-1.3`, `make release-1.2`, `make release-1.1`, `make release-1.0` | an earlier release's sign-off and its release bars |
+| `make eco2-src`, `make eco2-model-test`, `make eco2-unit-test`, `make eco2-released-bench` | the release 1.4 copy in `build/eco2/src/`, its model and unit tests, and the released bench on its RTL |
 | `make eco-src`, `make eco-model-test`, `make eco-unit-test` | the patched copy in `build/eco/src/`, its model tests and unit tests |
 | `make eco-released-bench` | the released bench, unchanged, on the patched RTL, against `eco/released_bench.expected` |
 | `make check-revision`, `make check-lef` | the 32 revision tie cells and the value they give; the ECO's abstract against its release's |
