@@ -30,6 +30,10 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 014  cb4760c  1.3 ECO, 140      +0.13   0.00    +0.063    --        0      32,510      634,966     +0.51, +0.48 with fill
 015  40cb23c  1.3 release      +1.49   0.00    +0.075    --        1      32,244      635,421     +1.52, +1.49 with fill
 015  40cb23c  1.3 release 140  +0.13   0.00    +0.063    --        1      32,510      634,966     +0.51, +0.48 with fill
+016  9ed48a0  1.4 ECO, 115      +1.41   0.00    +0.068    --        0      32,345      635,421     +1.52, +1.49 with fill
+016  9ed48a0  1.4 ECO, 140      +0.10   0.00    +0.058    --        0      32,413      634,966     +0.51, +0.48 with fill
+017  a61b533  1.4 release      +1.49   0.00    +0.075    --        1      32,345      635,421     +1.52, +1.49 with fill
+017  a61b533  1.4 release 140  +0.13   0.00    +0.062    --        1      32,413      634,966     +0.51, +0.48 with fill
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -86,6 +90,16 @@ Records
   before and after, for both grades routed and filled, and
   ``014-signoff-excerpt.txt`` the check lines of the four whole runs.
 
+* ``016-release-1.4-eco.rst``: the metal-only ECO of release 1.4 on both
+  grades, routed and filled: the base and its hashes, the mapping's nets,
+  the changes that the stage took, nets routed, layers changed, timing
+  against release 1.3. ``016-path-classes.txt`` holds the path classes.
+
+* ``017-release-1.4.rst``: release 1.4, ``make release`` from a clean
+  checkout, with the verdicts, the open ``tool:`` rows, the GDS comparison,
+  the release bars and the hashes. ``017-signoff-excerpt.txt`` holds the
+  check lines of the runs.
+
 * ``015-release-1.3.rst``: release 1.3, ``make release`` from a clean
   checkout, with the verdicts and release bars of the four ECO
   configurations and the hashes of the rebuilt 1.x layouts.
@@ -101,11 +115,15 @@ ECO layouts of the two grades at 8.70 and 7.14 ns; their cells are those
 of the patched RTL's synthesis, their area the sign-off's placed area
 with the 799 spare cells, and the ECO routes only changed nets, so it has
 no global routing overflow figure of its own. Rows 015 repeat them from a
-clean checkout; their DRC counts TM2.c of the filled layouts.
+clean checkout; their DRC counts TM2.c of the filled layouts. Rows 016 are
+the release 1.4 ECO layouts with the flow's extraction (no cell changes, so
+the area is that of release 1.3, and the cells are those of the 1.4 RTL's
+synthesis, the equivalence reference); rows 017 are the sign-off's.
 
 ``signoff.csv`` holds the main figures of run 005 for ``psi``, of run 008
 for ``psi_fill``, of run 012 for ``psi140`` and ``psi140_fill``, and of run
-014 for the four release 1.3 configurations, written
+014 for the four release 1.3 configurations, and of run 017 for the four
+release 1.4 configurations, written
 by the sign-off command's ``--record``. The check ``record`` holds later
 runs to them. ``release-1.x.sha256`` holds the SHA-256 of the 1.0 final DEF
 and the 1.1 filled DEF as built from the release commits (runs 007 and

@@ -59,6 +59,36 @@ psi140_eco1_fill,setup_slack_ns,0.131156
 psi140_eco1_fill,synth_cells,32510
 psi140_eco1_fill,timed_endpoints,21246
 psi140_eco1_fill,wire_length_um,2.02218e+06
+psi140_eco2,bench_cycles,21713
+psi140_eco2,bench_line_cycles,2076
+psi140_eco2,cell_area_um2,634966
+psi140_eco2,core_area_um2,3.06808e+06
+psi140_eco2,die_area_um2,3.14985e+06
+psi140_eco2,excepted_endpoints,1492
+psi140_eco2,exceptions,14
+psi140_eco2,hold_slack_ns,0.062469
+psi140_eco2,max_delays_ns,7.14
+psi140_eco2,period_ns,7.14
+psi140_eco2,power_mw,31.7206
+psi140_eco2,setup_slack_ns,0.131115
+psi140_eco2,synth_cells,32406
+psi140_eco2,timed_endpoints,21252
+psi140_eco2,wire_length_um,2.0246e+06
+psi140_eco2_fill,bench_cycles,21713
+psi140_eco2_fill,bench_line_cycles,2076
+psi140_eco2_fill,cell_area_um2,634993
+psi140_eco2_fill,core_area_um2,3.06808e+06
+psi140_eco2_fill,die_area_um2,3.14985e+06
+psi140_eco2_fill,excepted_endpoints,1492
+psi140_eco2_fill,exceptions,14
+psi140_eco2_fill,hold_slack_ns,0.06208
+psi140_eco2_fill,max_delays_ns,7.14
+psi140_eco2_fill,period_ns,7.14
+psi140_eco2_fill,power_mw,31.7706
+psi140_eco2_fill,setup_slack_ns,0.131115
+psi140_eco2_fill,synth_cells,32406
+psi140_eco2_fill,timed_endpoints,21252
+psi140_eco2_fill,wire_length_um,2.02465e+06
 psi140_fill,bench_cycles,21713
 psi140_fill,bench_line_cycles,2076
 psi140_fill,cell_area_um2,621296
@@ -104,6 +134,36 @@ psi_eco1_fill,setup_slack_ns,1.49331
 psi_eco1_fill,synth_cells,32244
 psi_eco1_fill,timed_endpoints,21246
 psi_eco1_fill,wire_length_um,1.98401e+06
+psi_eco2,bench_cycles,21601
+psi_eco2,bench_line_cycles,2076
+psi_eco2,cell_area_um2,635421
+psi_eco2,core_area_um2,3.06808e+06
+psi_eco2,die_area_um2,3.14985e+06
+psi_eco2,excepted_endpoints,1492
+psi_eco2,exceptions,14
+psi_eco2,hold_slack_ns,0.075345
+psi_eco2,max_delays_ns,8.7
+psi_eco2,period_ns,8.7
+psi_eco2,power_mw,25.8315
+psi_eco2,setup_slack_ns,1.49331
+psi_eco2,synth_cells,32338
+psi_eco2,timed_endpoints,21252
+psi_eco2,wire_length_um,1.9861e+06
+psi_eco2_fill,bench_cycles,21601
+psi_eco2_fill,bench_line_cycles,2076
+psi_eco2_fill,cell_area_um2,635454
+psi_eco2_fill,core_area_um2,3.06808e+06
+psi_eco2_fill,die_area_um2,3.14985e+06
+psi_eco2_fill,excepted_endpoints,1492
+psi_eco2_fill,exceptions,14
+psi_eco2_fill,hold_slack_ns,0.075345
+psi_eco2_fill,max_delays_ns,8.7
+psi_eco2_fill,period_ns,8.7
+psi_eco2_fill,power_mw,25.8817
+psi_eco2_fill,setup_slack_ns,1.49331
+psi_eco2_fill,synth_cells,32338
+psi_eco2_fill,timed_endpoints,21252
+psi_eco2_fill,wire_length_um,1.98625e+06
 psi_fill,bench_cycles,21601
 psi_fill,bench_line_cycles,2076
 psi_fill,cell_area_um2,621860

@@ -43,7 +43,7 @@ pairs of bits 0 to 2).*
 
 ## Status
 
-**Release 1.4, both grades, is commit @@COMMIT@@ (runs 016 and 017).** It
+**Release 1.4, both grades, is commit a61b533 (runs 016 and 017).** It
 adds status bit 8, *length refused*, set by every apply whose line length
 is invalid, and moves `revision` to 0x0104
 ([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst),
@@ -60,7 +60,18 @@ with every other net held, splices them into the DEF and, on the filled
 start, redoes the fill of Metal2 and Metal3 around them. The 1.4 RTL is a
 second patch in `eco/`, synthesized only as the equivalence reference.
 
-@@VERDICTS@@
+`make release` from a clean checkout (run 017, a61b533 for the 140 MHz
+sign-offs and the release bars; the 115 MHz sign-offs ran on 7aa637a,
+whose layout inputs are the same) gave `SIGNOFF OPEN psi_eco2: 30 passed`
+and `SIGNOFF OPEN psi140_eco2: 30 passed`, open only the goals
+`cells_added` and `cells_removed` under `tool:` rows, and `SIGNOFF OPEN
+psi140_eco2_fill: 29 passed`, open `drc` (TM2.c) and those goals with
+`nets_rerouted`; `psi_eco2_fill` read `FAIL` on `nets_rerouted` only
+because its run started before that `tool:` row was written. Every other
+check passed, the planted faults included, and every own check passed on
+all four layouts. **No release 1.4 configuration is signed off**: the
+release bars fail on the `tool:` rows (`SIGNOFF FAIL psi_eco2: 31 passed; failed: goals` and `SIGNOFF FAIL psi_eco2_fill: 30 passed; failed: drc, goals`; the bar runs of the 140 MHz grade did not end in the session). The release 1.3
+layouts rebuilt to their hashes, and so did those of 1.0 to 1.2.
 
 | target | specification | 115 MHz (`psi_eco2`) | 140 MHz (`psi140_eco2`) | source |
 |---|---|---|---|---|
@@ -270,7 +281,7 @@ per-port slack of release 1.0 is in [runs/005-paths.txt](runs/005-paths.txt).
 
 | release | grade | commit | run | verdict | what it is |
 |---|---|---|---|---|---|
-| 1.4 (hand-off of both grades) | 115 and 140 MHz | @@COMMIT@@ | 016, 017 | @@RELROW@@ | metal-only ECO of 1.3: status bit 8, revision 0x0104, with 12 spare cells and three revision pairs |
+| 1.4 (hand-off of both grades) | 115 and 140 MHz | a61b533 | 016, 017 | `psi_eco2`, `psi140_eco2`: `SIGNOFF OPEN`, 30 passed, open only the goals `cells_added` and `cells_removed` (`tool:` rows); filled: `SIGNOFF OPEN`, open `drc` `rule/TM2.c` and the goals with `nets_rerouted` (`tool:`); `FAIL` at the release bars on those rows | metal-only ECO of 1.3: status bit 8, revision 0x0104, with 12 spare cells and three revision pairs |
 | 1.3 (hand-off of both grades until 1.4) | 115 and 140 MHz | 40cb23c | 014, 015 | `psi_eco1`, `psi140_eco1`: `SIGNOFF PASS`, 32 passed in run 015 (31 and `record` not applicable in run 014, which wrote it), also at the release bars; `psi_eco1_fill`, `psi140_eco1_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | ECO of 1.0 and 1.2: height restart, `revision` register, spare cells, then the fill stage of 1.1 |
 | 1.2 (hand-off at 140 MHz) | 140 MHz | 61a0c81 | 013 | `psi140`: `SIGNOFF PASS psi140: 32 passed`, also at the release bars; `psi140_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | the grade, routed, and filled by the ECO stage of 1.1 |
 | 1.1 (hand-off at 115 MHz) | 115 MHz | bfc85f6 | 009, again in 013 | `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`; `FAIL` at the release bars for that row | 1.0 with input diodes, decap cells and fill, by ECO |
@@ -408,6 +419,12 @@ four sign-offs with their own checks 109 and the release bars 39 (run
 015). `make ci` passed from a clean clone with an empty HOME in 17
 minutes beside that release run, and alone in 9 minutes (517 s) on commit
 c659fa3 (27 passed, 0 failed both times).
+
+Release 1.4's `make release` from a clean checkout (run 017) took about
+7 minutes for the layouts of both grades, releases 1.0 to 1.4, and about
+2 hours 40 minutes for the four whole sign-offs with their own checks, two
+at a time. `make ci` passed from a clean clone with an empty HOME in 17
+minutes beside it, on commit f94ca4b (31 passed, 0 failed).
 
 `build/` is not committed; a stage is rebuilt when the content of its inputs
 changes, not their dates.
