@@ -618,14 +618,14 @@ Both grades use 12 spare cells in two groups, named in
 ``eco/mapping_psi.txt`` and ``eco/mapping_psi140.txt`` with the nets
 that each reads and drives. ``make spare-census`` lists every group.
 
-=====  =======================================================  ====  ====
-group  cells used                                               used  free
-=====  =======================================================  ====  ====
-40     ``sdfrbpq_1_b`` (the flag), ``mux2_1_a``, ``o21ai_1_a``,  8     9
+=====  ==============================================================  ====  ====
+group  cells used                                                      used  free
+=====  ==============================================================  ====  ====
+40     ``sdfrbpq_1_b`` (the flag), ``mux2_1_a``, ``o21ai_1_a``,        8     9
        ``a21oi_1_a``, ``inv_1_a``, ``inv_1_b``, ``nand2_1_b``,
        and ``nand2_1_a`` (115 MHz) or ``nor2_1_a`` (140 MHz)
-44     ``nand2_1_a``, ``nor2_1_a``, ``nor2_1_b``, ``inv_1_a``     4     13
-=====  =======================================================  ====  ====
+44     ``nand2_1_a``, ``nor2_1_a``, ``nor2_1_b``, ``inv_1_a``          4     13
+=====  ==============================================================  ====  ====
 
 The 45 other groups are untouched, with 17 free cells each. Of the 611
 gates and flops that release 1.3 placed, 599 are free, and 93 of the 94
