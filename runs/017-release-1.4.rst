@@ -43,7 +43,9 @@ The open items:
   bar run below.
 * ``drc`` ``rule/TM2.c`` on the filled layouts, as in releases 1.1 to 1.3.
 
-The own checks passed on all four layouts: scan simulation through nine
+Every own check that ended passed, on all four layouts; on the filled
+140 MHz layout the last one, the GDS comparison, was stopped unfinished at
+the end of the session. The checks: scan simulation through nine
 chains (chain 8 with 388 flops in both grades), x-check, SRAM supply,
 clocks, port and loop slack, hand-off views and Liberty, equivalence with
 the 1.4 RTL, strict antennas, antenna margins and density on the filled

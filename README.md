@@ -68,8 +68,9 @@ and `SIGNOFF OPEN psi140_eco2: 30 passed`, open only the goals
 psi140_eco2_fill: 29 passed`, open `drc` (TM2.c) and those goals with
 `nets_rerouted`; `psi_eco2_fill` read `FAIL` on `nets_rerouted` only
 because its run started before that `tool:` row was written. Every other
-check passed, the planted faults included, and every own check passed on
-all four layouts. **No release 1.4 configuration is signed off**: the
+check passed, the planted faults included, and every own check that ended
+passed on all four layouts (the GDS comparison of the filled 140 MHz
+layout was stopped unfinished at the end of the session). **No release 1.4 configuration is signed off**: the
 release bars fail on the `tool:` rows (`SIGNOFF FAIL psi_eco2: 31 passed; failed: goals` and `SIGNOFF FAIL psi_eco2_fill: 30 passed; failed: drc, goals`; the bar runs of the 140 MHz grade did not end in the session). The release 1.3
 layouts rebuilt to their hashes, and so did those of 1.0 to 1.2.
 
