@@ -26,7 +26,7 @@ The whole sign-offs
 
 ``record`` is not applicable in a run that writes the record, whose rows
 are now in ``signoff.csv``. Every other check passed, the planted faults
-included (14 or 15 in each configuration, with the three new ones:
+included (13 to 16 in each configuration, with the three new ones:
 ``mapping_missing_net``, ``spare_used_unmapped``, ``metal5_square_added``).
 The open items:
 

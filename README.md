@@ -43,7 +43,10 @@ pairs of bits 0 to 2).*
 
 ## Status
 
-**Release 1.4, both grades, is commit a61b533 (runs 016 and 017).** It
+**Release 1.4, both grades, is commit a61b533 (runs 016 and 017).** Later
+commits change only records, documents, the picture, pending rows and the
+release target's last step (`57e2492`, which builds the 1.1 and 1.2 filled
+databases for the hash comparison). It
 adds status bit 8, *length refused*, set by every apply whose line length
 is invalid, and moves `revision` to 0x0104
 ([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst),
@@ -78,7 +81,7 @@ layouts rebuilt to their hashes, and so did those of 1.0 to 1.2.
 |---|---|---|---|---|
 | base | release 1.3 as built from 40cb23c | four DEFs rebuilt to their hashes, GDS equal layer by layer | the same | run 016, `runs/release-1.x.sha256` |
 | cells added, removed, moved, resized | 0 | 0 in the DEFs; the sign-off counts 3 added and 3 removed (the revision swaps, `tool:` rows) | the same | `scripts/def_changes.py`, sign-off goals |
-| `nets_rerouted` | at most the nets the mapping names | 35 of 35 (filled: 35 and the fill, which the sign-off counts as one more) | 34 of 34 | sign-off goals |
+| `nets_rerouted` | at most the nets the mapping names | 35 of 35 (filled: 35 and the fill, which the sign-off counts as one more) | 34 of 34 (filled: 34 and the fill) | sign-off goals |
 | frozen | base layers, pins, pin order, outline, clock tree; Via4, Metal5, TopVia1, TopMetal1 | passed, the clock tree gains only `spare_40_sdfrbpq_1_b` | the same | sign-off `frozen` |
 | masks changed | only what the connections need | Via1, Metal2, Via2, Metal3, Via3, Metal4; no layer below Metal1 | Via1, Metal2, Via2, Metal3 (routed); no layer below Metal1 | `make compare-gds` |
 | setup, slow corner | met | +1.493 ns (1.3: +1.493); filled +1.381 ns (flow) | +0.131 ns (1.3: +0.131); filled +0.064 ns (flow) | sign-off, run 017 |
@@ -91,8 +94,8 @@ layouts rebuilt to their hashes, and so did those of 1.0 to 1.2.
 | released bench on the 1.4 RTL | recorded | 11 of 12 pass; `ring` fails only on address 14 reading 0x0104 | (same RTL) | `make eco2-released-bench` |
 | scan | every chain, lengths recorded | 9 chains, chain 8 (`ring_clk`) 388 flops | 9 chains, chain 8 (`ring_clk`) 388 flops | `make scan-sim-final` |
 | spare cells | unmapped use fails | 12 used, 787 free of 799 | the same | `make spare-census` |
-| power at the workload | recorded against 1.3 | 25.83 mW (1.3: 25.83), filled 25.88 mW | 31.72 mW (1.3: 31.72) | sign-off |
-| static IR drop | the block's 0.5% | 0.068%, filled 0.068% | 0.081% | sign-off |
+| power at the workload | recorded against 1.3 | 25.83 mW (1.3: 25.83), filled 25.88 mW | 31.72 mW (1.3: 31.72), filled 31.77 mW | sign-off |
+| static IR drop | the block's 0.5% | 0.068%, filled 0.068% | 0.081%, filled 0.076% | sign-off |
 | DRC, LVS, antennas | clean | clean; filled: only TM2.c (pending) | the same | sign-off |
 
 The mapping's nets, the passes, the layers changed and why, and the timing
