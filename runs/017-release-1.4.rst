@@ -120,4 +120,5 @@ not built (``57e2492`` now builds them there), then ``sha256sum -c
 runs/release-1.x.sha256``: all eight DEFs of releases 1.0 to 1.3 OK.
 
 ``make ci`` passed from a clean clone of ``f94ca4b`` with an empty HOME in
-17 minutes beside this run (31 passed, 0 failed).
+17 minutes beside this run, and alone in 15 minutes (895 s) on ``ce48767``
+after it (31 passed, 0 failed both times).

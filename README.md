@@ -428,7 +428,8 @@ Release 1.4's `make release` from a clean checkout (run 017) took about
 7 minutes for the layouts of both grades, releases 1.0 to 1.4, and about
 2 hours 40 minutes for the four whole sign-offs with their own checks, two
 at a time. `make ci` passed from a clean clone with an empty HOME in 17
-minutes beside it, on commit f94ca4b (31 passed, 0 failed).
+minutes beside it, on commit f94ca4b, and alone in 15 minutes (895 s) on
+commit ce48767 (31 passed, 0 failed both times).
 
 `build/` is not committed; a stage is rebuilt when the content of its inputs
 changes, not their dates.
