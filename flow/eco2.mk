@@ -83,10 +83,12 @@ $(ECO2_DIR)/fill_rules.json: flow/fill.json flow/eco2.mk
 # Stages
 # 10_eco2 starts from the routed release 1.3 database, 11_eco2_fill from the
 # filled one, which is what the chip top holds. Each start is checked against
-# its hash first. The prune and connect passes each route in a scratch
-# session, and their nets are spliced into the DEF, which the views then read.
+# its hash first. A net whose wire to a pin taken over runs on Metal4 is cut
+# at that pin first, below Metal3, so that its upper wire stays as released.
+# The prune and connect passes each route in a scratch session, and their
+# nets are spliced into the DEF, which the views then read.
 ECO2_INPUTS := $(ECO2_MAPPING) $(ECO2_DIR)/mapping.txt $(ECO2_DIR)/fill_rules.json flow/settings.tcl flow/eco2_settings.tcl \
-               flow/eco2.tcl flow/eco2_views.tcl flow/timing_report.tcl scripts/def_splice.py scripts/def_changes.py \
+               flow/eco2.tcl flow/eco2_views.tcl flow/timing_report.tcl scripts/def_cut.py scripts/def_splice.py scripts/def_changes.py \
                $(SDC_FUNC) $(SDC_SHIFT) tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS) $(GRADE_SETTINGS)
 
 define ECO2_STAGE_RULES
@@ -96,10 +98,12 @@ $(BUILD)/$(1).stamp: $(BUILD)/$(2).odb $(ECO2_DIR)/mapping.txt $(ECO2_DIR)/fill_
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@grep -F " $(BUILD)/$(2).def" $(RELEASE_HASHES) | sha256sum -c -
 	@rm -rf $(BUILD)/$(1)_passes && mkdir -p $(BUILD)/$(1)_passes
-	ECO2_PASS=prune ECO2_FROM=$(BUILD)/$(2).def ECO2_TO=$(BUILD)/$(1)_passes/prune ECO2_MAPPING=$(ECO2_MAPPING) \
+	python3 scripts/def_cut.py $(BUILD)/$(2).def --mapping $(ECO2_MAPPING) --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
+	  --report $(BUILD)/$(1)_passes/cut.txt -o $(BUILD)/$(1)_passes/cut.def
+	ECO2_PASS=prune ECO2_FROM=$(BUILD)/$(1)_passes/cut.def ECO2_TO=$(BUILD)/$(1)_passes/prune ECO2_MAPPING=$(ECO2_MAPPING) \
 	  ECO2_FILL_RULES=$(ECO2_DIR)/fill_rules.json $(PNR_RUN) flow/eco2.tcl > $(BUILD)/$(1)_passes/prune.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)_passes/prune.log; exit 1; }
-	python3 scripts/def_splice.py $(BUILD)/$(2).def $(BUILD)/$(1)_passes/prune.def --nets $(BUILD)/$(1)_passes/prune.nets \
+	python3 scripts/def_splice.py $(BUILD)/$(1)_passes/cut.def $(BUILD)/$(1)_passes/prune.def --nets $(BUILD)/$(1)_passes/prune.nets \
 	  -o $(BUILD)/$(1)_passes/pruned.def
 	ECO2_PASS=connect ECO2_FROM=$(BUILD)/$(1)_passes/pruned.def ECO2_TRIMMED=$(BUILD)/$(1)_passes/prune.nets \
 	  ECO2_TO=$(BUILD)/$(1)_passes/connect ECO2_MAPPING=$(ECO2_MAPPING) ECO2_FILL_RULES=$(ECO2_DIR)/fill_rules.json \

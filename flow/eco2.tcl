@@ -78,11 +78,26 @@ proc pin_count {net} {
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
 
+# A wire's shapes above the connect pass's layers: wire on a higher layer
+# and vias from its top layer up
+proc upper_shapes {shapes top_layer} {
+  set tech [ord::get_db_tech]
+  set top [[$tech findLayer $top_layer] getRoutingLevel]
+  set upper {}
+  foreach shape $shapes {
+    lassign $shape layer kind
+    set level [[$tech findLayer $layer] getRoutingLevel]
+    if {$level > $top || ($kind ne "wire" && $level >= $top)} { lappend upper $shape }
+  }
+  return $upper
+}
+
 # Edits of the pass
 # A pin whose net changes leaves its old net in the prune pass and joins
 # its new one in the connect pass.
 set routed {}
 set branches {}
+set uppers {}
 set losing {}
 set gaining {}
 foreach entry $connections {
@@ -202,14 +217,14 @@ if {$pass eq "prune"} {
     odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$point_x - $half}] [expr {$point_y - $half}] \
       [expr {$point_x + $half}] [expr {$point_y + $half}]
     $bpin setPlacementStatus FIRM
-    dict set branches $name [list $bterm $detached]
+    dict set branches $name [list [list $bterm] $detached]
     puts $report "joined $name on $layer at [format {%.3f %.3f} {*}[lmap v [lrange $best 1 2] { expr {double($v) / [$block getDbUnitsPerMicron]} }]]"
   }
 }
 
 # Nets trimmed by the prune pass are routed again too, so that their wire
-# can give way at the pins of the spare cells, unless they reach the frozen
-# layers
+# can give way at the pins of the spare cells, unless their wire reaches
+# above the pass's layers: routed again on them, it would leave Metal4
 if {$pass eq "connect"} {
   set file [open $::env(ECO2_TRIMMED)]
   while {[gets $file line] >= 0} {
@@ -217,14 +232,55 @@ if {$pass eq "connect"} {
     set name [$net getName]
     if {[dict exists $routed $name]} continue
     set shapes [wire_shapes $net]
-    set frozen 0
+    set above 0
     foreach shape $shapes {
-      if {[lindex $shape 0] in $eco2_frozen_layers} { set frozen 1 }
+      lassign $shape layer kind
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      if {$level > [[$tech findLayer $eco2_top_layer] getRoutingLevel] ||
+          ($kind ne "wire" && $level >= [[$tech findLayer $eco2_top_layer] getRoutingLevel])} { set above 1 }
     }
-    if {$frozen} continue
     dict set before $name $shapes
     dict set routed $name $net
-    puts $report "rerouted $name"
+    if {!$above} {
+      puts $report "rerouted $name"
+      continue
+    }
+
+    # Its wire above Metal3 stays, held as its own special wiring, and the
+    # rest is routed again to a block pin on the Metal3 of each Via3
+    set upper [upper_shapes $shapes $eco2_top_layer]
+    set special [odb::dbSWire_create $net FIXED]
+    set landings {}
+    foreach shape $upper {
+      lassign $shape layer kind x_min y_min x_max y_max
+      if {$kind eq "wire"} {
+        odb::dbSBox_create $special [$tech findLayer $layer] $x_min $y_min $x_max $y_max NONE
+        continue
+      }
+      set via [$tech findVia $kind]
+      set box [$via getBBox]
+      set origin_x [expr {$x_min - [$box xMin]}]
+      set origin_y [expr {$y_min - [$box yMin]}]
+      odb::dbSBox_create $special $via $origin_x $origin_y NONE
+      if {[[$via getBottomLayer] getName] eq $eco2_top_layer} { lappend landings [list $origin_x $origin_y] }
+    }
+    odb::dbWire_destroy [$net getWire]
+    set bterms {}
+    set layer [$tech findLayer $eco2_top_layer]
+    set half [expr {[$layer getWidth] / 2}]
+    foreach landing $landings {
+      lassign $landing point_x point_y
+      set bterm [odb::dbBTerm_create $net eco2_keep_${name}_[llength $bterms]]
+      $bterm setSigType SIGNAL
+      $bterm setIoType INOUT
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $layer [expr {$point_x - $half}] [expr {$point_y - $half}] [expr {$point_x + $half}] [expr {$point_y + $half}]
+      $bpin setPlacementStatus FIRM
+      lappend bterms $bterm
+    }
+    dict set branches $name [list $bterms {}]
+    dict set uppers $name $upper
+    puts $report "rerouted $name below [lindex [lsort -unique [lmap shape $upper { lindex $shape 0 }]] 0] and up, to [llength $landings] Via3 landings"
   }
   close $file
 }
@@ -301,7 +357,11 @@ if {[llength $fill_areas]} {
 # What changed, by layer
 dict for {name net} $routed {
   set after [wire_shapes $net]
-  if {[dict exists $branches $name]} { set after [concat [dict get $before $name] $after] }
+  if {[dict exists $uppers $name]} {
+    set after [concat [dict get $uppers $name] $after]
+  } elseif {[dict exists $branches $name]} {
+    set after [concat [dict get $before $name] $after]
+  }
   set layers {}
   foreach shape [concat [dict get $before $name] $after] {
     if {$shape in [dict get $before $name] && $shape in $after} continue
@@ -321,10 +381,10 @@ dict for {name net} $routed {
 
 # Back to a plain layout, with only the routed nets' wire written
 dict for {name entry} $branches {
-  lassign $entry bterm detached
+  lassign $entry bterms detached
   set net [$block findNet $name]
   release_wire $net
-  odb::dbBTerm_destroy $bterm
+  foreach bterm $bterms { odb::dbBTerm_destroy $bterm }
   foreach term $detached { $term connect $net }
 }
 foreach net [$block getNets] {
@@ -336,7 +396,7 @@ foreach net [$block getNets] {
 write_def $out.def
 set file [open $out.nets w]
 dict for {name net} $routed {
-  puts $file "$name [expr {[dict exists $branches $name] ? "extend" : "replace"}]"
+  puts $file "$name [expr {[dict exists $uppers $name] ? "upper" : [dict exists $branches $name] ? "extend" : "replace"}]"
 }
 close $file
 close $report

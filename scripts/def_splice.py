@@ -30,6 +30,34 @@ def split_entry(entry):
     return entry[:match.start()], entry[match.start():].rstrip().rstrip(';').rstrip()
 
 
+UPPER_LAYERS = ('Metal4', 'Metal5', 'TopMetal1', 'TopMetal2')
+UPPER_VIA = re.compile(r'^(?:Via3|Via4|TopVia1|TopVia2)(?:_|$)', re.I)
+
+
+def upper_elements(routing):
+    """The path elements of a routing on Metal4 and up, and the vias from
+    Metal3 up. An element that holds both such a via and a lower wire is
+    refused, since it cannot be split here."""
+    body = routing.strip()
+    if body.startswith('+ ROUTED'):
+        body = body[len('+ ROUTED'):]
+    kept = []
+    for element in re.split(r'\n\s*NEW\s+', '\n' + body.strip()):
+        element = element.strip()
+        if not element:
+            continue
+        tokens = element.split()
+        via = any(UPPER_VIA.match(token) for token in tokens[1:])
+        points = element.count('(') - element.count('RECT (')
+        if tokens[0] in UPPER_LAYERS:
+            kept.append(element)
+        elif via:
+            if points > 1:
+                sys.exit(f'splice: the element {element} joins a lower wire to an upper via')
+            kept.append(element)
+    return kept
+
+
 def join_entry(header, routing):
     return header + (routing if routing else '') + ' ;\n'
 
@@ -46,7 +74,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('start', help='DEF of the layout')
     parser.add_argument('routed', help='DEF of the scratch session')
-    parser.add_argument('--nets', required=True, help='file of net names: NAME [replace|extend]')
+    parser.add_argument('--nets', required=True, help='file of net names: NAME [replace|extend|upper]')
     parser.add_argument('--fills', action='store_true', help='take the FILLS section of the scratch session')
     parser.add_argument('-o', '--output', required=True)
     args = parser.parse_args()
@@ -80,6 +108,17 @@ def main():
             if branch:
                 branch = branch.lstrip('\n').replace('+ ROUTED ', 'NEW ', 1)
                 wiring = f'{wiring}\n{branch}' if wiring else branch.replace('NEW ', '+ ROUTED ', 1)
+            entries[name] = join_entry(header, wiring)
+        elif how == 'upper':
+            # The start's wiring from Via3 up, and the routed wiring below
+            header, lower = split_entry(routed[name])
+            _, wiring = split_entry(entries[name])
+            kept = upper_elements(wiring)
+            if not kept:
+                sys.exit(f'splice: net {name} has no wiring above Metal3 to keep')
+            wiring = '\n      + ROUTED ' + '\n      NEW '.join(kept)
+            if lower:
+                wiring += '\n' + lower.lstrip('\n').replace('+ ROUTED ', 'NEW ', 1)
             entries[name] = join_entry(header, wiring)
         else:
             sys.exit(f'splice: unknown way {how} for net {name}')
