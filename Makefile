@@ -472,7 +472,8 @@ paths-excerpt: port-slack
 # Releases 1.3 and 1.4 are ECOs of both grades. A release run is the whole
 # sign-off of the release's four configurations, then the command's release
 # bars on them on the same build, SIGNOFF_JOBS at a time (four at a time ran
-# out of the machine's 47 GB), and the release databases against their hashes.
+# out of the machine's 47 GB), and the release databases against their hashes,
+# those of release 1.4 with them in its run.
 # The filled databases of releases 1.1 and 1.2 are built for that last step alone.
 release:
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
@@ -483,7 +484,7 @@ release:
 	grep -h '^SIGNOFF ' $(foreach config,$(RELEASE_CONFIGS),$(SIGNOFF_LOGS)/release_$(config).log); \
 	$(MAKE) --no-print-directory GRADE=psi build/psi/7_fill.odb || status=1; \
 	$(MAKE) --no-print-directory GRADE=psi140 build/psi140/7_fill.odb || status=1; \
-	echo "== release layouts"; sha256sum -c $(RELEASE_HASHES) || status=1; \
+	echo "== release layouts"; sha256sum -c $(RELEASE_HASHES) $(if $(filter eco2,$(RELEASE_ECO)),$(RELEASE_1_4_HASHES)) || status=1; \
 	exit $$status
 
 # Release 1.3, the functional ECO of both grades
@@ -674,6 +675,7 @@ ECO_SOURCES := $(RTL) model/psi_model.py $(wildcard tb/*.sv) tests/gen_cases.py 
                $(wildcard tests/unit/*.sv) $(ECO_PATCHES)
 ECO_DIR := $(BUILD)/eco1
 RELEASE_HASHES := runs/release-1.x.sha256
+RELEASE_1_4_HASHES := runs/release-1.4.sha256
 .PHONY: eco-src eco-model-test eco-unit-test eco-signoff-rtl eco-released-bench layout-eco1 layout-eco1-fill signoff-eco1 signoff-eco1-fill \
         release-1.2 release-check
 

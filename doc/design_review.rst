@@ -529,6 +529,31 @@ the later rows from building the ECO.
      - Listed as open. The set-wins logic is proved by equivalence, and the
        disarm is tested by ``psi_config_tb`` through ``cfg_restart``.
      - Sign-off equiv; unit tests.
+   * - M10
+     - Trimmed by the router, a net that gives up a pin loses all wire that
+       led to it, and the connect pass routed the trimmed tie nets again on
+       Metal2 and Metal3 alone. In the 115 MHz grade three nets lost Metal4
+       wire so: the branch of ``spare_40_tielo_a_net`` to the gates that the
+       mapping takes, the whole 112 um Metal4 path of ``eco1_01991`` (the
+       old word of ``ring_out_data[8]``) and the link of
+       ``spare_44_tielo_a_net`` to a pin that it keeps. Via3 and Metal4 then
+       changed with no connection that needs them (runs 016 and 017).
+     - medium
+     - A net whose wire reaches Via3 is cut at each pin that it gives up,
+       below Metal3 (``scripts/def_cut.py``: the pin's via and the Metal2
+       and Via2 that join it to the rest), and its upper wire stays. A
+       trimmed net that still reaches Via3 keeps its wire from Via3 up and
+       is routed again below it, to block pins on its Via3 landings. The
+       cut leaves an open stub of 36 um (Metal3, Metal4, Metal3) on the
+       tie net of group 40 and a 4 um Metal3 end on ``eco1_01991``, whose
+       Metal4 path now carries the new branch to ``spare_44_nor2_1_b``.
+       Where a cut would part the pins that stay, the script leaves the net
+       to the router: so for ``spare_44_tielo_a_net``, whose pin via shares
+       Metal2 with the way to a kept pin.
+     - ``make compare-gds``: the 115 MHz grade changes Via1, Metal2, Via2
+       and Metal3 only; the stage's cut report
+       (``build/psi/10_eco2_passes/cut.txt``); sign-off ``drc``, ``lvs``,
+       ``antenna`` and ``routing`` on the new layouts.
 
 Checked and found sound: the flags' clock-gate enable already covers the
 set and the clear of bit 8; the set-wins rule and the ring reset map onto

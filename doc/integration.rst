@@ -583,22 +583,22 @@ Metal1, nor on Via4 and above. The masks that the top must make again are:
 =========  ======================================  ==========================
 grade      masks                                   why
 =========  ======================================  ==========================
-115 MHz    Via1, Metal2, Via2, Metal3, Via3,        new wire on Metal2 and
-           Metal4                                   Metal3; Via3 and Metal4
-                                                    lose wire of three nets
-                                                    that gave up pins
+115 MHz    Via1, Metal2, Via2, Metal3              new wire on Metal2 and
+                                                   Metal3
 140 MHz    Via1, Metal2, Via2, Metal3              new wire on Metal2 and
-                                                    Metal3
+                                                   Metal3
 =========  ======================================  ==========================
 
 Metal1 keeps its mask: the new vias land on the cells' pins, and the
 Metal1 fill is not touched. The fill of Metal2 and Metal3 changes only
-within 12 um of the changed nets. In the 115 MHz grade three nets lose
-their way to the pins that the ECO takes over, and that way ran on Metal4:
-the tie nets of groups 40 and 44 (``spare_40_tielo_a_net``,
-``spare_44_tielo_a_net``) and the old data net of ``ring_out_data[8]``
-(``eco1_01991``). ``runs/016-release-1.4-eco.rst`` lists the layers of
-every changed net.
+within 12 um of the changed nets. In the 115 MHz grade three nets that give
+up pins had wire on Metal4 (the tie nets of groups 40 and 44,
+``spare_40_tielo_a_net`` and ``spare_44_tielo_a_net``, and the old data
+net of ``ring_out_data[8]``, ``eco1_01991``). The stage cuts them below
+Metal3 and keeps their wire from Via3 up, so Via3 and Metal4 keep their
+masks; the tie net of group 40 keeps an open stub of 36 um on Metal3 and
+Metal4 that leads to no pin (doc/design_review.rst, M10).
+``runs/018-release-1.4-masks.rst`` lists the layers of every changed net.
 
 What the top takes again: the GDS, both netlists, the Liberty models of
 the three corners and the SPEF of each grade. The logic behind status bit

@@ -127,6 +127,9 @@ release 1.4 configurations, written
 by the sign-off command's ``--record``. The check ``record`` holds later
 runs to them. ``release-1.x.sha256`` holds the SHA-256 of the 1.0 final DEF
 and the 1.1 filled DEF as built from the release commits (runs 007 and
-009), and of the 1.2 routed and filled DEFs (run 013); ``make release``
+009), of the 1.2 routed and filled DEFs (run 013) and of the four 1.3 DEFs
+(run 016, from a clean build of ``40cb23c``); ``make release``
 compares the rebuilt ones with it, and the ECO stage checks its grade's
-routed release DEF against it before it starts.
+routed release DEF against it before it starts. ``release-1.4.sha256``
+holds the four release 1.4 DEFs as ``sha256sum`` wrote them from the
+layouts of run 018, and ``make release`` compares those too.

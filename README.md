@@ -35,7 +35,7 @@ The 115 MHz grade has its spare groups at the same sites.*
 
 ![Release 1.4 ECO](doc/layout_eco2.png)
 
-*The 115 MHz grade around the release 1.4 ECO (run 016), drawn by
+*The 115 MHz grade around the release 1.4 ECO (run 018), drawn by
 `flow/eco2_picture.tcl`: the 35 nets that the ECO routed, and the spare
 and revision cells that it used (group 40 beside the sticky flags, group
 44 beside the port register of `ring_out_data[8]`, and the revision
@@ -43,7 +43,14 @@ pairs of bits 0 to 2).*
 
 ## Status
 
-**Release 1.4, both grades, is commit a61b533 (runs 016 and 017).** Later
+**The 115 MHz layouts of release 1.4 were made again on commit 14ce789
+(run 018)**, so that Via3 and Metal4 keep their masks: the ECO stage now
+cuts a net at a pin that it gives up, below Metal3, where its wire runs on
+Metal4 (design review M10). The 140 MHz layouts are unchanged, byte for
+byte. The figures below are those of runs 016 and 017 on a61b533 unless
+they name run 018; a release run on the new commit has not ended yet.
+
+**Release 1.4, both grades, was commit a61b533 (runs 016 and 017).** Later
 commits change only records, documents, the picture, pending rows and the
 release target's last step (`57e2492`, which builds the 1.1 and 1.2 filled
 databases for the hash comparison). It
@@ -83,7 +90,7 @@ layouts rebuilt to their hashes, and so did those of 1.0 to 1.2.
 | cells added, removed, moved, resized | 0 | 0 in the DEFs; the sign-off counts 3 added and 3 removed (the revision swaps, `tool:` rows) | the same | `scripts/def_changes.py`, sign-off goals |
 | `nets_rerouted` | at most the nets the mapping names | 35 of 35 (filled: 35 and the fill, which the sign-off counts as one more) | 34 of 34 (filled: 34 and the fill) | sign-off goals |
 | frozen | base layers, pins, pin order, outline, clock tree; Via4, Metal5, TopVia1, TopMetal1 | passed, the clock tree gains only `spare_40_sdfrbpq_1_b` | the same | sign-off `frozen` |
-| masks changed | only what the connections need | Via1, Metal2, Via2, Metal3, Via3, Metal4; no layer below Metal1 | Via1, Metal2, Via2, Metal3 (routed); no layer below Metal1 | `make compare-gds` |
+| masks changed | only what the connections need | Via1, Metal2, Via2, Metal3 (run 018, routed and filled; Via3 and Metal4 too in run 017); no layer below Metal1 | Via1, Metal2, Via2, Metal3 (routed and filled); no layer below Metal1 | `make compare-gds` |
 | setup, slow corner | met | +1.493 ns (1.3: +1.493); filled +1.381 ns (flow) | +0.131 ns (1.3: +0.131); filled +0.064 ns (flow) | sign-off, run 017 |
 | hold, fast corner, both modes | met | +0.075 ns shift, +0.089 ns func (1.3: the same) | +0.062 ns shift, +0.065 ns func (1.3: +0.063, +0.065) | sign-off, run 017 |
 | path classes against release 1.3 | no loss over 20 ps | no class loses anything, routed and filled | the same | [runs/016-path-classes.txt](runs/016-path-classes.txt) |
@@ -113,8 +120,12 @@ points of release 1.4:
   configurations are `SIGNOFF OPEN` and fail the release bars on them.
 * The filled configurations are open on TM2.c as before (the chip top's
   TopMetal2).
-* In the 115 MHz grade Via3 and Metal4 change too: three nets that gave up
-  pins lose wire there. The 140 MHz grade changes four masks.
+* Both grades change four masks, Via1, Metal2, Via2 and Metal3 (run
+  018; runs 016 and 017 also changed Via3 and Metal4 in the 115 MHz
+  grade, where three nets that gave up pins lost wire there). The cut that
+  keeps those layers leaves an open stub of 36 um on Metal3 and Metal4 on
+  the tie net of spare group 40, which leads to no pin (design review
+  M10).
 * The bench cannot make a set and a clear of bit 8 meet in one cycle (both
   come from ring writes), so a mutant in which the clear wins survives;
   and it cannot see a core reset disarm a restart at the disarm itself,
