@@ -1,6 +1,6 @@
 # Checks of release 1.4: the spare-cell mapping, the spare census and the GDS layers
 
-.PHONY: check-mapping check-mapping-selftest spare-census spare-census-selftest compare-gds compare-gds-selftest
+.PHONY: check-mapping check-mapping-selftest spare-census spare-census-selftest compare-gds compare-gds-selftest def-cut-selftest
 
 CELL_LEFS := $(SC_LEF) $(MACRO_LEF)
 ECO2_NETLIST := $(BUILD)/8_eco1.v
@@ -75,3 +75,18 @@ compare-gds-selftest: $(BUILD)/8_eco1.gds
 	@$(call EXPECT_FAILURE,$(call COMPARE_GDS,$(GDS_SELFTEST)/reference.gds,$(GDS_SELFTEST)/activ_moved.gds),$(GDS_SELFTEST)/activ_moved.log,tests/gds/activ_moved.expected)
 	@$(call EXPECT_FAILURE,$(call COMPARE_GDS,$(GDS_SELFTEST)/reference.gds,$(GDS_SELFTEST)/metal5_added.gds) --forbid Metal5,$(GDS_SELFTEST)/metal5_forbidden.log,tests/gds/metal5_forbidden.expected)
 	@echo "the GDS comparison failed the moved Activ shape and the forbidden Metal5 square, and passed the same layers, as it should"
+
+# The cut at the pin, on two nets drawn for it: one whose way to the pin
+# that it gives up runs on Metal4, which is cut below Metal3, and one whose
+# pin's Metal2 also joins its other pins, which the script must leave to the
+# router. The report must name both as expected.
+DEF_CUT_SELFTEST := $(CHECKS_DIR)/def_cut
+def-cut-selftest:
+	@mkdir -p $(DEF_CUT_SELFTEST)
+	python3 scripts/def_cut.py tests/cut/two_nets.def --mapping tests/cut/mapping.txt --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) \
+	  --report $(DEF_CUT_SELFTEST)/report.txt -o $(DEF_CUT_SELFTEST)/cut.def
+	@diff -u tests/cut/expected.txt $(DEF_CUT_SELFTEST)/report.txt \
+	  || { echo "the cut report differs from tests/cut/expected.txt"; exit 1; }
+	@grep -q 'Metal4 ( 6240 2100 )' $(DEF_CUT_SELFTEST)/cut.def || { echo "the cut net lost its Metal4 wire"; exit 1; }
+	@! grep -q '( 30480 1685 ) Via1_XY' $(DEF_CUT_SELFTEST)/cut.def || { echo "the via on the cut pin is still there"; exit 1; }
+	@echo "the cut kept the Metal4 wire of one net and left the other, whose cut would part its pins, to the router, as it should"

@@ -349,7 +349,7 @@ them and what differs between the grades.
 | `tests/` | `gen_cases.py` and the cases it writes (`cases/`), unit tests, self-test inputs of the checks |
 | `constraints/` | SDC by mode (`psi_func`, `psi_shift`) for both grades, with the core period taken from `clk_period` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, finishing, ECO (`eco1.tcl`, `eco1_settings.tcl`; release 1.4: `eco2.tcl`, `eco2_views.tcl`, `eco2_settings.tcl`, `eco2.mk`, `eco2_checks.mk`) and hand-off scripts (OpenROAD commands); `settings.tcl`, and `psi140.tcl` with the values of the 140 MHz grade |
-| `scripts/` | own checks and reports: outline, floorplan, scan chains, clocks, port slack, pin order, hand-off views, path classes, revision cells, abstracts; the ECO's cone copy (`eco_cones.py`), spare sites and frozen lists; release 1.4's mapping check, spare census, GDS comparison, DEF splice and DEF comparison |
+| `scripts/` | own checks and reports: outline, floorplan, scan chains, clocks, port slack, pin order, hand-off views, path classes, revision cells, abstracts; the ECO's cone copy (`eco_cones.py`), spare sites and frozen lists; release 1.4's mapping check, spare census, GDS comparison, cut at the pin (`def_cut.py`), DEF splice and DEF comparison |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see [tools/README.rst](tools/README.rst) |
 | `signoff/` | sign-off configurations (`psi`, `psi_fill`, `psi140`, `psi140_fill`, for release 1.3 `psi_eco1`, `psi_eco1_fill`, `psi140_eco1`, `psi140_eco1_fill`, and for release 1.4 `psi_eco2`, `psi_eco2_fill`, `psi140_eco2`, `psi140_eco2_fill`), the specification's locked limits of each grade, modes, feed points, power workloads, open items |
 | `designs/` | the design files of the 140 MHz grade and of the two ECO layouts (`design.json` is that of the 115 MHz grade) |
@@ -379,8 +379,9 @@ patch to a copy and runs the patched model's tests, the patched unit tests,
 released bench on the patched RTL, and the self-tests of the revision and
 path-class checks. For release 1.4 it applies both patches to a copy and
 runs the 1.4 model tests, unit tests, `signoff run --only
-lock,design,bench,coverage,mutants` of `psi_eco2` and the released bench
-on the 1.4 RTL. For the 140 MHz grade it runs
+lock,design,bench,coverage,mutants` of `psi_eco2`, the released bench
+on the 1.4 RTL and the self-test of the ECO stage's cut at the pin
+(`make def-cut-selftest`). For the 140 MHz grade it runs
 the flow through placement with its checks, the equivalence of the placed
 netlist, the early sign-off and the floorplan check's self-test. It ends
 with a line `N passed, N failed`.
