@@ -34,6 +34,7 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 016  9ed48a0  1.4 ECO, 140      +0.10   0.00    +0.058    --        0      32,413      634,966     +0.51, +0.48 with fill
 017  a61b533  1.4 release      +1.49   0.00    +0.075    --        1      32,345      635,421     +1.52, +1.49 with fill
 017  a61b533  1.4 release 140  +0.13   0.00    +0.062    --        1      32,413      634,966     +0.51, +0.48 with fill
+018  14ce789  1.4 ECO, 115      +1.41   0.00    +0.068    --        0      32,345      635,421     --
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -100,6 +101,13 @@ Records
   the release bars and the hashes. ``017-signoff-excerpt.txt`` holds the
   check lines of the runs.
 
+* ``018-release-1.4-masks.rst``: the 115 MHz release 1.4 layouts made
+  again with the cut at the pin, so that Via3 and Metal4 keep their masks:
+  the cut report, the passes, timing against run 016, the GDS comparison
+  of all four layouts, the drc, antenna, routing and frozen checks of the
+  new layouts, the ``tool:`` rows tried again, and the 140 MHz release
+  bars.
+
 * ``015-release-1.3.rst``: release 1.3, ``make release`` from a clean
   checkout, with the verdicts and release bars of the four ECO
   configurations and the hashes of the rebuilt 1.x layouts.
@@ -118,7 +126,9 @@ no global routing overflow figure of its own. Rows 015 repeat them from a
 clean checkout; their DRC counts TM2.c of the filled layouts. Rows 016 are
 the release 1.4 ECO layouts with the flow's extraction (no cell changes, so
 the area is that of release 1.3, and the cells are those of the 1.4 RTL's
-synthesis, the equivalence reference); rows 017 are the sign-off's.
+synthesis, the equivalence reference); rows 017 are the sign-off's. Row
+018 is the 115 MHz layout made again with the cut at the pin, with the
+flow's extraction; its loop slack was not read in that run.
 
 ``signoff.csv`` holds the main figures of run 005 for ``psi``, of run 008
 for ``psi_fill``, of run 012 for ``psi140`` and ``psi140_fill``, and of run
