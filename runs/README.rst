@@ -35,6 +35,8 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 017  a61b533  1.4 release      +1.49   0.00    +0.075    --        1      32,345      635,421     +1.52, +1.49 with fill
 017  a61b533  1.4 release 140  +0.13   0.00    +0.062    --        1      32,413      634,966     +0.51, +0.48 with fill
 018  14ce789  1.4 ECO, 115      +1.41   0.00    +0.068    --        0      32,345      635,421     --
+019  d213be3  1.4 release      +1.49   0.00    +0.075    --        1      32,345      635,421     +1.52, +1.49 with fill
+019  d213be3  1.4 release 140  +0.13   0.00    +0.062    --        1      32,413      634,966     +0.51, +0.48 with fill
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -108,6 +110,12 @@ Records
   new layouts, the ``tool:`` rows tried again, and the 140 MHz release
   bars.
 
+* ``019-release-1.4.rst``: release 1.4, ``make release`` from a clean
+  checkout of ``d213be3``, with the verdicts, the figures against release
+  1.3, the own checks, the release bars, the hashes of releases 1.0 to 1.4
+  and CI. ``019-signoff-excerpt.txt`` holds the check lines of the runs and
+  ``019-path-classes.txt`` the path classes of releases 1.3 and 1.4.
+
 * ``015-release-1.3.rst``: release 1.3, ``make release`` from a clean
   checkout, with the verdicts and release bars of the four ECO
   configurations and the hashes of the rebuilt 1.x layouts.
@@ -128,12 +136,15 @@ the release 1.4 ECO layouts with the flow's extraction (no cell changes, so
 the area is that of release 1.3, and the cells are those of the 1.4 RTL's
 synthesis, the equivalence reference); rows 017 are the sign-off's. Row
 018 is the 115 MHz layout made again with the cut at the pin, with the
-flow's extraction; its loop slack was not read in that run.
+flow's extraction; its loop slack was not read in that run. Rows 019 are
+the sign-off's on the release commit; their DRC counts TM2.c of the filled
+layouts.
 
 ``signoff.csv`` holds the main figures of run 005 for ``psi``, of run 008
 for ``psi_fill``, of run 012 for ``psi140`` and ``psi140_fill``, and of run
 014 for the four release 1.3 configurations, and of run 017 for the four
-release 1.4 configurations, written
+release 1.4 configurations (the 115 MHz rows again from run 019, whose
+layouts they are), written
 by the sign-off command's ``--record``. The check ``record`` holds later
 runs to them. ``release-1.x.sha256`` holds the SHA-256 of the 1.0 final DEF
 and the 1.1 filled DEF as built from the release commits (runs 007 and

@@ -141,14 +141,14 @@ psi_eco2,core_area_um2,3.06808e+06
 psi_eco2,die_area_um2,3.14985e+06
 psi_eco2,excepted_endpoints,1492
 psi_eco2,exceptions,14
-psi_eco2,hold_slack_ns,0.075345
+psi_eco2,hold_slack_ns,0.075402
 psi_eco2,max_delays_ns,8.7
 psi_eco2,period_ns,8.7
 psi_eco2,power_mw,25.8315
 psi_eco2,setup_slack_ns,1.49331
 psi_eco2,synth_cells,32338
 psi_eco2,timed_endpoints,21252
-psi_eco2,wire_length_um,1.9861e+06
+psi_eco2,wire_length_um,1.98627e+06
 psi_eco2_fill,bench_cycles,21601
 psi_eco2_fill,bench_line_cycles,2076
 psi_eco2_fill,cell_area_um2,635454
@@ -156,14 +156,14 @@ psi_eco2_fill,core_area_um2,3.06808e+06
 psi_eco2_fill,die_area_um2,3.14985e+06
 psi_eco2_fill,excepted_endpoints,1492
 psi_eco2_fill,exceptions,14
-psi_eco2_fill,hold_slack_ns,0.075345
+psi_eco2_fill,hold_slack_ns,0.075402
 psi_eco2_fill,max_delays_ns,8.7
 psi_eco2_fill,period_ns,8.7
-psi_eco2_fill,power_mw,25.8817
+psi_eco2_fill,power_mw,25.8818
 psi_eco2_fill,setup_slack_ns,1.49331
 psi_eco2_fill,synth_cells,32338
 psi_eco2_fill,timed_endpoints,21252
-psi_eco2_fill,wire_length_um,1.98625e+06
+psi_eco2_fill,wire_length_um,1.98642e+06
 psi_fill,bench_cycles,21601
 psi_fill,bench_line_cycles,2076
 psi_fill,cell_area_um2,621860

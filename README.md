@@ -43,57 +43,55 @@ pairs of bits 0 to 2).*
 
 ## Status
 
-**The 115 MHz layouts of release 1.4 were made again on commit 14ce789
-(run 018)**, so that Via3 and Metal4 keep their masks: the ECO stage now
-cuts a net at a pin that it gives up, below Metal3, where its wire runs on
-Metal4 (design review M10). The 140 MHz layouts are unchanged, byte for
-byte. The figures below are those of runs 016 and 017 on a61b533 unless
-they name run 018; a release run on the new commit has not ended yet.
-
-**Release 1.4, both grades, was commit a61b533 (runs 016 and 017).** Later
-commits change only records, documents, the picture, pending rows and the
-release target's last step (`57e2492`, which builds the 1.1 and 1.2 filled
-databases for the hash comparison). It
+**Release 1.4, both grades, is commit d213be3 (runs 016, 018 and 019).**
+Later commits change only records, documents and the self-test of the cut
+at the pin, which CI runs. It
 adds status bit 8, *length refused*, set by every apply whose line length
 is invalid, and moves `revision` to 0x0104
 ([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst),
 "Release 1.4"). The change reaches both grades' release 1.3 layouts, routed
 and filled, in the metal layers alone: no cell is added, removed, moved or
-resized, and Via4 and every layer above it stay as they are. Each grade's
+resized, and Via3 and every layer above it stay as they are, so the top
+makes again only the masks of Via1, Metal2, Via2 and Metal3. Each grade's
 mapping (`eco/mapping_psi.txt`, `eco/mapping_psi140.txt`) names the 12
 spare cells used (groups 40 and 44), the three revision tie pairs that
 swap, and the nets of its 1.3 netlist that they read and drive; it is
 checked against that netlist before any run. One stage serves both grades
-and both starts (`flow/eco2.tcl`): it trims the nets that give up pins,
-then routes the new connections on Metal2 and Metal3 in a scratch session
-with every other net held, splices them into the DEF and, on the filled
-start, redoes the fill of Metal2 and Metal3 around them. The 1.4 RTL is a
-second patch in `eco/`, synthesized only as the equivalence reference.
+and both starts (`flow/eco2.tcl`): it cuts a net at a pin that it gives
+up below Metal3 where its wire runs on Metal4 (`scripts/def_cut.py`),
+trims the other nets that give up pins, routes the new connections on
+Metal2 and Metal3 in a scratch session with every other net held, splices
+them into the DEF and, on the filled start, redoes the fill of Metal2 and
+Metal3 around them. The 1.4 RTL is a second patch in `eco/`, synthesized
+only as the equivalence reference. Runs 016 and 017 (a61b533) made the
+same change but also changed Via3 and Metal4 in the 115 MHz grade (design
+review M10); the 140 MHz layouts are byte for byte the same in both.
 
-`make release` from a clean checkout (run 017, a61b533 for the 140 MHz
-sign-offs and the release bars; the 115 MHz sign-offs ran on 7aa637a,
-whose layout inputs are the same) gave `SIGNOFF OPEN psi_eco2: 30 passed`
-and `SIGNOFF OPEN psi140_eco2: 30 passed`, open only the goals
-`cells_added` and `cells_removed` under `tool:` rows, and `SIGNOFF OPEN
-psi140_eco2_fill: 29 passed`, open `drc` (TM2.c) and those goals with
-`nets_rerouted`; `psi_eco2_fill` read `FAIL` on `nets_rerouted` only
-because its run started before that `tool:` row was written. Every other
-check passed, the planted faults included, and every own check that ended
-passed on all four layouts (the GDS comparison of the filled 140 MHz
-layout was stopped unfinished at the end of the session). **No release 1.4 configuration is signed off**: the
-release bars fail on the `tool:` rows (`SIGNOFF FAIL psi_eco2: 31 passed; failed: goals` and `SIGNOFF FAIL psi_eco2_fill: 30 passed; failed: drc, goals`; the bar runs of the 140 MHz grade did not end in the session). The release 1.3
-layouts rebuilt to their hashes, and so did those of 1.0 to 1.2.
+`make release` from a clean checkout of d213be3 (run 019) rebuilt the
+four release 1.4 DEFs to `runs/release-1.4.sha256` and gave
+`SIGNOFF OPEN psi_eco2: 30 passed` and `SIGNOFF OPEN psi140_eco2: 30
+passed`, open only the goals `cells_added` and `cells_removed` under
+`tool:` rows, and `SIGNOFF OPEN psi_eco2_fill: 29 passed` and `SIGNOFF
+OPEN psi140_eco2_fill: 29 passed`, open `drc` (TM2.c) and those goals with
+`nets_rerouted` (`tool:`). Every other check passed, the planted faults
+included, and every own check passed on all four layouts. **No release 1.4
+configuration is signed off**: the release bars fail on the `tool:` rows
+(run 018 on the 140 MHz layouts, which run 019 rebuilt to the same
+hashes: `SIGNOFF FAIL psi140_eco2: 31 passed; failed: goals` and
+`SIGNOFF FAIL psi140_eco2_fill: 30 passed; failed: drc, goals`; the
+115 MHz bars of run 019 had not ended at this commit). The release 1.0 to
+1.4 layouts rebuilt to their hashes.
 
 | target | specification | 115 MHz (`psi_eco2`) | 140 MHz (`psi140_eco2`) | source |
 |---|---|---|---|---|
-| base | release 1.3 as built from 40cb23c | four DEFs rebuilt to their hashes, GDS equal layer by layer | the same | run 016, `runs/release-1.x.sha256` |
+| base | release 1.3 as built from 40cb23c | four DEFs rebuilt to their hashes, GDS equal layer by layer; the four 1.4 DEFs rebuilt to `runs/release-1.4.sha256` | the same | runs 016, 019 |
 | cells added, removed, moved, resized | 0 | 0 in the DEFs; the sign-off counts 3 added and 3 removed (the revision swaps, `tool:` rows) | the same | `scripts/def_changes.py`, sign-off goals |
 | `nets_rerouted` | at most the nets the mapping names | 35 of 35 (filled: 35 and the fill, which the sign-off counts as one more) | 34 of 34 (filled: 34 and the fill) | sign-off goals |
 | frozen | base layers, pins, pin order, outline, clock tree; Via4, Metal5, TopVia1, TopMetal1 | passed, the clock tree gains only `spare_40_sdfrbpq_1_b` | the same | sign-off `frozen` |
-| masks changed | only what the connections need | Via1, Metal2, Via2, Metal3 (run 018, routed and filled; Via3 and Metal4 too in run 017); no layer below Metal1 | Via1, Metal2, Via2, Metal3 (routed and filled); no layer below Metal1 | `make compare-gds` |
-| setup, slow corner | met | +1.493 ns (1.3: +1.493); filled +1.381 ns (flow) | +0.131 ns (1.3: +0.131); filled +0.064 ns (flow) | sign-off, run 017 |
-| hold, fast corner, both modes | met | +0.075 ns shift, +0.089 ns func (1.3: the same) | +0.062 ns shift, +0.065 ns func (1.3: +0.063, +0.065) | sign-off, run 017 |
-| path classes against release 1.3 | no loss over 20 ps | no class loses anything, routed and filled | the same | [runs/016-path-classes.txt](runs/016-path-classes.txt) |
+| masks changed | only what the connections need | Via1, Metal2, Via2, Metal3, routed and filled (Via3 and Metal4 too in run 017); no layer below Metal1, none from Via3 up | the same | `make compare-gds`, runs 018, 019 |
+| setup, slow corner | met | +1.493 ns (1.3: +1.493); filled +1.381 ns (flow) | +0.131 ns (1.3: +0.131); filled +0.064 ns (flow) | sign-off, run 019 |
+| hold, fast corner, both modes | met | +0.075 ns shift, +0.089 ns func (1.3: the same) | +0.062 ns shift, +0.065 ns func (1.3: +0.063, +0.065) | sign-off, run 019 |
+| path classes against release 1.3 | no loss over 20 ps | no class loses anything, routed and filled | the same | [runs/019-path-classes.txt](runs/019-path-classes.txt) |
 | revision register | 0x0104 | `REVISION PASS 0x0104` | the same | `make check-revision` |
 | final netlists against the 1.4 RTL | equivalent | equivalent, routed and filled (`scan_en` at 0) | the same | sign-off equiv, `make equiv-final` |
 | patched bench | passes, bit-exact, with the new cases | 12 runs pass on RTL and final netlists | the same | sign-off bench and gatesim |
@@ -101,15 +99,18 @@ layouts rebuilt to their hashes, and so did those of 1.0 to 1.2.
 | released bench on the 1.4 RTL | recorded | 11 of 12 pass; `ring` fails only on address 14 reading 0x0104 | (same RTL) | `make eco2-released-bench` |
 | scan | every chain, lengths recorded | 9 chains, chain 8 (`ring_clk`) 388 flops | 9 chains, chain 8 (`ring_clk`) 388 flops | `make scan-sim-final` |
 | spare cells | unmapped use fails | 12 used, 787 free of 799 | the same | `make spare-census` |
-| power at the workload | recorded against 1.3 | 25.83 mW (1.3: 25.83), filled 25.88 mW | 31.72 mW (1.3: 31.72), filled 31.77 mW | sign-off |
-| static IR drop | the block's 0.5% | 0.068%, filled 0.068% | 0.081%, filled 0.076% | sign-off |
+| power at the workload | recorded against 1.3 | 25.83 mW (1.3: 25.83), filled 25.88 mW | 31.72 mW (1.3: 31.72), filled 31.77 mW | sign-off, run 019 |
+| static IR drop | the block's 0.5% | 0.068%, filled 0.068% | 0.081%, filled 0.076% | sign-off, run 019 |
 | DRC, LVS, antennas | clean | clean; filled: only TM2.c (pending) | the same | sign-off |
 
 The mapping's nets, the passes, the layers changed and why, and the timing
 against release 1.3 are in
-[runs/016-release-1.4-eco.rst](runs/016-release-1.4-eco.rst); the release
-run in [runs/017-release-1.4.rst](runs/017-release-1.4.rst). Open and weak
-points of release 1.4:
+[runs/016-release-1.4-eco.rst](runs/016-release-1.4-eco.rst), the cut at
+the pin and the masks in
+[runs/018-release-1.4-masks.rst](runs/018-release-1.4-masks.rst), the
+release run in [runs/019-release-1.4.rst](runs/019-release-1.4.rst) (that
+of a61b533 in [runs/017-release-1.4.rst](runs/017-release-1.4.rst)). Open
+and weak points of release 1.4:
 
 * The sign-off counts only connected instances as cells, so the three
   revision tie pairs that swap count as 3 cells added and 3 removed,
@@ -120,12 +121,14 @@ points of release 1.4:
   configurations are `SIGNOFF OPEN` and fail the release bars on them.
 * The filled configurations are open on TM2.c as before (the chip top's
   TopMetal2).
-* Both grades change four masks, Via1, Metal2, Via2 and Metal3 (run
-  018; runs 016 and 017 also changed Via3 and Metal4 in the 115 MHz
-  grade, where three nets that gave up pins lost wire there). The cut that
-  keeps those layers leaves an open stub of 36 um on Metal3 and Metal4 on
-  the tie net of spare group 40, which leads to no pin (design review
-  M10).
+* Both grades change four masks, Via1, Metal2, Via2 and Metal3 (runs
+  018 and 019; runs 016 and 017 also changed Via3 and Metal4 in the 115
+  MHz grade, where three nets that gave up pins lost wire there). The cut
+  that keeps those layers leaves an open stub of 36 um on Metal3 and
+  Metal4 on the tie net of spare group 40, which leads to no pin (design
+  review M10). The cut script reads polygons of cell pins as their
+  bounding boxes and removes whole path elements of the DEF; it refuses,
+  and leaves the net to the router, where that would not serve.
 * The bench cannot make a set and a clear of bit 8 meet in one cycle (both
   come from ring writes), so a mutant in which the clear wins survives;
   and it cannot see a core reset disarm a restart at the disarm itself,
@@ -185,7 +188,7 @@ are those of run 014, which run 015 matched within the record's 2%.
 | released bench on the patched RTL | recorded | 11 of 12 runs pass; `ring` fails only on address 14 reading 0x0103 | (same RTL) | `make eco-released-bench` |
 | scan | every chain, lengths recorded | 9 chains, 4,669 flops, chains 3 and 8 one longer (537, 387) | 9 chains, chains 3 and 8 one longer (538, 387) | `make scan-sim-final` |
 | power at the workload | about 31 mW (140 MHz) | 25.83 mW (1.0: 25.82), filled 25.88 mW | 31.72 mW (1.2: 31.70), filled 31.77 mW | sign-off |
-| static IR drop | the block's 0.5% | 0.068%, filled 0.068% | 0.081%, filled 0.076% | sign-off |
+| static IR drop | the block's 0.5% | 0.068%, filled 0.068% | 0.081%, filled 0.076% | sign-off, run 019 |
 | DRC, LVS, antennas | clean | clean; filled: only TM2.c (pending) | the same | sign-off |
 
 The cell and net counts, the goals and how they were set, the timing
@@ -296,7 +299,7 @@ per-port slack of release 1.0 is in [runs/005-paths.txt](runs/005-paths.txt).
 
 | release | grade | commit | run | verdict | what it is |
 |---|---|---|---|---|---|
-| 1.4 (hand-off of both grades) | 115 and 140 MHz | a61b533 | 016, 017 | `psi_eco2`, `psi140_eco2`: `SIGNOFF OPEN`, 30 passed, open only the goals `cells_added` and `cells_removed` (`tool:` rows); filled: `SIGNOFF OPEN`, open `drc` `rule/TM2.c` and the goals with `nets_rerouted` (`tool:`); `FAIL` at the release bars on those rows | metal-only ECO of 1.3: status bit 8, revision 0x0104, with 12 spare cells and three revision pairs |
+| 1.4 (hand-off of both grades) | 115 and 140 MHz | d213be3 | 016, 018, 019 | `psi_eco2`, `psi140_eco2`: `SIGNOFF OPEN`, 30 passed, open only the goals `cells_added` and `cells_removed` (`tool:` rows); filled: `SIGNOFF OPEN`, 29 passed, open `drc` `rule/TM2.c` and the goals with `nets_rerouted` (`tool:`); `FAIL` at the release bars on those rows | metal-only ECO of 1.3: status bit 8, revision 0x0104, with 12 spare cells and three revision pairs, on Via1 to Metal3 alone (a61b533, runs 016 and 017, also changed Via3 and Metal4 at 115 MHz) |
 | 1.3 (hand-off of both grades until 1.4) | 115 and 140 MHz | 40cb23c | 014, 015 | `psi_eco1`, `psi140_eco1`: `SIGNOFF PASS`, 32 passed in run 015 (31 and `record` not applicable in run 014, which wrote it), also at the release bars; `psi_eco1_fill`, `psi140_eco1_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | ECO of 1.0 and 1.2: height restart, `revision` register, spare cells, then the fill stage of 1.1 |
 | 1.2 (hand-off at 140 MHz) | 140 MHz | 61a0c81 | 013 | `psi140`: `SIGNOFF PASS psi140: 32 passed`, also at the release bars; `psi140_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | the grade, routed, and filled by the ECO stage of 1.1 |
 | 1.1 (hand-off at 115 MHz) | 115 MHz | bfc85f6 | 009, again in 013 | `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`; `FAIL` at the release bars for that row | 1.0 with input diodes, decap cells and fill, by ECO |
@@ -306,7 +309,8 @@ per-port slack of release 1.0 is in [runs/005-paths.txt](runs/005-paths.txt).
 1.2 and 1.3 databases of both grades against their hashes, the release 1.4
 ECO on the routed and the filled 1.3 database of each grade, the whole
 sign-off and the own checks of the four release 1.4 configurations two at
-a time, their release bars, and the hash comparison of the 1.x layouts.
+a time, their release bars, and the hash comparison of the layouts of
+releases 1.0 to 1.4.
 `make release-1.3`, `make release-1.2`, `make release-1.1` and
 `make release-1.0` reproduce the earlier releases.
 
@@ -436,12 +440,13 @@ four sign-offs with their own checks 109 and the release bars 39 (run
 minutes beside that release run, and alone in 9 minutes (517 s) on commit
 c659fa3 (27 passed, 0 failed both times).
 
-Release 1.4's `make release` from a clean checkout (run 017) took about
-7 minutes for the layouts of both grades, releases 1.0 to 1.4, and about
+Release 1.4's `make release` from a clean checkout (run 019) took 17
+minutes for the layouts of both grades, releases 1.0 to 1.4, and about
 2 hours 40 minutes for the four whole sign-offs with their own checks, two
-at a time. `make ci` passed from a clean clone with an empty HOME in 17
-minutes beside it, on commit f94ca4b, and alone in 15 minutes (895 s) on
-commit ce48767 (31 passed, 0 failed both times).
+at a time (run 017: 7 minutes and about 2 hours 40 minutes). `make ci`
+passed from a clean clone with an empty environment in 17 minutes (1,008
+s) beside it, on commit 4d97036 (32 passed, 0 failed), and alone in 15
+minutes (895 s) on commit ce48767 (31 passed, 0 failed).
 
 `build/` is not committed; a stage is rebuilt when the content of its inputs
 changes, not their dates.
