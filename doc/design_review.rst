@@ -552,8 +552,9 @@ the later rows from building the ECO.
        Metal2 with the way to a kept pin.
      - ``make compare-gds``: the 115 MHz grade changes Via1, Metal2, Via2
        and Metal3 only; the stage's cut report
-       (``build/psi/10_eco2_passes/cut.txt``); sign-off ``drc``, ``lvs``,
-       ``antenna`` and ``routing`` on the new layouts.
+       (``build/psi/10_eco2_passes/cut.txt``); ``make def-cut-selftest``;
+       sign-off ``drc``, ``lvs``, ``antenna`` and ``routing`` on the new
+       layouts (runs 018 and 019).
 
 Checked and found sound: the flags' clock-gate enable already covers the
 set and the clear of bit 8; the set-wins rule and the ring reset map onto
