@@ -75,9 +75,20 @@ The release bars
 ----------------
 
 The release bars, ``signoff run signoff/CONFIG.toml --release`` on the same
-build two at a time, started at 01:53 with the two 115 MHz configurations.
-At the time of this record they had not ended; the 140 MHz bars of run
-018 ran on layouts with the same DEF hashes.
+build two at a time, started at 01:53 with the two 115 MHz configurations:
+
+::
+
+    SIGNOFF FAIL psi_eco2 (not signed off): 31 passed; failed: goals; not applicable: rebuilt, levels
+    SIGNOFF FAIL psi_eco2_fill (not signed off): 30 passed; failed: drc, goals; not applicable: rebuilt, levels
+
+At the bars an open row counts as failed: the failed items are the
+``tool:`` rows of the goals and, filled, ``rule/TM2.c``. Every planted
+fault gave its expected failure (13 of 13, 14 of 14), and ``record``
+passed against the rows that the whole runs wrote (17 of 17). The 140 MHz
+bars started at 02:20 and had not ended when this record was written;
+those of run 018 ran on layouts with the same DEF hashes (31 and 30
+passed, failed only on the same rows).
 
 The release databases
 ---------------------
