@@ -86,9 +86,12 @@ At the bars an open row counts as failed: the failed items are the
 ``tool:`` rows of the goals and, filled, ``rule/TM2.c``. Every planted
 fault gave its expected failure (13 of 13, 14 of 14), and ``record``
 passed against the rows that the whole runs wrote (17 of 17). The 140 MHz
-bars started at 02:20 and had not ended when this record was written;
-those of run 018 ran on layouts with the same DEF hashes (31 and 30
-passed, failed only on the same rows).
+bars started at 02:20. ``psi140_eco2`` ended with ``SIGNOFF FAIL
+psi140_eco2 (not signed off): 31 passed; failed: goals`` (faults 15 of 15,
+record 17 of 17); ``psi140_eco2_fill`` had not ended when this record was
+written, and its bar run of run 018, on the layout with the same DEF
+hash, read 30 passed, failed only on the same rows and TM2.c. The release
+target's own hash step, which follows the bars, had not run either.
 
 The release databases
 ---------------------

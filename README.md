@@ -77,11 +77,11 @@ OPEN psi140_eco2_fill: 29 passed`, open `drc` (TM2.c) and those goals with
 included, and every own check passed on all four layouts. **No release 1.4
 configuration is signed off**: the release bars fail on the `tool:` rows
 (run 019: `SIGNOFF FAIL psi_eco2: 31 passed; failed: goals` and
-`SIGNOFF FAIL psi_eco2_fill: 30 passed; failed: drc, goals`; the 140 MHz
-bars of run 019 had not ended at this commit, and those of run 018, on
-layouts with the same hashes, read `SIGNOFF FAIL psi140_eco2: 31 passed;
-failed: goals` and `SIGNOFF FAIL psi140_eco2_fill: 30 passed; failed:
-drc, goals`). The release 1.0 to
+`SIGNOFF FAIL psi_eco2_fill: 30 passed; failed: drc, goals`, `SIGNOFF
+FAIL psi140_eco2: 31 passed; failed: goals`; the bar run of
+`psi140_eco2_fill` had not ended at this commit, and that of run 018, on
+the layout with the same hash, read `SIGNOFF FAIL psi140_eco2_fill: 30
+passed; failed: drc, goals`). The release 1.0 to
 1.4 layouts rebuilt to their hashes.
 
 | target | specification | 115 MHz (`psi_eco2`) | 140 MHz (`psi140_eco2`) | source |
