@@ -11,7 +11,8 @@ Layouts
 -------
 
 The releases 1.0 to 1.3 and the release 1.4 ECO of both grades, routed and
-filled, took 17 minutes. The four 1.4 DEFs equal
+filled, took 17 minutes; the four whole sign-offs with their own checks
+ran from 22:50 to 01:53, two at a time. The four 1.4 DEFs equal
 ``runs/release-1.4.sha256`` (the hashes of run 018's working build), so
 the 140 MHz ones are also those of run 017. The cut report of the 115 MHz
 stages is that of run 018: ``eco1_01991`` and ``spare_40_tielo_a_net`` cut
@@ -85,10 +86,10 @@ build two at a time, started at 01:53 with the two 115 MHz configurations:
 At the bars an open row counts as failed: the failed items are the
 ``tool:`` rows of the goals and, filled, ``rule/TM2.c``. Every planted
 fault gave its expected failure (13 of 13, 14 of 14), and ``record``
-passed against the rows that the whole runs wrote (17 of 17). The 140 MHz
-bars started at 02:20. ``psi140_eco2`` ended with ``SIGNOFF FAIL
-psi140_eco2 (not signed off): 31 passed; failed: goals`` (faults 15 of 15,
-record 17 of 17); ``psi140_eco2_fill`` had not ended when this record was
+passed against the rows that the whole runs wrote (17 of 17); they ended
+at 02:02 and 02:15. The 140 MHz bars followed as each slot came free. ``psi140_eco2`` ended with ``SIGNOFF FAIL
+psi140_eco2 (not signed off): 31 passed; failed: goals`` at 02:57 (faults
+15 of 15, record 17 of 17); ``psi140_eco2_fill`` had not ended when this record was
 written, and its bar run of run 018, on the layout with the same DEF
 hash, read 30 passed, failed only on the same rows and TM2.c. The release
 target's own hash step, which follows the bars, had not run either.
@@ -98,8 +99,8 @@ The release databases
 
 The release target compares them last, after the bars. So that the
 comparison was seen before the end of the session, its step was also run
-by hand in the same build at 01:25, once the four whole sign-offs had
-written their layouts (``make GRADE=psi build/psi/7_fill.odb``, the same
+by hand in the same build at 01:25, while the last sign-off's own checks
+ran on the layouts built at the start (``make GRADE=psi build/psi/7_fill.odb``, the same
 for ``psi140``, then ``sha256sum -c runs/release-1.x.sha256
 runs/release-1.4.sha256``): all twelve DEFs of releases 1.0 to 1.4
 matched (``OK``), the filled 1.1 and 1.2 databases already built by the

@@ -190,7 +190,7 @@ are those of run 014, which run 015 matched within the record's 2%.
 | released bench on the patched RTL | recorded | 11 of 12 runs pass; `ring` fails only on address 14 reading 0x0103 | (same RTL) | `make eco-released-bench` |
 | scan | every chain, lengths recorded | 9 chains, 4,669 flops, chains 3 and 8 one longer (537, 387) | 9 chains, chains 3 and 8 one longer (538, 387) | `make scan-sim-final` |
 | power at the workload | about 31 mW (140 MHz) | 25.83 mW (1.0: 25.82), filled 25.88 mW | 31.72 mW (1.2: 31.70), filled 31.77 mW | sign-off |
-| static IR drop | the block's 0.5% | 0.068%, filled 0.068% | 0.081%, filled 0.076% | sign-off, run 019 |
+| static IR drop | the block's 0.5% | 0.068%, filled 0.068% | 0.081%, filled 0.076% | sign-off |
 | DRC, LVS, antennas | clean | clean; filled: only TM2.c (pending) | the same | sign-off |
 
 The cell and net counts, the goals and how they were set, the timing
@@ -443,9 +443,11 @@ minutes beside that release run, and alone in 9 minutes (517 s) on commit
 c659fa3 (27 passed, 0 failed both times).
 
 Release 1.4's `make release` from a clean checkout (run 019) took 17
-minutes for the layouts of both grades, releases 1.0 to 1.4, and about
-2 hours 40 minutes for the four whole sign-offs with their own checks, two
-at a time (run 017: 7 minutes and about 2 hours 40 minutes). `make ci`
+minutes for the layouts of both grades, releases 1.0 to 1.4, about 3 hours
+(22:50 to 01:53) for the four whole sign-offs with their own checks, two
+at a time, and about an hour (01:53 to 02:57) for the first three release
+bars (run
+017: 7 minutes and about 2 hours 40 minutes for the sign-offs). `make ci`
 passed from a clean clone with an empty environment in 17 minutes (1,008
 s) beside it, on commit 4d97036 (32 passed, 0 failed), and alone in 15
 minutes (895 s) on commit ce48767 (31 passed, 0 failed).
