@@ -849,7 +849,7 @@ CI_CHECKS := model-test unit-test signoff-rtl check-floorplan-selftest ci-flow e
              check-sram-supply check-sram-supply-selftest mutant-equivalence \
              xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest antenna-strict-selftest \
              antenna-margins-selftest eco-model-test eco-unit-test eco-signoff-rtl eco-released-bench check-revision-selftest \
-             check-path-classes-selftest eco2-model-test eco2-unit-test eco2-signoff-rtl eco2-released-bench \
+             check-path-classes-selftest eco2-model-test eco2-unit-test eco2-signoff-rtl eco2-released-bench eco2-mutant-equivalence \
              def-cut-selftest
 CI_GRADE_CHECKS := check-floorplan-selftest ci-flow equiv signoff-early
 

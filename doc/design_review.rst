@@ -526,9 +526,15 @@ the later rows from building the ECO.
        see a core reset disarm a restart at the disarm: the next row after a
        core reset is a first row anyway, and the bench reads only ports.
      - low
-     - Listed as open. The set-wins logic is proved by equivalence, and the
-       disarm is tested by ``psi_config_tb`` through ``cfg_restart``.
-     - Sign-off equiv; unit tests.
+     - Listed as open for the bench. The mutant in which the clear wins is
+       proved equivalent to the 1.4 ring node, register by register, so no
+       test at the ports or at the ring node can kill it; the same proof
+       with a write to ``control`` also decoded as a write to ``status``
+       fails on ``length_refused`` alone. The layouts match the 1.4 RTL,
+       whichever rule it states, by the sign-off's equivalence. The disarm
+       is tested by ``psi_config_tb`` through ``cfg_restart``.
+     - ``make eco2-mutant-equivalence`` (in CI); sign-off equiv; unit
+       tests.
    * - M10
      - Trimmed by the router, a net that gives up a pin loses all wire that
        led to it, and the connect pass routed the trimmed tie nets again on

@@ -46,6 +46,40 @@ eco2-released-bench: $(ECO2_SRC)/patched
 eco2-signoff-rtl: $(ECO2_SRC)/patched
 	signoff run signoff/$(GRADE)_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rtl_$(GRADE)_eco2
 
+# The mutant of status bit 8 in which its clear wins over its set survives
+# the bench, since a set (an apply) and a clear (a write to status) come
+# from one ring write each and never meet in one cycle. This proves the
+# mutant equivalent to the 1.4 ring node, register by register, and proves
+# it again with both decodes made to overlap, where it must fail on the
+# register length_refused alone.
+ECO2_MUTCHECK := build/eco2/mutcheck
+ECO2_RING_RTL := psi_ring_node.sv psi_sync.sv psi_clock_gate.sv psi_revision_bit.sv
+ECO2_MUTANT := tests/mutants/length_clear_wins.patch
+ECO2_MUTANT_CONTROL := tests/mutants/length_overlap_control.patch
+.PHONY: eco2-mutant-equivalence
+
+eco2-mutant-equivalence: $(ECO2_SRC)/patched
+	@status=0; \
+	for case in proof control; do \
+	  work=$(ECO2_MUTCHECK)/$$case; rm -rf $$work && mkdir -p $$work/gold/rtl $$work/gate/rtl; \
+	  cp tests/mutants/ring_node_cells.v $$work/; \
+	  for side in gold gate; do \
+	    cp $(addprefix $(ECO2_SRC)/rtl/,$(ECO2_RING_RTL)) $$work/$$side/rtl/; \
+	    if [ $$case = control ]; then patch -s -p1 -d $$work/$$side < $(ECO2_MUTANT_CONTROL) || exit 1; fi; \
+	  done; \
+	  patch -s -p1 -d $$work/gate < $(ECO2_MUTANT) || exit 1; \
+	  if (cd $$work && yosys -q -l prove.log $(CURDIR)/tests/mutants/ring_node_equiv.ys > yosys.out 2>&1); then result=PROVED; else result=UNPROVED; fi; \
+	  unproven=$$(grep -E '^ *Unproven \$$equiv' $$work/prove.log | sed -e 's/.*: //'); \
+	  echo "length_clear_wins, $$case: $$result$${unproven:+ ($$unproven)}"; \
+	  case $$case:$$result in \
+	    proof:PROVED) grep -q 'Equivalence successfully proven' $$work/prove.log || { echo "the proof log lacks its verdict"; status=1; } ;; \
+	    control:UNPROVED) [ "$$unproven" = '\length_refused_gold \length_refused_gate' ] \
+	      || { echo "the control should fail on length_refused alone"; status=1; } ;; \
+	    *) echo "length_clear_wins, $$case: not as expected (see $$work/prove.log)"; status=1 ;; \
+	  esac; \
+	done; \
+	exit $$status
+
 # Synthesis of the RTL of release 1.4
 # It is the reference of the equivalence checks and nothing else, since the
 # layout changes without synthesis. Its hints gain the spare flop that holds

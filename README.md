@@ -132,8 +132,10 @@ and weak points of release 1.4:
   bounding boxes and removes whole path elements of the DEF; it refuses,
   and leaves the net to the router, where that would not serve.
 * The bench cannot make a set and a clear of bit 8 meet in one cycle (both
-  come from ring writes), so a mutant in which the clear wins survives;
-  and it cannot see a core reset disarm a restart at the disarm itself,
+  come from ring writes), so a mutant in which the clear wins survives it;
+  `make eco2-mutant-equivalence` proves that mutant equivalent to the 1.4
+  ring node, and sees the proof fail once the two writes are made to
+  overlap. Nor can the bench see a core reset disarm a restart at the disarm itself,
   which only the unit test of `psi_config` shows (design review M9).
 * `make release-1.3` was not run whole; its layouts rebuilt to the four
   recorded DEFs and GDS on the new commit (run 016).
@@ -367,7 +369,8 @@ them and what differs between the grades.
 The tools the project needs are the `signoff` command (the project's
 sign-off), the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and
-the GDS, Verilator, and Python 3. The IHP SG13G2 kit is read from
+the GDS, Verilator, Yosys with its SystemVerilog reader for the proof of
+a mutant, and Python 3. The IHP SG13G2 kit is read from
 `$PDK_ROOT`.
 
 The test command, which CI runs:
@@ -386,8 +389,9 @@ released bench on the patched RTL, and the self-tests of the revision and
 path-class checks. For release 1.4 it applies both patches to a copy and
 runs the 1.4 model tests, unit tests, `signoff run --only
 lock,design,bench,coverage,mutants` of `psi_eco2`, the released bench
-on the 1.4 RTL and the self-test of the ECO stage's cut at the pin
-(`make def-cut-selftest`). For the 140 MHz grade it runs
+on the 1.4 RTL, the proof of the bit 8 mutant with its control (`make
+eco2-mutant-equivalence`, by Yosys) and the self-test of the ECO stage's
+cut at the pin (`make def-cut-selftest`). For the 140 MHz grade it runs
 the flow through placement with its checks, the equivalence of the placed
 netlist, the early sign-off and the floorplan check's self-test. It ends
 with a line `N passed, N failed`.
