@@ -54,21 +54,21 @@ eco2-signoff-rtl: $(ECO2_SRC)/patched
 # register length_refused alone.
 ECO2_MUTCHECK := build/eco2/mutcheck
 ECO2_RING_RTL := psi_ring_node.sv psi_sync.sv psi_clock_gate.sv psi_revision_bit.sv
-ECO2_MUTANT := tests/mutants/length_clear_wins.patch
-ECO2_MUTANT_CONTROL := tests/mutants/length_overlap_control.patch
+ECO2_MUTANT := tests/mutants/ring_node/length_clear_wins.patch
+ECO2_MUTANT_CONTROL := tests/mutants/ring_node/length_overlap_control.patch
 .PHONY: eco2-mutant-equivalence
 
 eco2-mutant-equivalence: $(ECO2_SRC)/patched
 	@status=0; \
 	for case in proof control; do \
 	  work=$(ECO2_MUTCHECK)/$$case; rm -rf $$work && mkdir -p $$work/gold/rtl $$work/gate/rtl; \
-	  cp tests/mutants/ring_node_cells.v $$work/; \
+	  cp tests/mutants/ring_node/cells.v $$work/; \
 	  for side in gold gate; do \
 	    cp $(addprefix $(ECO2_SRC)/rtl/,$(ECO2_RING_RTL)) $$work/$$side/rtl/; \
 	    if [ $$case = control ]; then patch -s -p1 -d $$work/$$side < $(ECO2_MUTANT_CONTROL) || exit 1; fi; \
 	  done; \
 	  patch -s -p1 -d $$work/gate < $(ECO2_MUTANT) || exit 1; \
-	  if (cd $$work && yosys -q -l prove.log $(CURDIR)/tests/mutants/ring_node_equiv.ys > yosys.out 2>&1); then result=PROVED; else result=UNPROVED; fi; \
+	  if (cd $$work && yosys -q -l prove.log $(CURDIR)/tests/mutants/ring_node/equiv.ys > yosys.out 2>&1); then result=PROVED; else result=UNPROVED; fi; \
 	  unproven=$$(grep -E '^ *Unproven \$$equiv' $$work/prove.log | sed -e 's/.*: //'); \
 	  echo "length_clear_wins, $$case: $$result$${unproven:+ ($$unproven)}"; \
 	  case $$case:$$result in \
