@@ -37,6 +37,8 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 018  14ce789  1.4 ECO, 115      +1.41   0.00    +0.068    --        0      32,345      635,421     --
 019  d213be3  1.4 release      +1.49   0.00    +0.075    --        1      32,345      635,421     +1.52, +1.49 with fill
 019  d213be3  1.4 release 140  +0.13   0.00    +0.062    --        1      32,413      634,966     +0.51, +0.48 with fill
+020  d04cc8a  1.3 release      +1.49   0.00    +0.075    --        1      32,244      635,421     +1.52, +1.49 with fill
+020  d04cc8a  1.3 release 140  +0.13   0.00    +0.063    --        1      32,510      634,966     +0.51, +0.48 with fill
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -116,6 +118,12 @@ Records
   and CI. ``019-signoff-excerpt.txt`` holds the check lines of the runs and
   ``019-path-classes.txt`` the path classes of releases 1.3 and 1.4.
 
+* ``020-release-bars.rst``: the release bar of ``psi140_eco2_fill`` that
+  run 019 left unfinished, the ``tool:`` rows tried again, and ``make
+  release-1.3`` run whole on ``d04cc8a``, with its verdicts, bars, hashes
+  and figures against run 015, and CI. ``020-signoff-excerpt.txt`` holds
+  the check lines.
+
 * ``015-release-1.3.rst``: release 1.3, ``make release`` from a clean
   checkout, with the verdicts and release bars of the four ECO
   configurations and the hashes of the rebuilt 1.x layouts.
@@ -138,7 +146,9 @@ synthesis, the equivalence reference); rows 017 are the sign-off's. Row
 018 is the 115 MHz layout made again with the cut at the pin, with the
 flow's extraction; its loop slack was not read in that run. Rows 019 are
 the sign-off's on the release commit; their DRC counts TM2.c of the filled
-layouts.
+layouts. Rows 020 are ``make release-1.3`` run whole on the records commit
+``d04cc8a``, the same figures as rows 015; the same run holds the release
+bar of the filled 140 MHz release 1.4 layout.
 
 ``signoff.csv`` holds the main figures of run 005 for ``psi``, of run 008
 for ``psi_fill``, of run 012 for ``psi140`` and ``psi140_fill``, and of run

@@ -78,11 +78,13 @@ included, and every own check passed on all four layouts. **No release 1.4
 configuration is signed off**: the release bars fail on the `tool:` rows
 (run 019: `SIGNOFF FAIL psi_eco2: 31 passed; failed: goals` and
 `SIGNOFF FAIL psi_eco2_fill: 30 passed; failed: drc, goals`, `SIGNOFF
-FAIL psi140_eco2: 31 passed; failed: goals`; the bar run of
-`psi140_eco2_fill` had not ended at this commit, and that of run 018, on
-the layout with the same hash, read `SIGNOFF FAIL psi140_eco2_fill: 30
-passed; failed: drc, goals`). The release 1.0 to
-1.4 layouts rebuilt to their hashes.
+FAIL psi140_eco2: 31 passed; failed: goals`; the bar of
+`psi140_eco2_fill`, left unfinished there, ran on the same layout in run
+020: `SIGNOFF FAIL psi140_eco2_fill: 30 passed; failed: drc, goals`, with
+all 16 planted faults caught). The release 1.0 to 1.4 layouts rebuilt to
+their hashes. `make release-1.3` ran whole on the records commit d04cc8a
+(run 020) and gave release 1.3's verdicts again, with its eight DEFs of
+releases 1.0 to 1.3 to their hashes.
 
 | target | specification | 115 MHz (`psi_eco2`) | 140 MHz (`psi140_eco2`) | source |
 |---|---|---|---|---|
@@ -137,8 +139,6 @@ and weak points of release 1.4:
   ring node, and sees the proof fail once the two writes are made to
   overlap. Nor can the bench see a core reset disarm a restart at the disarm itself,
   which only the unit test of `psi_config` shows (design review M9).
-* `make release-1.3` was not run whole; its layouts rebuilt to the four
-  recorded DEFs and GDS on the new commit (run 016).
 
 
 ### Release 1.3
@@ -303,8 +303,8 @@ per-port slack of release 1.0 is in [runs/005-paths.txt](runs/005-paths.txt).
 
 | release | grade | commit | run | verdict | what it is |
 |---|---|---|---|---|---|
-| 1.4 (hand-off of both grades) | 115 and 140 MHz | d213be3 | 016, 018, 019 | `psi_eco2`, `psi140_eco2`: `SIGNOFF OPEN`, 30 passed, open only the goals `cells_added` and `cells_removed` (`tool:` rows); filled: `SIGNOFF OPEN`, 29 passed, open `drc` `rule/TM2.c` and the goals with `nets_rerouted` (`tool:`); `FAIL` at the release bars on those rows | metal-only ECO of 1.3: status bit 8, revision 0x0104, with 12 spare cells and three revision pairs, on Via1 to Metal3 alone (a61b533, runs 016 and 017, also changed Via3 and Metal4 at 115 MHz) |
-| 1.3 (hand-off of both grades until 1.4) | 115 and 140 MHz | 40cb23c | 014, 015 | `psi_eco1`, `psi140_eco1`: `SIGNOFF PASS`, 32 passed in run 015 (31 and `record` not applicable in run 014, which wrote it), also at the release bars; `psi_eco1_fill`, `psi140_eco1_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | ECO of 1.0 and 1.2: height restart, `revision` register, spare cells, then the fill stage of 1.1 |
+| 1.4 (hand-off of both grades) | 115 and 140 MHz | d213be3 | 016, 018, 019, 020 | `psi_eco2`, `psi140_eco2`: `SIGNOFF OPEN`, 30 passed, open only the goals `cells_added` and `cells_removed` (`tool:` rows); filled: `SIGNOFF OPEN`, 29 passed, open `drc` `rule/TM2.c` and the goals with `nets_rerouted` (`tool:`); `FAIL` at the release bars on those rows | metal-only ECO of 1.3: status bit 8, revision 0x0104, with 12 spare cells and three revision pairs, on Via1 to Metal3 alone (a61b533, runs 016 and 017, also changed Via3 and Metal4 at 115 MHz) |
+| 1.3 (hand-off of both grades until 1.4) | 115 and 140 MHz | 40cb23c | 014, 015, again in 020 | `psi_eco1`, `psi140_eco1`: `SIGNOFF PASS`, 32 passed in run 015 (31 and `record` not applicable in run 014, which wrote it), also at the release bars; `psi_eco1_fill`, `psi140_eco1_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | ECO of 1.0 and 1.2: height restart, `revision` register, spare cells, then the fill stage of 1.1 |
 | 1.2 (hand-off at 140 MHz) | 140 MHz | 61a0c81 | 013 | `psi140`: `SIGNOFF PASS psi140: 32 passed`, also at the release bars; `psi140_fill`: `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`, `FAIL` at the release bars for that row | the grade, routed, and filled by the ECO stage of 1.1 |
 | 1.1 (hand-off at 115 MHz) | 115 MHz | bfc85f6 | 009, again in 013 | `SIGNOFF OPEN`, open only `drc` `rule/TM2.c`; `FAIL` at the release bars for that row | 1.0 with input diodes, decap cells and fill, by ECO |
 | 1.0 | 115 MHz | 205d09e | 007, again in 013 | `SIGNOFF PASS psi: 31 passed`, also at the release bars | without fill |
@@ -316,7 +316,8 @@ sign-off and the own checks of the four release 1.4 configurations two at
 a time, their release bars, and the hash comparison of the layouts of
 releases 1.0 to 1.4.
 `make release-1.3`, `make release-1.2`, `make release-1.1` and
-`make release-1.0` reproduce the earlier releases.
+`make release-1.0` reproduce the earlier releases; `make release-1.3` was
+last run whole in run 020, on d04cc8a.
 
 The views for the chip top come from the filled database of the grade
 that the top places. Which views belong to which release:
