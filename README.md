@@ -44,8 +44,9 @@ pairs of bits 0 to 2).*
 ## Status
 
 **Release 1.4, both grades, is commit d213be3 (runs 016, 018 and 019).**
-Later commits change only records, documents and the self-test of the cut
-at the pin, which CI runs. It
+Later commits change only records, documents, and two checks that CI
+runs: the self-test of the cut at the pin and the proof of a mutant of
+bit 8. It
 adds status bit 8, *length refused*, set by every apply whose line length
 is invalid, and moves `revision` to 0x0104
 ([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst),
@@ -452,10 +453,15 @@ minutes for the layouts of both grades, releases 1.0 to 1.4, about 3 hours
 (22:50 to 01:53) for the four whole sign-offs with their own checks, two
 at a time, and about an hour (01:53 to 02:57) for the first three release
 bars (run
-017: 7 minutes and about 2 hours 40 minutes for the sign-offs). `make ci`
-passed from a clean clone with an empty environment in 17 minutes (1,008
-s) beside it, on commit 4d97036 (32 passed, 0 failed), and alone in 15
-minutes (895 s) on commit ce48767 (31 passed, 0 failed).
+017: 7 minutes and about 2 hours 40 minutes for the sign-offs); the
+fourth bar, run alone beside `make release-1.3` in run 020, took 82
+minutes, 57 of them planting faults. `make release-1.3` from a clean
+checkout of d04cc8a took 160 minutes (run 020). `make ci` passed from a
+clean clone with an empty environment in 17 minutes (1,008 s) beside the
+release run, on commit 4d97036 (32 passed, 0 failed), and alone in 13
+minutes (781 s) on commit 2fa7f3e (33 passed, 0 failed, run 020); beside
+two release bars it took 22 minutes (1,307 s, run 020, on bcd5f7b, whose
+one failure 2fa7f3e mended).
 
 `build/` is not committed; a stage is rebuilt when the content of its inputs
 changes, not their dates.
