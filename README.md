@@ -43,11 +43,8 @@ pairs of bits 0 to 2).*
 
 ## Status
 
-**Release 1.4, both grades, is commit d213be3 (runs 016, 018 and 019).**
-Later commits change only records, documents, and two checks that CI
-runs: the self-test of the cut at the pin and the proof of a mutant of
-bit 8. It
-adds status bit 8, *length refused*, set by every apply whose line length
+**Release 1.4, both grades, is commit d213be3 (runs 016, 018, 019 and
+020).** It adds status bit 8, *length refused*, set by every apply whose line length
 is invalid, and moves `revision` to 0x0104
 ([doc/interface.rst](doc/interface.rst), [doc/plan.rst](doc/plan.rst),
 "Release 1.4"). The change reaches both grades' release 1.3 layouts, routed
@@ -67,6 +64,9 @@ Metal3 around them. The 1.4 RTL is a second patch in `eco/`, synthesized
 only as the equivalence reference. Runs 016 and 017 (a61b533) made the
 same change but also changed Via3 and Metal4 in the 115 MHz grade (design
 review M10); the 140 MHz layouts are byte for byte the same in both.
+Later commits change only records, documents, and two checks that CI
+runs: the self-test of the cut at the pin and the proof of a mutant of
+bit 8.
 
 `make release` from a clean checkout of d213be3 (run 019) rebuilt the
 four release 1.4 DEFs to `runs/release-1.4.sha256` and gave
@@ -454,7 +454,7 @@ minutes for the layouts of both grades, releases 1.0 to 1.4, about 3 hours
 at a time, and about an hour (01:53 to 02:57) for the first three release
 bars (run
 017: 7 minutes and about 2 hours 40 minutes for the sign-offs); the
-fourth bar, run alone beside `make release-1.3` in run 020, took 82
+fourth bar, run on its own beside `make release-1.3` in run 020, took 82
 minutes, 57 of them planting faults. `make release-1.3` from a clean
 checkout of d04cc8a took 160 minutes (run 020). `make ci` passed from a
 clean clone with an empty environment in 17 minutes (1,008 s) beside the
