@@ -6,8 +6,8 @@ commit ``d04cc8a`` (records only after the release 1.4 commit
 ``d213be3``): the release bar of ``psi140_eco2_fill``, which run 019 had
 left unfinished, and the first whole ``make release-1.3``. The check lines
 of both are in ``020-signoff-excerpt.txt``. Three sign-offs ran at a time
-for most of the first hour; the least free memory seen, sampled once a
-minute, was 4 GB, and no process was killed.
+from 03:29 to 04:46; the least free memory seen, sampled once a minute,
+was 4 GB, and no process was killed.
 
 The bar of psi140_eco2_fill
 ---------------------------
@@ -42,7 +42,8 @@ make release-1.3
 ``make release-1.3 SIGNOFF_JOBS=2`` on a clean checkout of ``d04cc8a``
 with an empty build folder, 03:24 to 06:04 (160 minutes): the layouts of
 releases 1.0 to 1.3 of both grades took 5 minutes, the four whole
-sign-offs with their own checks ran to 05:16, the release bars to 06:02.
+sign-offs with their own checks ran to 05:16, the release bars, two at
+a time, to 06:04.
 
 ::
 
@@ -94,7 +95,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of ``bcd5f7b`` with an empty environment and
-``HOME`` unset, beside the last two bars of ``make release-1.3``, failed:
+``HOME`` unset, from 05:18 to 05:40 beside the release bars of ``make
+release-1.3`` (two at a time), failed:
 ``32 passed, 1 failed`` in 1,307 s. The failure was ``mutant-equivalence``:
 it applies every patch in ``tests/mutants``, and took the ring node
 mutant's patches that ``bcd5f7b`` had put there. ``2fa7f3e`` moves them
