@@ -107,3 +107,5 @@ an empty environment and ``HOME`` unset: ``33 passed, 0 failed`` in 781 s,
 ``mutant-equivalence`` (the three square-root mutants) and the new
 ``eco2-mutant-equivalence`` (``length_clear_wins, proof: PROVED``,
 ``control: UNPROVED``) among them.
+The same on ``8fe7375``, the last records commit of the run: ``33 passed,
+0 failed`` in 686 s.

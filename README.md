@@ -459,7 +459,8 @@ minutes, 57 of them planting faults. `make release-1.3` from a clean
 checkout of d04cc8a took 160 minutes (run 020). `make ci` passed from a
 clean clone with an empty environment in 17 minutes (1,008 s) beside the
 release run, on commit 4d97036 (32 passed, 0 failed), and alone in 13
-minutes (781 s) on commit 2fa7f3e (33 passed, 0 failed, run 020); beside
+minutes (781 s) on commit 2fa7f3e and in 11 minutes (686 s) on 8fe7375
+(33 passed, 0 failed both times, run 020); beside
 the release bars of `make release-1.3`, two at a time, it took 22 minutes
 (1,307 s, run 020, on bcd5f7b, whose one failure 2fa7f3e mended).
 
