@@ -1,4 +1,4 @@
-include = ["signoff/psi140.limits.toml", "signoff/psi_sources.toml", "signoff/psi140_modes.toml", "signoff/psi_design.toml", "signoff/psi_eco2_workload.toml"]
+include = ["signoff/psi140.limits.toml", "signoff/psi_sources.toml", "signoff/psi140_modes.toml", "signoff/psi_design.toml", "signoff/psi140_eco2_workload.toml"]
 design = "designs/psi140_eco2.json"
 
 # The 140 MHz grade with diodes at the exposed inputs, decap cells and
@@ -22,7 +22,10 @@ reason = "the spare flop of group 40 takes the gated clock of the sticky flags, 
 
 # Goals: no cell is added, removed, moved or resized, and only the 34 nets
 # that eco/mapping_psi140.txt names are rerouted (30 that its connections
-# read or drive, and 4 more tie nets of groups 40 and 44 that give up inputs).
+# read or drive, and 4 more tie nets of groups 40 and 44 that give up inputs),
+# and the metal fill. The frozen layers include their fill, and the stage
+# redoes the fill of Metal2 and Metal3 around the new wires, which the
+# sign-off counts as one more net named fill: 35 in all.
 
 [[goal]]
 figure = "cells_added"
@@ -42,7 +45,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 34
+max = 35
 
 [decks]
 density = true

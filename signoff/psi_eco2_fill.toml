@@ -21,7 +21,10 @@ reason = "the spare flop of group 40 takes the gated clock of the sticky flags, 
 
 # Goals: no cell is added, removed, moved or resized, and only the 35 nets
 # that eco/mapping_psi.txt names are rerouted (30 that its connections
-# read or drive and 5 tie nets of groups 40 and 44 that give up inputs).
+# read or drive and 5 tie nets of groups 40 and 44 that give up inputs),
+# and the metal fill. The frozen layers include their fill, and the stage
+# redoes the fill of Metal2 and Metal3 around the new wires, which the
+# sign-off counts as one more net named fill: 36 in all.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -40,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 35
+max = 36
 
 [decks]
 density = true
