@@ -3,6 +3,9 @@
 CHECKS_DIR := build/checks$(GRADE_TAG)
 CHECK_SIM = poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS) +define+FUNCTIONAL
 
+# The window bench of flow/power.mk, which wraps the released bench
+POWER_WINDOW_SIM = $(CHECK_SIM) --top psi_power_window_tb
+
 .PHONY: xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest
 
 # Runs testbench (1) on sources (2) into log (3). It passes only when the
