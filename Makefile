@@ -850,7 +850,7 @@ CI_CHECKS := model-test unit-test signoff-rtl check-floorplan-selftest ci-flow e
              xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest antenna-strict-selftest \
              antenna-margins-selftest eco-model-test eco-unit-test eco-signoff-rtl eco-released-bench check-revision-selftest \
              check-path-classes-selftest eco2-model-test eco2-unit-test eco2-signoff-rtl eco2-released-bench eco2-mutant-equivalence \
-             def-cut-selftest
+             def-cut-selftest power-selftest
 CI_GRADE_CHECKS := check-floorplan-selftest ci-flow equiv signoff-early
 
 ci:
@@ -866,3 +866,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 include flow/eco2.mk
+include flow/power.mk

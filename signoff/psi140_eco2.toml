@@ -1,4 +1,4 @@
-include = ["signoff/psi140.limits.toml", "signoff/psi_sources.toml", "signoff/psi140_modes.toml", "signoff/psi_design.toml", "signoff/psi_eco2_workload.toml"]
+include = ["signoff/psi140.limits.toml", "signoff/psi_sources.toml", "signoff/psi140_modes.toml", "signoff/psi_design.toml", "signoff/psi140_eco2_workload.toml"]
 design = "designs/psi140_eco2.json"
 
 # The 140 MHz grade, routed layout

@@ -1,0 +1,16 @@
+include = ["signoff/psi140.limits.toml", "signoff/psi_sources.toml", "signoff/psi140_modes.toml", "signoff/psi_design.toml", "signoff/psi140_eco2_workload.toml"]
+design = "designs/psi140_eco2.json"
+
+# The supply of the filled release 1.4 layout at 140 MHz, for the chip top:
+# the power and static drop of psi140_eco2_fill over the same window, with the
+# SRAM accesses that the power check leaves out added to each SRAM. The
+# sign-off weighs each access state of an SRAM by the product of its enable
+# pins' duties, which reads about a third of the accesses that the window
+# bench counts (make GRADE=psi140 power-window). Only power and ir are run here.
+[files]
+synth = "build/psi140/eco2/1_synth.v"
+def = "build/psi140/11_eco2_fill.def"
+gds = "build/psi140/11_eco2_fill.gds"
+
+[power]
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.986
