@@ -567,3 +567,80 @@ set and the clear of bit 8; the set-wins rule and the ring reset map onto
 ``sdfrbpq_1`` with its reset pin; status bit 8 is free; 0x0103 to 0x0104
 moves exactly bits 0 and 1 low and bit 2 high; the ring paths at 50 ns have
 ample slack, and no core path class reads the new logic.
+
+Hand-off power and exception rows
+---------------------------------
+
+A reading of what release 1.4 hands to the chip top, against the
+specification's power budget, the SRAM Liberty and the sign-off
+configurations, found the faults below. None of them changes the layout,
+the RTL, the bench or a constraint, and every release 1.4 DEF keeps its
+hash.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The integration notes gave the top the sign-off's power averaged
+       over the whole workload run, 25.88 mW at 115 MHz and 31.77 mW at
+       140 MHz (filled, run 019). That run starts from empty: ten lines, of
+       which the first four give no row, and 21,601 cycles in which the
+       SRAMs make 8,192 writes and 17,922 reads. With rows streaming back
+       to back, every four-pixel window makes six reads and two writes, so
+       the top would size its supply and check its drop against a figure
+       well below the running power.
+     - high
+     - Each grade's workload file sets the power window to rows 1 to 5 of
+       the workload, which stream out back to back and each read the
+       previous row, and ``scripts/sram_energy.py`` fails unless the window
+       starts half a cycle before a row's first word and ends half a cycle
+       after the last row's last word. The integration notes give the
+       steady-state power as the supply figure, with its breakdown and
+       drop, and the whole-run average beside it, labelled.
+     - ``make power`` on all four release 1.4 configurations (run 021);
+       ``make power-selftest`` (in CI) sees the window check fail on a
+       window one cycle late.
+   * - H2
+     - The sign-off's SRAM share is about a third of the accesses. It
+       prices each clock edge of an SRAM by the state of ``A_MEN``,
+       ``A_WEN`` and ``A_REN`` as if the three were independent, while
+       ``A_MEN`` is high exactly when one of the others is. With rows
+       streaming it gives the seven SRAMs 5.95 mW at 115 MHz where their
+       accesses and pin transitions come to 17.38 mW, so even the windowed
+       sign-off figure (36.88 mW filled) is 11.4 mW short.
+     - high
+     - A window bench around the released bench counts every access and
+       input transition of each SRAM in the window, and
+       ``scripts/sram_energy.py`` prices them with the Liberty at the
+       typical corner. The supply configurations
+       (``signoff/GRADE_eco2_fill_supply.toml``) add the difference to each
+       SRAM, so the sign-off's power and drop carry it, and their figures
+       are the supply figures. The sign-off's own figures stay recorded.
+       Pending row ``sram_access_power`` (``tool:``).
+     - ``make power-window`` and the supply configurations' power and ir
+       (run 021); ``make power-selftest`` sees the script fail on a log
+       without one pin group.
+   * - H3
+     - The filled configurations' ``nets_rerouted`` bound was the nets that
+       the mapping names, 35 and 34. The frozen layers include their fill,
+       and the stage redoes the fill of Metal2 and Metal3 around the new
+       wires on purpose, which the sign-off counts as one more net, so the
+       goal failed and a pending row blamed the sign-off for it.
+     - low
+     - The bound counts the fill, 36 at 115 MHz and 35 at 140 MHz, with
+       that reason in each configuration, and the row is removed.
+     - ``signoff run --only frozen,goals`` on both filled layouts: 36 of
+       at most 36 and 35 of at most 35 (run 021).
+
+Checked and found sound: the window holds 10,240 cycles in which a result
+word leaves on every cycle and each row follows the last in the next
+cycle; the power-by-unit sum equals the sign-off's ``power_mw``; the SRAM
+inputs other than the clock add 0.93 mW at 115 MHz with rows streaming,
+which the count includes; the cycle counts of the window bench's run equal
+those of the sign-off's workload run (21,601 and 21,713).

@@ -61,9 +61,9 @@ power-selftest:
 	@python3 scripts/sram_energy.py --log tests/power/window_psi.log --liberty $(SRAM_TYP_LIB) \
 	  --workload signoff/psi_eco2_workload.toml --window-report tests/power/window_report.json \
 	  --run-report tests/power/run_report.json --out $(POWER_TEST)/sram.txt | grep '^SRAM PASS'
-	@sed 's/^from_ns = .*/from_ns = 74715.6/' signoff/psi_eco2_workload.toml > $(POWER_TEST)/shifted.toml
+	@sed 's/^from_ns = .*/from_ns = 92533.2/' signoff/psi_eco2_workload.toml > $(POWER_TEST)/shifted.toml
 	@grep -v '^PIN u_linebuf.u_sram2.u_macro A_DIN men 1 ' tests/power/window_psi.log > $(POWER_TEST)/short.log
-	@for case in "tests/power/window_psi.log $(POWER_TEST)/shifted.toml from_ns 74715.6" \
+	@for case in "tests/power/window_psi.log $(POWER_TEST)/shifted.toml from_ns 92533.2" \
 	             "$(POWER_TEST)/short.log signoff/psi_eco2_workload.toml not every SRAM has the toggles"; do \
 	  set -- $$case; log=$$1; workload=$$2; shift 2; \
 	  if python3 scripts/sram_energy.py --log $$log --liberty $(SRAM_TYP_LIB) --workload $$workload \

@@ -69,7 +69,7 @@ psi140_eco2,exceptions,14
 psi140_eco2,hold_slack_ns,0.062469
 psi140_eco2,max_delays_ns,7.14
 psi140_eco2,period_ns,7.14
-psi140_eco2,power_mw,31.7206
+psi140_eco2,power_mw,45.3532
 psi140_eco2,setup_slack_ns,0.131115
 psi140_eco2,synth_cells,32406
 psi140_eco2,timed_endpoints,21252
@@ -84,7 +84,7 @@ psi140_eco2_fill,exceptions,14
 psi140_eco2_fill,hold_slack_ns,0.06208
 psi140_eco2_fill,max_delays_ns,7.14
 psi140_eco2_fill,period_ns,7.14
-psi140_eco2_fill,power_mw,31.7706
+psi140_eco2_fill,power_mw,45.4028
 psi140_eco2_fill,setup_slack_ns,0.131115
 psi140_eco2_fill,synth_cells,32406
 psi140_eco2_fill,timed_endpoints,21252
@@ -144,7 +144,7 @@ psi_eco2,exceptions,14
 psi_eco2,hold_slack_ns,0.075402
 psi_eco2,max_delays_ns,8.7
 psi_eco2,period_ns,8.7
-psi_eco2,power_mw,25.8315
+psi_eco2,power_mw,36.8311
 psi_eco2,setup_slack_ns,1.49331
 psi_eco2,synth_cells,32338
 psi_eco2,timed_endpoints,21252
@@ -159,7 +159,7 @@ psi_eco2_fill,exceptions,14
 psi_eco2_fill,hold_slack_ns,0.075402
 psi_eco2_fill,max_delays_ns,8.7
 psi_eco2_fill,period_ns,8.7
-psi_eco2_fill,power_mw,25.8818
+psi_eco2_fill,power_mw,36.8811
 psi_eco2_fill,setup_slack_ns,1.49331
 psi_eco2_fill,synth_cells,32338
 psi_eco2_fill,timed_endpoints,21252

@@ -5,12 +5,14 @@ design = "designs/psi140_eco2.json"
 # the power and static drop of psi140_eco2_fill over the same window, with the
 # SRAM accesses that the power check leaves out added to each SRAM. The
 # sign-off weighs each access state of an SRAM by the product of its enable
-# pins' duties, which reads about a third of the accesses that the window
-# bench counts (make GRADE=psi140 power-window). Only power and ir are run here.
+# pins' duties and gives the seven SRAMs 7.244 mW, where the window bench
+# counts 21.178 mW of accesses and pin transitions (make GRADE=psi140
+# power-window, run 021): (21.178 - 7.244) / 7 = 1.991 mW each. Only
+# power and ir are run here.
 [files]
 synth = "build/psi140/eco2/1_synth.v"
 def = "build/psi140/11_eco2_fill.def"
 gds = "build/psi140/11_eco2_fill.gds"
 
 [power]
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.986
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.991

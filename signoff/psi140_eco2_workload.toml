@@ -1,8 +1,9 @@
-# Power of the release 1.4 configurations at 140 MHz: the patched bench's
-# workload over the rows that stream out back to back, from the falling edge
-# before the first word of row 0 to the one after the last word of row 5
-# (12,288 cycles of 7.14 ns, make GRADE=psi140 power-window)
+# Power of the release 1.4 configurations at 140 MHz with every unit active:
+# the patched bench's workload over rows 1 to 5, which stream out back to
+# back and each read the previous row (row 0 has none to read), from the
+# falling edge before the first word of row 1 to the one after the last word
+# of row 5 (10,240 cycles of 7.14 ns, make GRADE=psi140 power-window)
 [power]
 workload = "+test=workload +cases=build/eco2/src/tests/cases/"
-from_ns = 61882.38
+from_ns = 76505.1
 to_ns = 149618.7

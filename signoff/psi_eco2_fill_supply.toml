@@ -5,12 +5,14 @@ design = "designs/psi_eco2.json"
 # the power and static drop of psi_eco2_fill over the same window, with the
 # SRAM accesses that the power check leaves out added to each SRAM. The
 # sign-off weighs each access state of an SRAM by the product of its enable
-# pins' duties, which reads about a third of the accesses that the window
-# bench counts (make GRADE=psi power-window). Only power and ir are run here.
+# pins' duties and gives the seven SRAMs 5.949 mW, where the window bench
+# counts 17.381 mW of accesses and pin transitions (make GRADE=psi
+# power-window, run 021): (17.381 - 5.949) / 7 = 1.633 mW each. Only
+# power and ir are run here.
 [files]
 synth = "build/psi/eco2/1_synth.v"
 def = "build/psi/11_eco2_fill.def"
 gds = "build/psi/11_eco2_fill.gds"
 
 [power]
-macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.630
+macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 1.633
