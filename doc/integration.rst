@@ -175,12 +175,60 @@ the block, TopMetal1 straps to the cells    0.5%   6 mV
 the top, pads to the TopMetal1 straps       2.5%   30 mV
 ==========================================  =====  =========
 
-The block's 0.5% rests on a measured 0.068% (0.82 mV) at the workload
-(25.8 mW, run 005). That figure assumes TopMetal2 straps every 300 um across
-the block, the first 150 um above its lower edge, with TopVia2 on every
-crossing with a TopMetal1 strap (132 feed points a net,
-``signoff/psi_sources.toml``). The margin covers the feed model and the
-static activity. With sparser straps the block's own drop becomes:
+Supply power
+~~~~~~~~~~~~
+
+Size the block's supply for the power with every unit active: lines arrive
+back to back at the clock and a result word leaves on every cycle, which is
+the worst case in operation. For release 1.4, filled:
+
+===============================================  ==========  ==========
+figure                                           115 MHz     140 MHz
+===============================================  ==========  ==========
+supply figure, rows streaming                    48.3 mW     59.3 mW
+supply current at 1.20 V                         40.3 mA     49.5 mA
+static drop at the supply figure, block's share  0.077%      0.087%
+the sign-off's own figure over the same window   36.9 mW     45.4 mW
+whole workload run, average of a run from empty  25.9 mW     31.8 mW
+===============================================  ==========  ==========
+
+The figures are at the typical corner (1.20 V, 25 C, cells and SRAMs). The
+activity comes from the bench's ``test=workload`` run on the final netlist
+without cell delays, so glitch power is not counted. The window is rows 1
+to 5 of that run, 10,240 cycles in which every row also reads the previous
+one. The supply figure is the sign-off's power over that window with the
+SRAMs' share counted from their accesses: the sign-off prices an SRAM's
+clock edge as if its three enables were independent and gives the SRAMs a
+third of their accesses (``signoff/pending``, ``sram_access_power``). The
+whole-run average starts from empty, with four lines that give no row, and
+must not be used for the supply. Run 021 (``runs/021-steady-power.rst``)
+holds the derivation.
+
+The supply figure at 115 MHz divides as follows (140 MHz in brackets):
+
+=========================================  =================
+part                                       mW
+=========================================  =================
+SRAMs, 15,329 reads and 5,114 writes       17.4 (21.2)
+flops, clock pins included                 15.0 (18.3)
+logic                                      8.0 (10.0)
+clock buffers                              6.0 (7.6)
+hold and repair buffers                    1.5 (1.8)
+clock gates                                0.3 (0.4)
+decap, fill and tie cells (leakage)        0.05 (0.05)
+=========================================  =================
+
+Of the sign-off's own figure, 26.1 mW (32.0) is internal power, 10.7 mW
+(13.3) switching and 0.06 mW leakage. The supply figure replaces its SRAM
+share of 5.9 mW (7.2) by the counted 17.4 mW (21.2).
+
+The block's 0.5% rests on the drop at the supply figure, 0.077% (0.92 mV)
+at 115 MHz and 0.087% (1.04 mV) at 140 MHz. That figure assumes TopMetal2
+straps every 300 um across the block, the first 150 um above its lower
+edge, with TopVia2 on every crossing with a TopMetal1 strap (132 feed points
+a net, ``signoff/psi_sources.toml``). The margin covers the feed model and
+the static activity. With sparser straps the block's own drop at the
+whole-run average of 25.8 mW (run 005) becomes:
 
 =====================  ===========  ============
 TopMetal2 strap pitch  feeds a net  block's drop
@@ -190,9 +238,11 @@ TopMetal2 strap pitch  feeds a net  block's drop
 1,200 um (one strap)   33           0.096%
 =====================  ===========  ============
 
-Each of these is well inside the block's share. The top's own 2.5% is
-counted to those feed points, and its straps must carry the block's
-current of about 21 mA at 1.2 V.
+These were not run again at the supply figure. Scaled by the supply
+current, the worst, one strap at 1,200 um, would stay below 0.25%, well
+inside the block's share. The top's own 2.5% is counted to those feed
+points, and its straps must carry the block's supply current, 40.3 mA at
+115 MHz and 49.5 mA at 140 MHz.
 
 Routing layers
 --------------
@@ -428,16 +478,18 @@ bound on the top's reset wires   8.70 ns              7.14 ns
 (model at transition 0)          mean 0.694 ns        mean 0.753 ns
 SRAM clock pins, slow corner     1.323 to 1.419 ns    1.144 to 1.220 ns
 SRAM lead on the read registers  about 0.3 ns         0.59 to 0.74 ns
-power at the workload            25.9 mW              31.8 mW
-static drop, block's share       0.068%               0.076%
+power, whole run from empty      25.9 mW              31.8 mW
+static drop at that power        0.068%               0.076%
 ===============================  ===================  ====================
 
 The top balances its clock against the mean register arrival of the
 grade it places, 1.840 ns at the slow corner and 0.753 ns at the fast one
 at a clock transition of 0. The SRAM clock pins run ahead of their read
 registers by about 0.6 ns on purpose, and they are the low end of the
-models' insertion range. The supply current at the workload is about
-26 mA at 1.2 V, which the top's TopMetal2 straps must carry. Every input of
+models' insertion range. The power in that table is the whole-run average
+of those releases. The supply figure of release 1.4 at 140 MHz is 59.3 mW,
+49.5 mA at 1.2 V, which the top's TopMetal2 straps must carry (Supply
+power). Every input of
 the grade's abstract leaves the top at least half of the kit's antenna
 ratio: ``rst_n`` takes 98.2 of 200 without a diode, and seven inputs have
 a diode (``scan_en``, ``scan_mode``, ``scan_in[1]``, ``[2]``, ``[3]``,
@@ -529,9 +581,11 @@ Figures that rest on estimates
   command's own extraction does not see the fill at all, so its slack is
   that of the layout without fill, and the fill's effect rests on the
   layout's extraction (runs 008 and 009).
-* Power (25.8 mW) and the static drop: the activity comes from the
-  ``test=workload`` bench run without cell delays, so glitch power is left
-  out, and the drop is static.
+* The supply figures (48.3 mW and 59.3 mW) and the static drop: the
+  activity comes from the ``test=workload`` bench run without cell delays,
+  so glitch power is left out, and the drop is static. The SRAMs' share is
+  counted from their accesses and priced with the Liberty at the typical
+  corner, and added to the sign-off's figure for the rest.
 * The feed points of the static drop assume the top's TopMetal2 straps of
   the Power section.
 * The fast corner pairs the cells at -40 C with the SRAMs at -55 C, the only
@@ -610,6 +664,11 @@ What stays the same: the LEF of each grade (``make check-lef`` compares
 it with release 1.3's, routed with routed and filled with filled), the
 base layers and every cell in its place, the outline, every pin with its
 shape, layer and position, the pin order, the supply straps, and the SDC.
+
+The supply figures of the Power section, 48.3 mW at 115 MHz and 59.3 mW at
+140 MHz with rows streaming, replace the whole-run averages that these
+notes gave for releases 1.1 to 1.4 (25.9 mW and 31.8 mW). The layout did
+not change for them.
 
 Spare cells used
 ~~~~~~~~~~~~~~~~

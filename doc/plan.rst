@@ -353,6 +353,28 @@ measures 0.068% there, and the margin up to 0.5% covers sparser top straps
 and the static activity (``doc/integration.rst`` gives the split and the
 figures).
 
+The SRAMs set most of the block's running power, and their share follows
+from the algorithm. With rows streaming, every four-pixel word makes six
+reads (the five line-buffer lanes and the previous row) and two writes (one
+line buffer and the previous row). At the Liberty's typical energies of
+68.9 pJ a read and 80.0 pJ a write that is 573.4 pJ per four cycles:
+
+=================================  =========  =========
+SRAM share, rows streaming         8.70 ns    7.14 ns
+=================================  =========  =========
+lines back to back (2,048 cycles)  16.5 mW    20.1 mW
+lines at 2,076 cycles              16.3 mW    19.8 mW
+=================================  =========  =========
+
+The SRAMs' data, address and enable inputs add about 6% to this, since the
+line buffer drives one write bus into all six line SRAMs. Measured over rows
+1 to 5 of the workload, whose lines come back to back, the accesses give
+16.45 mW and 20.04 mW and the inputs 0.93 mW and 1.14 mW (run 021). The
+logic adds 30.9 mW at 8.70 ns and 38.2 mW at 7.14 ns over the same window,
+so the supply figure is 48.3 mW and 59.3 mW. The whole-run average of the
+workload, 25.9 mW and 31.8 mW, starts from empty and is not a budget
+(``doc/integration.rst``, Supply power).
+
 Routing
 ~~~~~~~
 
@@ -527,9 +549,10 @@ by the ECO on the routed database.
 Power and drop
 ~~~~~~~~~~~~~~
 
-Power rises about in step with the clock, to about 31 mW at the workload
-against 25.8 mW. The block's static drop stays within its 0.5% share of
-the 3%, which the grade's limits hold as a bar.
+Power rises about in step with the clock: the whole-run average of the
+workload is about 31 mW against 25.8 mW, and the supply figure with rows
+streaming 59.3 mW against 48.3 mW (run 021). The block's static drop stays
+within its 0.5% share of the 3%, which the grade's limits hold as a bar.
 
 RTL freeze
 ----------

@@ -118,6 +118,16 @@ Records
   and CI. ``019-signoff-excerpt.txt`` holds the check lines of the runs and
   ``019-path-classes.txt`` the path classes of releases 1.3 and 1.4.
 
+* ``021-steady-power.rst``: the power of the four release 1.4
+  configurations with rows streaming (rows 1 to 5 of the workload), against
+  the whole-run average, figure by figure; the SRAM share counted from the
+  accesses against the sign-off's, the supply configurations and their
+  drop; power by unit and kind; levers for a later power release; and the
+  ``nets_rerouted`` goal of the filled layouts with the bound that counts
+  the fill. ``021-signoff-excerpt.txt`` holds the check lines,
+  ``021-sram-energy-GRADE.txt`` and ``021-power-by-unit-GRADE.txt`` the
+  outputs of ``scripts/sram_energy.py`` and ``scripts/power_by_unit.py``.
+
 * ``020-release-bars.rst``: the release bar of ``psi140_eco2_fill`` that
   run 019 left unfinished, the ``tool:`` rows tried again, and ``make
   release-1.3`` run whole on ``d04cc8a``, with its verdicts, bars, hashes
@@ -154,7 +164,8 @@ bar of the filled 140 MHz release 1.4 layout.
 for ``psi_fill``, of run 012 for ``psi140`` and ``psi140_fill``, and of run
 014 for the four release 1.3 configurations, and of run 017 for the four
 release 1.4 configurations (the 115 MHz rows again from run 019, whose
-layouts they are), written
+layouts they are, and ``power_mw`` of all four from run 021, over the
+window of rows 1 to 5), written
 by the sign-off command's ``--record``. The check ``record`` holds later
 runs to them. ``release-1.x.sha256`` holds the SHA-256 of the 1.0 final DEF
 and the 1.1 filled DEF as built from the release commits (runs 007 and
