@@ -349,8 +349,9 @@ drops of the chip top's grid and of the block's grid together. The block's
 own share is 0.5%, from its TopMetal1 straps to the cells, and the rest is
 the top's. The block is judged with feeds where TopMetal2 straps every
 300 um, with TopVia2 on every crossing, meet its TopMetal1 straps. It
-measures 0.068% there, and the margin up to 0.5% covers sparser top straps
-and the static activity (``doc/integration.rst`` gives the split and the
+measures 0.077% there at the supply figure of 48.3 mW (0.068% at the
+whole-run average of 25.8 mW), and the margin up to 0.5% covers sparser
+top straps and the static activity (``doc/integration.rst`` gives the split and the
 figures).
 
 The SRAMs set most of the block's running power, and their share follows
