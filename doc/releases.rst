@@ -22,13 +22,14 @@ in ``runs/`` (`table of runs <../runs/README.rst>`__).
    * - 1.4 (hand-off of both grades)
      - 115 and 140 MHz
      - d213be3
-     - 016, 018, 019, 020
-     - ``psi_eco2``, ``psi140_eco2``: ``SIGNOFF OPEN``, 30 passed, open
-       only the goals ``cells_added`` and ``cells_removed`` (``tool:``
-       rows). Filled: ``SIGNOFF OPEN``, 29 passed, open ``drc``
-       ``rule/TM2.c`` and the goals with ``nets_rerouted`` (``tool:`` in
-       runs 019 and 020; the bound was corrected after run 020). ``FAIL``
-       at the release bars on those rows.
+     - 016, 018, 019, 020, 021
+     - ``psi_eco2``, ``psi140_eco2``: ``SIGNOFF OPEN``, 30 passed in run
+       019 and 31 in run 021, open only the goals ``cells_added`` and
+       ``cells_removed`` (``tool:`` rows). Filled: ``SIGNOFF OPEN``, 29
+       passed in run 019, open ``drc`` ``rule/TM2.c`` and the goals with
+       ``nets_rerouted``; 30 passed in run 021, with the bound that counts
+       the fill, open ``drc`` and the two goals. ``FAIL`` at the release
+       bars on those rows (runs 019 and 020).
      - metal-only ECO of 1.3: status bit 8, revision 0x0104, with 12 spare
        cells and three revision pairs, on Via1 to Metal3 alone (a61b533,
        runs 016 and 017, also changed Via3 and Metal4 at 115 MHz)

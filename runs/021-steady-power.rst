@@ -205,12 +205,40 @@ come from the ``frozen`` check, so it errs on every goal. With
 and the goals of the locked limits (``bench_line_cycles``,
 ``die_area_um2``) are not measured by that selection.
 
+Whole sign-offs
+---------------
+
+With the window, the recorded ``power_mw`` rows and the new bound, the
+whole sign-off of both filled configurations ran side by side on
+``441df2b`` from 09:12, six threads each, beside CI, and took about
+44 minutes:
+
+::
+
+    SIGNOFF OPEN psi_eco2_fill (not signed off): 30 passed; open: drc, goals; not applicable: rebuilt, levels
+    SIGNOFF OPEN psi140_eco2_fill (not signed off): 30 passed; open: drc, goals; not applicable: rebuilt, levels
+
+The routed configurations followed on ``6f9b17e`` (documents only after
+``441df2b``) from 09:56 to 10:26:
+
+::
+
+    SIGNOFF OPEN psi_eco2 (not signed off): 31 passed; open: goals; not applicable: rebuilt, levels
+    SIGNOFF OPEN psi140_eco2 (not signed off): 31 passed; open: goals; not applicable: rebuilt, levels
+
+Against run 019 (29 passed filled) one more check passes on the filled ones: ``goals`` is now open
+only on ``cells_added`` and ``cells_removed``, and ``drc`` only on TM2.c,
+each under its row. ``faults`` passed 14 of 14 and 16 of 16 filled, 13 of 13 and
+15 of 15 routed, and ``record`` 17 of 17 against the new rows in all
+four. No release 1.4 configuration is signed off: the routed ones are
+open only on the two ``tool:`` goal rows, the filled ones on those and
+TM2.c.
+
 Not run
 -------
 
-No whole sign-off or release bar ran on these commits, so no release 1.4
-configuration was judged as a whole against the new ``power_mw`` rows;
-``power`` and ``ir`` ran alone. The routed configurations have no supply
+No release bar ran on these commits; the bars fail on the rows above as
+in runs 019 and 020. The routed configurations have no supply
 configuration, since the top holds the filled layouts. The drops for
 sparser TopMetal2 straps in ``doc/integration.rst`` were measured at
 25.8 mW and were not run again at the supply figure. The power is at the

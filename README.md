@@ -52,7 +52,7 @@ are in [doc/releases.rst](doc/releases.rst).
 
 | release | grades | commit | verdict | runs | change |
 |---|---|---|---|---|---|
-| 1.4 (hand-off) | 115 and 140 MHz | d213be3 | `SIGNOFF OPEN`, `FAIL` at the release bars | 016, 018, 019, 020 | metal-only ECO: status bit 8, revision 0x0104 |
+| 1.4 (hand-off) | 115 and 140 MHz | d213be3 | `SIGNOFF OPEN`, `FAIL` at the release bars | 016, 018, 019, 020, 021 | metal-only ECO: status bit 8, revision 0x0104 |
 | 1.3 | 115 and 140 MHz | 40cb23c | routed `SIGNOFF PASS`; filled `SIGNOFF OPEN` (TM2.c) | 014, 015, 020 | height restart, revision register, spare cells |
 | 1.2 | 140 MHz | 61a0c81 | routed `SIGNOFF PASS`; filled `SIGNOFF OPEN` (TM2.c) | 013 | the 140 MHz grade, routed and filled |
 | 1.1 | 115 MHz | bfc85f6 | `SIGNOFF OPEN` (TM2.c) | 009, 013 | 1.0 with diodes, decap cells and fill |
@@ -70,7 +70,8 @@ Release 1.3's routed configurations (`psi_eco1`, `psi140_eco1`) are
 `SIGNOFF PASS`, also at the release bars (runs 015 and 020). No release
 1.4 configuration is signed off. The routed ones are `SIGNOFF OPEN` only on
 the two `tool:` goal rows, the filled ones on those rows and TM2.c, and
-the release bars fail on those rows (runs 019 and 020). The rows of
+the release bars fail on those rows (runs 019 and 020; the whole runs
+again in run 021, with the power window and the corrected bound). The rows of
 [signoff/pending](signoff/pending) that stay open are these:
 
 * `psi_fill`, `psi140_fill`, `psi_eco1_fill`, `psi140_eco1_fill`,
