@@ -928,3 +928,18 @@ time ran out of the machine's 47 GB (run 014).
    * - ``make ci``, alone (run 020)
      - 8fe7375
      - 11 minutes (686 s), 33 passed, 0 failed
+   * - ``make power``, both grades one after the other (run 021)
+     - ddd7a79
+     - about 17 minutes a grade: three power and drop runs, the window
+       bench, the two scripts
+   * - whole sign-off of the four release 1.4 configurations, two at a
+       time (run 021)
+     - 441df2b, 6f9b17e
+     - about 44 minutes filled, 30 minutes routed
+   * - ``make ci``, clean clone, empty environment, beside the two filled
+       sign-offs (run 021)
+     - ddd7a79
+     - 15 minutes (878 s), 34 passed, 0 failed
+   * - ``make ci``, clean clone, empty environment, alone (run 021)
+     - 11ea64c
+     - 13 minutes (799 s), 34 passed, 0 failed

@@ -234,6 +234,16 @@ four. No release 1.4 configuration is signed off: the routed ones are
 open only on the two ``tool:`` goal rows, the filled ones on those and
 TM2.c.
 
+CI
+--
+
+``make ci`` gained ``power-selftest``, which runs both scripts on inputs
+that pass and sees each fail on a register with no cone, a cell of no
+kind, a missing file, a window one cycle late and a log without one pin
+group. From a clean clone with an empty environment it gave ``34 passed,
+0 failed`` on ``ddd7a79`` in 878 s beside the two filled sign-offs, and on
+``11ea64c`` in 799 s alone.
+
 Not run
 -------
 

@@ -136,8 +136,8 @@ coverage and mutant checks, the flow of both grades through placement with
 the equivalence of the placed netlist and the early sign-off, and the
 self-tests of the own checks. It repeats the tests on patched copies of the
 RTL for releases 1.3 and 1.4. It ends with a line `N passed, N failed`.
-The latest run, from a clean clone of 8fe7375 with an empty environment,
-took 11 minutes (686 s) and gave `33 passed, 0 failed` (run 020). The full
+The latest run, from a clean clone of 11ea64c with an empty environment,
+took 13 minutes (799 s) and gave `34 passed, 0 failed` (run 021). The full
 list is in [doc/releases.rst](doc/releases.rst).
 
 `build/` is not committed. A stage is rebuilt when the content of its
