@@ -12,8 +12,9 @@ those of release 1.4: the four DEFs in the working build equal
 ``release-1.4.sha256`` (``sha256sum -c``, four ``OK``), and nothing was
 rebuilt, since no input of a layout changed.
 
-Everything ran on 15 cores from 07:30 to 09:05 on 2026-12-25 with
-signoff 1.6d, four threads a run. The whole-run figures come from
+The power runs ran on 15 cores from 07:27 to 09:05 on 2026-12-25 with
+signoff 1.6d, four threads a run, and the whole sign-offs after them until
+10:26. The whole-run figures come from
 ``signoff run CONFIG --only power,ir`` on the configurations of commit
 ``fe8dabd``, which had no window, and the windowed ones from ``make
 GRADE=psi power`` and ``make GRADE=psi140 power`` on ``ddd7a79``, with
@@ -192,9 +193,10 @@ the supply figure of 48.3 mW.
 Goals of the filled layouts
 ---------------------------
 
-``signoff run CONFIG --only goals`` measures no figure, since the goals
-come from the ``frozen`` check, so it errs on every goal. With
-``--only frozen,goals -v``, and the bound that counts the fill:
+These ran on the configurations of ``35990e8``. ``signoff run CONFIG
+--only goals`` measures no figure, since the goals come from the
+``frozen`` check, so it errs on every goal. With ``--only frozen,goals
+-v``, and the bound that counts the fill:
 
 ::
 
@@ -246,6 +248,11 @@ group. From a clean clone with an empty environment it gave ``34 passed,
 
 Not run
 -------
+
+Commit ``35990e8`` points the 140 MHz release 1.4 configurations at
+``signoff/psi140_eco2_workload.toml``, which only ``5bab22a`` adds, so
+those two configurations cannot be read at ``35990e8`` alone. Every later
+commit has the file; no run used that commit by itself.
 
 No release bar ran on these commits; the bars fail on the rows above as
 in runs 019 and 020. The routed configurations have no supply

@@ -39,6 +39,8 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 019  d213be3  1.4 release 140  +0.13   0.00    +0.062    --        1      32,413      634,966     +0.51, +0.48 with fill
 020  d04cc8a  1.3 release      +1.49   0.00    +0.075    --        1      32,244      635,421     +1.52, +1.49 with fill
 020  d04cc8a  1.3 release 140  +0.13   0.00    +0.063    --        1      32,510      634,966     +0.51, +0.48 with fill
+021  6f9b17e  1.4 final        +1.49   0.00    +0.075    --        1      32,338      635,421     --
+021  6f9b17e  1.4 final 140    +0.13   0.00    +0.062    --        1      32,406      634,966     --
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -158,7 +160,11 @@ flow's extraction; its loop slack was not read in that run. Rows 019 are
 the sign-off's on the release commit; their DRC counts TM2.c of the filled
 layouts. Rows 020 are ``make release-1.3`` run whole on the records commit
 ``d04cc8a``, the same figures as rows 015; the same run holds the release
-bar of the filled 140 MHz release 1.4 layout.
+bar of the filled 140 MHz release 1.4 layout. Rows 021 are the whole
+sign-offs of the release 1.4 layouts with the power window (filled on
+``441df2b``, routed on ``6f9b17e``, the same configurations); their cells
+are the sign-off's count of the 1.4 RTL's synthesis, their DRC counts TM2.c
+of the filled layouts, and the loop slack was not read.
 
 ``signoff.csv`` holds the main figures of run 005 for ``psi``, of run 008
 for ``psi_fill``, of run 012 for ``psi140`` and ``psi140_fill``, and of run

@@ -98,8 +98,10 @@ fault, because it left out the fill that the sign-off counts as one net.
 The power notes now give the chip top the supply power with rows
 streaming, 48.3 mW at 115 MHz and 59.3 mW at 140 MHz, in place of the
 whole-run averages ([doc/integration.rst](doc/integration.rst), Supply
-power). The figures of this README come from runs 019 and 021, on the
-layouts of d213be3; the commits after it change no layout.
+power). The figures of this README come from runs 019 (on d213be3) and
+021 (power on ddd7a79, goals on the configurations of 35990e8, whole
+sign-offs on 441df2b and 6f9b17e), all on the layouts of d213be3; the
+commits after it change no layout.
 
 ## Layout of the repository
 
