@@ -5,8 +5,9 @@ kit = "ihp-sg13g2"
 # Planned size is about 32,000 cells; this is a ceiling of twice that
 cells = 64000
 
+# The block's share of the 3% per rail; the chip top's grid keeps 2.5%
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 0.5
 
 [routing]
 top_layer = "Metal5"
