@@ -99,7 +99,7 @@ addr     name             rw    reset  contents
 10       ``line_length``  rw    0      bits 11:0, ``N``; bits 15:12 read 0
 11       ``control``      w     0      bit 0: apply; bit 1: restart, from release 1.3 (reads 0)
 12       ``status``       rw1c  0      see below
-13       ``line_count``   r     0      lines accepted by the core, modulo 2^16
+13       ``line_count``   r     0      lines accepted by the core, counted at their first pixel, modulo 2^16
 14       ``revision``     r     --     bits 15:8 major, 7:0 minor; 0x0103 in release 1.3, 0x0104 from 1.4
 =======  ===============  ====  =====  ================================================
 
@@ -144,8 +144,8 @@ the apply is refused and ``apply refused`` is set, and from release 1.4 on
 an invalid length also sets ``length refused``. Otherwise the registers 0
 to 10 are copied into the *applied set*, ``configured`` is set, and a
 transfer of the applied set to the core starts (``transfer pending`` is 1
-until the core has taken it). Later register writes do not change the
-applied set.
+until the core's acknowledge has returned, so ``core ready`` can read 1 while
+it is still 1). Later register writes do not change the applied set.
 
 The applied set is held in registers without reset and is loaded only while
 no transfer is in progress, so it is stable whenever the core may read it.
@@ -158,7 +158,9 @@ its acknowledge, and the transfer stays pending.
 
 After a core reset the core asks for a set (a level that the ring side
 synchronizes). The ring side answers with a transfer of the applied set if
-it is configured, and otherwise waits for an apply.
+it is configured, and otherwise waits for an apply. A configured ring side
+answers at once, so the core holds its set again within 8 ``ring_clk``
+cycles after the reset ends.
 
 Restart (release 1.3 on). A write of 3 to ``control`` is an apply with
 restart. If the apply is accepted, the applied set carries a restart bit
@@ -179,8 +181,8 @@ ring side by the same
 kind of handshake, from a held register without reset that it loads only
 while the handshake is idle. The flags that the core raised since the last
 load are sent and then cleared in the core; the ring side ORs them into its
-sticky bits and copies the count. A status change reaches ``status`` within
-about 10 ``ring_clk`` cycles.
+sticky bits and copies the count. A status change reaches ``status`` and ``line_count`` within 12 ``ring_clk`` cycles
+of the pixel or capture that causes it.
 
 Resets
 ------
@@ -201,7 +203,9 @@ event                     effect
                           and keeps producing rows unchanged. A transfer in progress
                           gives the core either the whole previous applied set or
                           nothing, never a mixture, and no new transfer starts until
-                          an apply after the reset.
+                          an apply after the reset. Status bit 7 and ``line_count``
+                          show the core's values again within 12 ``ring_clk``
+                          cycles after the reset ends.
 both together             Both of the above.
 ========================  =========================================================
 

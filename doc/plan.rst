@@ -101,23 +101,25 @@ Fills, breaks and flags
 
 A *fill* is a run of lines in rotation. Line ``k`` continues the fill when
 ``s(k) = s(k-1)+1 (mod 3)``, neither ID is 3, line ``k-1`` was neither short
-nor long, no overrun restart is due, and ``k`` is not the first line after a
-reset or after a change of line length. Otherwise line ``k`` starts a new
-fill. The row for line ``k-2`` is produced when lines ``k-4`` to ``k`` all lie
+nor long, no overrun restart is due, ``k`` has the length of line ``k-1``,
+and ``k`` is not the first line after a reset. Otherwise line ``k`` starts a
+new fill. The row for line ``k-2`` is produced when lines ``k-4`` to ``k`` all lie
 in one fill, so the first four lines of a fill produce no row. The last two
 lines before the input stops produce no row until more lines follow.
 
 A line whose strobe does not continue the rotation sets the sticky flag
-*rotation break* (ID 3 included). The first line after reset or after an
-apply that changed the line length starts a fill without a flag.
+*rotation break* (ID 3 included, and so is the line after it). The first
+line after reset, or whose length differs from that of the line before it,
+starts a fill without a flag.
 
 The line length ``N`` is a multiple of 4 from 16 to 2,048. A line ends at the
 next ``pix_first``. A line with fewer than ``N`` pixels is *short*: it is read
 as if padded with zero pixels to ``N``, the flag *short line* is set, and the
 next line starts a new fill. Pixels after the ``N``-th are dropped; such a
-line is *long*, sets the flag *long line*, and the next line starts a new
-fill. The short or long line itself is still used by the row that was
-already queued with it (row ``k-2`` when line ``k`` is the bad one).
+line is *long*, sets the flag *long line* at its first dropped pixel, and
+the next line starts a new fill. The short or long line itself is still
+used by the row that was already queued with it (row ``k-2`` when line
+``k`` is the bad one).
 
 ``pix_valid`` may drop anywhere inside a line. Pixels are counted only when
 ``pix_valid`` is high; ``pix_first`` counts only with ``pix_valid``.
@@ -143,8 +145,8 @@ The matrix, the leak and the line length form one configuration *set*. An
 apply on the ring copies the set to the core (see ``interface.rst``). The
 set in force for a line is the last one that the core captured before the
 line's first pixel. The row for line ``k-2`` uses the set in force for line
-``k``. A set whose line length differs from the previous one restarts the
-fill at its first line.
+``k``. A line whose length differs from that of the line before it starts a
+new fill, without a flag.
 
 Throughput
 ~~~~~~~~~~
