@@ -2,9 +2,9 @@
 DESIGN_TOP := psi
 RTL := $(sort $(wildcard rtl/*.sv))
 
-# Speed grades: psi is the 115 MHz grade of releases 1.0 and 1.1, psi140
-# the 140 MHz grade. Each has its own core clock period and build folder,
-# and a grade other than psi its own layout settings in flow/GRADE.tcl.
+# Speed grades: psi is the 115 MHz grade, psi140 the 140 MHz grade. Each has
+# its own core clock period and build folder, and a grade other than psi its
+# own layout settings in flow/GRADE.tcl.
 GRADE ?= psi
 BUILD := build/$(GRADE)
 GRADE_TAG := $(if $(filter psi,$(GRADE)),,_$(GRADE))
@@ -54,9 +54,9 @@ include tools/tools.mk
 SYNTH_OPTIONS += clk_period=$(CLK_PERIOD)
 PNR_OPTIONS += clk_period=$(CLK_PERIOD)
 
-# Layout that the own checks and the hand-off read: the final 1.0 database,
-# or with FINAL_STAGE=7_fill the filled one of release 1.1. The checks of
-# the latter write into folders of their own.
+# Layout that the own checks and the hand-off read: the final database, or
+# with FINAL_STAGE=7_fill the filled one. The checks of the latter write
+# into folders of their own.
 FINAL_STAGE ?= 6_final
 FINAL := $(BUILD)/$(FINAL_STAGE)
 CHECKS_TAG := $(if $(filter 6_final,$(FINAL_STAGE)),,_$(FINAL_STAGE))
@@ -76,7 +76,7 @@ export QT_QPA_PLATFORM := offscreen
 .DEFAULT_GOAL := place
 .PHONY: elab synth floorplan place cts route eco final gds layout fill layout-fill clock-report path-classes signoff signoff-fill ci-flow equiv equiv-final picture \
         check-floorplan check-floorplan-selftest model-test signoff-rtl signoff-early check-sram-supply check-sram-supply-selftest \
-        check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest antenna-margins antenna-margins-selftest density-report fault-sram-supply fault-scan-chain mutant-equivalence unit-test gating-report release release-1.1 release-1.0 signoff-routed ci FORCE
+        check-sram-supply-final port-slack paths-excerpt antenna-strict antenna-strict-selftest antenna-margins antenna-margins-selftest density-report fault-sram-supply fault-scan-chain mutant-equivalence unit-test gating-report release signoff-routed bench-src ci FORCE
 FORCE:
 
 elab:
@@ -194,8 +194,8 @@ $(BUILD)/%_shift_timing.txt: $(BUILD)/%.odb $(SDC_SHIFT) flow/report.tcl flow/ti
 	  || { tail -20 $(BUILD)/$*_report_shift.log; exit 1; }
 	@cat $@
 
-# Release 1.1
-# The ECO on the routed 1.0 database: diodes at the inputs, decap cells and
+# Filled layout
+# A stage on the routed database: diodes at the inputs, decap cells and
 # metal fill, timed with the fill. Activ fill goes into the GDS alone.
 $(BUILD)/7_fill.odb: $(BUILD)/fill.stamp
 	$(PNR_RUN) flow/fill.tcl > $(BUILD)/7_fill.log 2>&1 || { tail -20 $(BUILD)/7_fill.log; exit 1; }
@@ -241,13 +241,10 @@ port-slack: $(FINAL).odb
 	$(PNR_RUN) scripts/port_slack.tcl > $(FINAL)_port_slack.log 2>&1 || { tail -20 $(FINAL)_port_slack.log; exit 1; }
 	@cat $(FINAL)_ports.txt
 
-# Worst slack by path class of the final layout. On an ECO layout
-# (FINAL_STAGE=8_eco1 or 9_eco1_fill) it is also compared with the release,
-# and fails on a loss over CLASS_MAX_LOSS.
+# Worst slack by path class of the final layout
 path-classes: $(FINAL).odb
 	$(PNR_RUN) scripts/path_classes.tcl > $(FINAL)_path_classes.log 2>&1 || { tail -20 $(FINAL)_path_classes.log; exit 1; }
 	@cat $(FINAL)_classes.txt
-	$(if $(ECO_STAGE),@$(MAKE) --no-print-directory check-path-classes)
 
 # Clock latency, skew, SRAM lead and port registers of the final layout
 clock-report: $(FINAL).odb
@@ -359,12 +356,27 @@ unit-test:
 gating-report: $(BUILD)/1_synth.v
 	python3 scripts/gating_report.py $(BUILD)/1_synth.v
 
+# Bench
+# tb/psi_tb.sv is the top-level bench as locked at release 1.0. The project's
+# bench is that file with tests/psi_tb.patch applied, in a copy that the
+# sign-off reads.
+BENCH_SRC := build/src/tb/psi_tb.sv
+
+build/src/bench.stamp: FORCE
+	@$(call stamp,$@,tb/psi_tb.sv tests/psi_tb.patch,patch)
+
+$(BENCH_SRC): build/src/bench.stamp
+	rm -rf build/src/tb && mkdir -p build/src/tb && cp tb/psi_tb.sv build/src/tb/
+	patch -s -p1 -d build/src < tests/psi_tb.patch
+
+bench-src: $(BENCH_SRC)
+
 # Model and its cases
 model-test:
 	python3 tests/test_model.py
 
 # Sign-off on the sources: lock, design, bench, coverage and mutants
-signoff-rtl:
+signoff-rtl: $(BENCH_SRC)
 	signoff run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rtl$(GRADE_TAG)
 
 # Whole sign-off
@@ -375,9 +387,9 @@ signoff-rtl:
 SIGNOFF_CHECKS := scan-sim-final xcheck-final check-sram-supply-final clock-report port-slack handoff \
                   liberty-check liberty-check-selftest equiv-final antenna-strict paths-excerpt
 SIGNOFF_FILL_CHECKS := $(SIGNOFF_CHECKS) antenna-margins density-report
-SIGNOFF_NAME := $(GRADE)$(patsubst _7_fill,_fill,$(patsubst _8_eco1,_eco1,$(patsubst _9_eco1_fill,_eco1_fill,$(patsubst _10_eco2,_eco2,$(patsubst _11_eco2_fill,_eco2_fill,$(CHECKS_TAG))))))
+SIGNOFF_NAME := $(GRADE)$(patsubst _7_fill,_fill,$(CHECKS_TAG))
 
-signoff-routed: layout
+signoff-routed: layout $(BENCH_SRC)
 	@status=0; \
 	signoff run signoff/$(GRADE).toml --out build/signoff/$(GRADE) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -385,7 +397,7 @@ signoff-routed: layout
 	done; \
 	exit $$status
 
-signoff-fill: layout-fill
+signoff-fill: layout-fill $(BENCH_SRC)
 	@status=0; \
 	signoff run signoff/$(GRADE)_fill.toml --out build/signoff/$(GRADE)_fill $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_FILL_CHECKS); do \
@@ -393,30 +405,23 @@ signoff-fill: layout-fill
 	done; \
 	exit $$status
 
-# Every configuration of release 1.3: the ECO layouts of both grades side
-# by side (each rebuilding its release database first), then the four
-# sign-offs, SIGNOFF_JOBS at a time, each into its own log. A whole
-# sign-off of this design peaks at about 7 GB and runs several DRC decks
-# beside it; four at a time ran out of the machine's 47 GB.
+# Every configuration: the routed and filled layouts of both grades side by
+# side, then the four sign-offs, SIGNOFF_JOBS at a time, each into its own
+# log. A whole sign-off of this design peaks at about 7 GB and runs several
+# DRC decks beside it; four at a time ran out of the machine's 47 GB.
 GRADES := psi psi140
 SIGNOFF_JOBS ?= 2
 SIGNOFF_LOGS := build/signoff/logs
-# RELEASE_ECO names the ECO of the release: eco2 for release 1.4, eco1 for
-# release 1.3 (make release-1.3).
-RELEASE_ECO ?= eco2
-RELEASE_LAYOUTS := layout-eco1 layout-eco1-fill $(if $(filter eco2,$(RELEASE_ECO)),layout-eco2 layout-eco2-fill)
-SIGNOFF_RUNS := $(foreach grade,$(GRADES),signoff-run-$(grade)-$(RELEASE_ECO) signoff-run-$(grade)-$(RELEASE_ECO)-fill)
-RELEASE_CONFIGS := $(foreach grade,$(GRADES),$(grade)_$(RELEASE_ECO) $(grade)_$(RELEASE_ECO)_fill)
+SIGNOFF_RUNS := $(foreach grade,$(GRADES),signoff-run-$(grade)-routed signoff-run-$(grade)-fill)
+RELEASE_CONFIGS := $(foreach grade,$(GRADES),$(grade) $(grade)_fill)
 .PHONY: layouts $(SIGNOFF_RUNS) $(foreach grade,$(GRADES),layouts-$(grade))
 
 $(foreach grade,$(GRADES),layouts-$(grade)):
 	@mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory GRADE=$(@:layouts-%=%) $(RELEASE_LAYOUTS) > $(SIGNOFF_LOGS)/$@.log 2>&1 \
+	$(MAKE) --no-print-directory GRADE=$(@:layouts-%=%) layout layout-fill > $(SIGNOFF_LOGS)/$@.log 2>&1 \
 	  || { tail -20 $(SIGNOFF_LOGS)/$@.log; exit 1; }
 
-# The patched copies are shared by both grades: they are made once, ahead of them.
-layouts:
-	$(MAKE) --no-print-directory eco-src $(if $(filter eco2,$(RELEASE_ECO)),eco2-src)
+layouts: $(BENCH_SRC)
 	$(MAKE) --no-print-directory -j2 $(foreach grade,$(GRADES),layouts-$(grade))
 
 $(SIGNOFF_RUNS):
@@ -427,6 +432,7 @@ $(SIGNOFF_RUNS):
 	else echo "$$run: $$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$run.log | tail -1); FAILED, see $(SIGNOFF_LOGS)/$$run.log"; exit 1; fi
 
 signoff: layouts
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS)
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS)
 
 # The kit's antenna deck, read strictly: a diode counts only where it is
@@ -468,13 +474,11 @@ paths-excerpt: port-slack
 	  --ports $(FINAL)_ports.txt --run "commit $$(git describe --always --dirty)" > build/signoff/paths_excerpt_$(SIGNOFF_NAME).txt
 	@echo "timing excerpt in build/signoff/paths_excerpt_$(SIGNOFF_NAME).txt"
 
-# Releases
-# Releases 1.3 and 1.4 are ECOs of both grades. A release run is the whole
-# sign-off of the release's four configurations, then the command's release
-# bars on them on the same build, SIGNOFF_JOBS at a time (four at a time ran
-# out of the machine's 47 GB), and the release databases against their hashes,
-# those of release 1.4 with them in its run.
-# The filled databases of releases 1.1 and 1.2 are built for that last step alone.
+# Release
+# A release run is the whole sign-off of the four configurations, then the
+# command's release bars on them on the same build, SIGNOFF_JOBS at a time.
+# Releases 1.0 to 1.4 are built by the targets release-1.0 to release and the
+# ECO rules of commit d213be3, run at that commit.
 release:
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory signoff || status=1; \
@@ -482,37 +486,14 @@ release:
 	  'signoff run signoff/CONFIG.toml --release --out build/signoff/release_CONFIG > $(SIGNOFF_LOGS)/release_CONFIG.log 2>&1' \
 	  || status=1; \
 	grep -h '^SIGNOFF ' $(foreach config,$(RELEASE_CONFIGS),$(SIGNOFF_LOGS)/release_$(config).log); \
-	$(MAKE) --no-print-directory GRADE=psi build/psi/7_fill.odb || status=1; \
-	$(MAKE) --no-print-directory GRADE=psi140 build/psi140/7_fill.odb || status=1; \
-	echo "== release layouts"; sha256sum -c $(RELEASE_HASHES) $(if $(filter eco2,$(RELEASE_ECO)),$(RELEASE_1_4_HASHES)) || status=1; \
 	exit $$status
-
-# Release 1.3, the functional ECO of both grades
-release-1.3:
-	$(MAKE) --no-print-directory RELEASE_ECO=eco1 release
-
-# Release 1.2, the 140 MHz grade as first released
-release-1.2:
-	$(MAKE) --no-print-directory GRADE=psi140 signoff-routed
-	$(MAKE) --no-print-directory GRADE=psi140 signoff-fill
-	signoff run signoff/psi140.toml --release --out build/signoff/release_psi140
-	signoff run signoff/psi140_fill.toml --release --out build/signoff/release_psi140_fill
-
-release-1.1:
-	$(MAKE) --no-print-directory GRADE=psi signoff-fill
-	signoff run signoff/psi_fill.toml --release --out build/signoff/release_psi_fill
-
-release-1.0:
-	$(MAKE) --no-print-directory GRADE=psi signoff-routed
-	signoff run signoff/psi.toml --release --out build/signoff/release_psi
-
 check-sram-supply-final: $(FINAL).odb
 	CHECK_DB=$(FINAL).odb $(PNR_RUN) flow/check_sram_supply.tcl > $(FINAL)_sram_supply.log 2>&1 \
 	  || { grep -E '^(FAULT|SRAM)' $(FINAL)_sram_supply.log | tail -5; exit 1; }
 	@tail -1 $(FINAL)_sram_supply.log
 
 # Sign-off of the constraints and taps on the placed design
-signoff-early: $(BUILD)/3_place.odb
+signoff-early: $(BUILD)/3_place.odb $(BENCH_SRC)
 	signoff run signoff/$(GRADE).toml --early $(BUILD)/3_place.def --out build/signoff/ci_early$(GRADE_TAG)
 
 # Reset and scan checks in simulation
@@ -534,19 +515,6 @@ fault-scan-chain: $(FINAL_SCAN_DIR)/chains.f
 # Views for the chip top
 include flow/handoff.mk
 
-# Own checks of the ECO against the release database of its grade
-ECO_STAGES := 8_eco1 9_eco1_fill
-ECO2_STAGES := 10_eco2 11_eco2_fill
-ECO2_RELEASE_STAGE := $(if $(filter 11_eco2_fill,$(FINAL_STAGE)),9_eco1_fill,8_eco1)
-RELEASE_STAGE ?= $(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),$(ECO2_RELEASE_STAGE),$(if $(filter 7_fill 9_eco1_fill,$(FINAL_STAGE)),7_fill,6_final))
-RELEASE_HANDOFF := $(BUILD)/handoff$(if $(filter 6_final,$(RELEASE_STAGE)),,_$(RELEASE_STAGE))
-REVISION := $(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),0x0104,0x0103)
-CLASS_MAX_LOSS := 0.020
-ECO_CHECKS := $(CHECKS_DIR)/eco$(CHECKS_TAG)
-
-.PHONY: check-revision check-revision-selftest check-lef check-lef-selftest check-path-classes \
-        check-path-classes-selftest fault-slow-loop-path scan-exempt-selftest
-
 # Runs command (1) into log (2) and passes only when the command fails with
 # every line of file (3) in its log
 define EXPECT_FAILURE
@@ -557,13 +525,8 @@ while read -r line; do \
 done < $(3)
 endef
 
-# An ECO check compares two stages, so on the release itself it fails
-# before it builds anything
-ECO_STAGE := $(filter-out $(RELEASE_STAGE),$(FINAL_STAGE))
-
-.PHONY: release-stage-refused
-release-stage-refused:
-	@echo "FINAL_STAGE is the release stage $(RELEASE_STAGE): name the ECO stage, such as FINAL_STAGE=8_eco1"; exit 1
+REVISION := 0x0104
+.PHONY: check-revision check-revision-selftest scan-exempt-selftest released-bench mutant-equivalence-ring
 
 # Revision register
 check-revision: $(FINAL).odb
@@ -581,75 +544,26 @@ check-revision-selftest:
 	done; \
 	echo "the revision check failed every broken netlist and passed the good one, as it should"
 
-# Abstract of the ECO against that of the release, whose views the
-# sign-off target makes first
-check-lef: $(if $(ECO_STAGE),$(HANDOFF)/psi.lef,release-stage-refused)
-	python3 scripts/compare_lef.py $(RELEASE_HANDOFF)/psi.lef $(HANDOFF)/psi.lef
-
-check-lef-selftest:
-	python3 tests/lef/alter_abstract.py $(RELEASE_HANDOFF)/psi.lef $(ECO_CHECKS)/lef
-	@python3 scripts/compare_lef.py $(RELEASE_HANDOFF)/psi.lef $(RELEASE_HANDOFF)/psi.lef > $(ECO_CHECKS)/lef/same.log \
-	  || { tail -3 $(ECO_CHECKS)/lef/same.log; echo "the LEF comparison failed an abstract against itself"; exit 1; }
-	@tail -1 $(ECO_CHECKS)/lef/same.log
-	@for copy in pin_moved antenna_changed; do \
-	  $(call EXPECT_FAILURE,python3 scripts/compare_lef.py $(RELEASE_HANDOFF)/psi.lef $(ECO_CHECKS)/lef/$$copy.lef,$(ECO_CHECKS)/lef/$$copy.log,tests/lef/$$copy.expected); \
-	done; \
-	echo "the LEF comparison failed both altered abstracts and passed the release, as it should"
-
-# Path classes of the ECO against those of the release
-# Both files are written afresh by the same script in every run, because a
-# classes file of an earlier run can be older than the script, or the
-# database can have been planted after it was written.
-check-path-classes: $(if $(ECO_STAGE),$(BUILD)/$(RELEASE_STAGE).odb $(FINAL).odb,release-stage-refused)
-	@for stage in $(RELEASE_STAGE) $(FINAL_STAGE); do \
-	  rm -f $(BUILD)/$${stage}_classes.txt; \
-	  FINAL_STAGE=$$stage $(PNR_RUN) scripts/path_classes.tcl > $(BUILD)/$${stage}_path_classes.log 2>&1 \
-	    || { tail -20 $(BUILD)/$${stage}_path_classes.log; exit 1; }; \
-	done
-	python3 scripts/compare_classes.py $(BUILD)/$(RELEASE_STAGE)_classes.txt $(FINAL)_classes.txt --max-loss $(CLASS_MAX_LOSS)
-
-CLASS_FAULTS := loop_slower missing unparsable two_decimals
-
-check-path-classes-selftest:
-	@mkdir -p $(CHECKS_DIR)/classes
-	@python3 scripts/compare_classes.py tests/classes/release.txt tests/classes/eco_within.txt --max-loss $(CLASS_MAX_LOSS) \
-	  > $(CHECKS_DIR)/classes/within.log || { tail -3 $(CHECKS_DIR)/classes/within.log; echo "the class comparison failed an ECO within the bar"; exit 1; }
-	@tail -1 $(CHECKS_DIR)/classes/within.log
-	@for fault in $(CLASS_FAULTS); do \
-	  $(call EXPECT_FAILURE,python3 scripts/compare_classes.py tests/classes/release.txt tests/classes/eco_$$fault.txt --max-loss $(CLASS_MAX_LOSS),$(CHECKS_DIR)/classes/$$fault.log,tests/classes/eco_$$fault.expected); \
-	done; \
-	echo "the class comparison failed every bad ECO file and passed the one within the bar, as it should"
-
-# Planted fault: one cell on the worst loop path slower, in the ECO database
-# itself. Its sign-off entry builds with this target and runs check-path-classes,
-# which must say "CLASSES FAIL: loop".
-fault-slow-loop-path: $(FINAL).odb
-	@mkdir -p $(ECO_CHECKS)
-	$(PNR_RUN) tests/faults/slow_loop_path.tcl > $(ECO_CHECKS)/slow_loop_path.log 2>&1 \
-	  || { tail -20 $(ECO_CHECKS)/slow_loop_path.log; exit 1; }
-	@grep 'loop setup slack' $(ECO_CHECKS)/slow_loop_path.log
-
 # Scan chains of the final netlist
-# The ECO's spare flops are tied and on no chain, so they are exempt, by
-# name, in its stages alone.
-SCAN_EXEMPT = $(if $(filter $(ECO_STAGES),$(FINAL_STAGE)),spare_*,$(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),$(shell cat $(ECO2_UNUSED_FLOPS))))
-SCAN_EXEMPT_REASON = $(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),spare flop of release 1.3 that release 1.4 leaves unused, inputs tied,spare cell of release 1.3, inputs tied)
+# The spare flops are tied and on no chain, so they are exempt, by name.
+SCAN_EXEMPT = spare_*
+SCAN_EXEMPT_REASON = spare cell, inputs tied
 SCAN_EXEMPT_OPTIONS = $(if $(SCAN_EXEMPT),$(foreach pattern,$(SCAN_EXEMPT),--exempt '$(pattern)') --exempt-reason '$(SCAN_EXEMPT_REASON)')
 
-# Equivalence of an ECO layout is with the patched RTL and its synthesis
-EQUIV_RTL = $(if $(filter $(ECO_STAGES),$(FINAL_STAGE)),$(ECO_RTL),$(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),$(ECO2_RTL),$(RTL)))
-EQUIV_HINTS = $(if $(filter $(ECO_STAGES),$(FINAL_STAGE)),$(ECO_DIR)/hints,$(if $(filter $(ECO2_STAGES),$(FINAL_STAGE)),$(ECO2_DIR)/hints,$(BUILD)/hints))
+# Equivalence is with the RTL, by the hints of its synthesis
+EQUIV_RTL = $(RTL)
+EQUIV_HINTS = $(BUILD)/hints
 
-# On copies of the release netlist: a tied spare flop must fail without the
+# On copies of the final netlist: a tied spare flop must fail without the
 # exemption and pass with it, a functional flop cut out of its chain must
 # fail with it and be named, and an exempt pattern on chained flops must fail
-SCAN_EXEMPT_DIR := $(CHECKS_DIR)/scan_exempt$(if $(filter 6_final,$(RELEASE_STAGE)),,_$(RELEASE_STAGE))
+SCAN_EXEMPT_DIR := $(CHECKS_DIR)/scan_exempt
 SCAN_LENGTHS = python3 scripts/scan_chains.py lengths $(SCAN_EXEMPT_DIR)/$(1).v --models $(CELL_MODELS) \
   --table $(SCAN_EXEMPT_DIR)/$(1)$(2).txt --plusargs $(SCAN_EXEMPT_DIR)/$(1)$(2).f
 SPARE_EXEMPT = --exempt 'spare_*' --exempt-reason '$(SCAN_EXEMPT_REASON)'
 
-scan-exempt-selftest: $(BUILD)/$(RELEASE_STAGE).odb
-	python3 tests/scan/make_netlists.py $(BUILD)/$(RELEASE_STAGE).v --models $(CELL_MODELS) -o $(SCAN_EXEMPT_DIR)
+scan-exempt-selftest: $(BUILD)/6_final.odb
+	python3 tests/scan/make_netlists.py $(BUILD)/6_final.v --models $(CELL_MODELS) -o $(SCAN_EXEMPT_DIR)
 	@$(call EXPECT_FAILURE,$(call SCAN_LENGTHS,spare,_plain),$(SCAN_EXEMPT_DIR)/spare_plain.log,$(SCAN_EXEMPT_DIR)/spare.expected)
 	@$(call SCAN_LENGTHS,spare,_exempt) $(SPARE_EXEMPT) > $(SCAN_EXEMPT_DIR)/spare_exempt.log 2>&1 \
 	  || { tail -5 $(SCAN_EXEMPT_DIR)/spare_exempt.log; echo "the exempt spare flop failed the trace"; exit 1; }
@@ -661,150 +575,20 @@ scan-exempt-selftest: $(BUILD)/$(RELEASE_STAGE).odb
 	@$(call EXPECT_FAILURE,$(call SCAN_LENGTHS,spare,_chained) --exempt 'u_integrator.height*' --exempt-reason 'none',$(SCAN_EXEMPT_DIR)/spare_chained.log,$(SCAN_EXEMPT_DIR)/chained.expected)
 	@echo "the scan trace failed the spare flop alone and the unhooked flop under the exemption, and passed the exempt spare flop, as it should"
 
-# Release 1.3
-# A functional ECO on each grade's routed release database. The patch in
-# eco/ is applied to a copy of the sources in ECO_SRC, whose cases are
-# generated there by the patched model. The patched RTL is synthesized
-# against the grade's constraints, the cones of the changed and new
-# registers are copied into the release database by register name
-# (8_eco1), and the fill stage of release 1.1 follows (9_eco1_fill).
-ECO_SRC := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL)) $(ECO_SRC)/rtl/psi_revision_bit.sv
-ECO_SOURCES := $(RTL) model/psi_model.py $(wildcard tb/*.sv) tests/gen_cases.py tests/test_model.py \
-               $(wildcard tests/unit/*.sv) $(ECO_PATCHES)
-ECO_DIR := $(BUILD)/eco1
-RELEASE_HASHES := runs/release-1.x.sha256
-RELEASE_1_4_HASHES := runs/release-1.4.sha256
-.PHONY: eco-src eco-model-test eco-unit-test eco-signoff-rtl eco-released-bench layout-eco1 layout-eco1-fill signoff-eco1 signoff-eco1-fill \
-        release-1.2 release-check
+# The locked bench, unchanged, on the RTL. Each of its runs is recorded as
+# passing or failing with its first failure line, and the record must equal
+# tests/released_bench.expected, which names the runs that fail and why.
+RELEASED_BENCH := build/released_bench
+RELEASED_BENCH_EXPECTED := tests/released_bench.expected
+RELEASED_BENCH_RUNS = $(shell python3 -c 'import json, sys; names = [line.split()[0] for line in open(sys.argv[1]) if line.strip()]; \
+  runs = {a.split()[0][len("+test="):]: a for a in json.load(open("design.json"))["bench"]["plusargs"]}; \
+  print(" ".join(runs[name].replace(" ", ",") for name in names))' $(RELEASED_BENCH_EXPECTED))
 
-eco-src: $(ECO_SRC)/patched
-$(ECO_SRC)/stamp: FORCE
-	@$(call stamp,$@,$(ECO_SOURCES),$(PYTHON_EXE))
-
-$(ECO_SRC)/patched: $(ECO_SRC)/stamp
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests && mkdir -p $(ECO_SRC)/tests
-	cp -r rtl model tb $(ECO_SRC)/
-	cp -r tests/gen_cases.py tests/test_model.py tests/unit $(ECO_SRC)/tests/
-	mkdir -p $(ECO_SRC)/tests/cases
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 $(ECO_SRC)/tests/gen_cases.py > $(ECO_SRC)/gen_cases.log
-	touch $@
-
-# The release database of the grade, against its hash from the release run
-release-check: $(BUILD)/6_final.odb
-	@grep -F " $(BUILD)/6_final.def" $(RELEASE_HASHES) | sha256sum -c -
-
-# Synthesis of the patched RTL
-$(ECO_DIR)/synth.stamp: $(ECO_SRC)/patched FORCE
-	@$(call stamp,$@,$(ECO_RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(KIT_VIEWS),$(SYNTH_OPTIONS))
-
-$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.stamp
-	RESULTS=$(ECO_DIR) RTL_FILES="$(ECO_RTL)" $(SYNTH_RUN) > $(ECO_DIR)/1_synth.log 2>&1 || { tail -20 $(ECO_DIR)/1_synth.log; exit 1; }
-	@grep -h -E '^(cells|registers|area)' $(ECO_DIR)/1_synth_results.txt
-
-# Edits: the cones of the changed and new registers, and the start cells
-# that they leave without load
-$(ECO_DIR)/edits.stamp: $(ECO_DIR)/1_synth.v $(BUILD)/6_final.odb FORCE
-	@$(call stamp,$@,$(ECO_DIR)/1_synth.v $(BUILD)/6_final.v eco/registers.txt scripts/eco_cones.py scripts/scan_chains.py,$(CELL_MODELS))
-
-$(ECO_DIR)/edits.tcl: $(ECO_DIR)/edits.stamp
-	python3 scripts/eco_cones.py --new $(ECO_DIR)/1_synth.v --start $(BUILD)/6_final.v --registers eco/registers.txt \
-	  --models $(CELL_MODELS) -o $@ --report $(ECO_DIR)/cones.txt
-
-ECO1_INPUTS := $(BUILD)/6_final.odb $(ECO_DIR)/edits.tcl eco/spare_sites.txt $(SDC_FUNC) $(SDC_SHIFT) flow/settings.tcl \
-               flow/eco1_settings.tcl flow/eco1.tcl flow/scan.tcl flow/timing_report.tcl tools/tools.mk \
-               $(KIT_VIEWS) $(FAST_VIEWS) $(GRADE_SETTINGS)
-$(BUILD)/eco1.stamp: $(BUILD)/6_final.odb $(ECO_DIR)/edits.tcl FORCE
-	@$(call stamp,$@,$(ECO1_INPUTS),$(PNR_OPTIONS) $(ROUTE_THREADS))
-
-$(BUILD)/8_eco1.odb: $(BUILD)/eco1.stamp
-	@grep -F " $(BUILD)/6_final.def" $(RELEASE_HASHES) | sha256sum -c -
-	SDC_SHIFT=$(SDC_SHIFT) $(PNR_RUN) flow/eco1.tcl > $(BUILD)/8_eco1.log 2>&1 || { tail -20 $(BUILD)/8_eco1.log; exit 1; }
-	@grep -v -E '^(before|round)' $(BUILD)/8_eco1.txt
-
-ECO1_FILL_INPUTS := $(BUILD)/8_eco1.odb $(filter-out $(BUILD)/6_final.odb,$(FILL_INPUTS))
-$(BUILD)/eco1_fill.stamp: $(BUILD)/8_eco1.odb FORCE
-	@$(call stamp,$@,$(ECO1_FILL_INPUTS),$(PNR_OPTIONS) $(ROUTE_THREADS))
-
-$(BUILD)/9_eco1_fill.odb: $(BUILD)/eco1_fill.stamp
-	FILL_FROM=8_eco1 FILL_TO=9_eco1_fill $(PNR_RUN) flow/fill.tcl > $(BUILD)/9_eco1_fill.log 2>&1 \
-	  || { tail -20 $(BUILD)/9_eco1_fill.log; exit 1; }
-	@grep -v ' antenna ' $(BUILD)/9_eco1_fill.txt
-	@echo "router violations $$(grep -c -i 'violation type' $(BUILD)/9_eco1_fill_drc.rpt)"
-
-# GDS of the ECO layouts, merged as those of the release
-ECO1_GDS_MERGE = klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD)/8_eco1.def \
-  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd out_file=$(BUILD)/8_eco1.gds \
-  -rd tech_file=$(BUILD)/6_final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
-ECO1_FILL_GDS_MERGE = klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(BUILD)/9_eco1_fill.def \
-  -rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd out_file=$(BUILD)/9_eco1_fill_streamed.gds \
-  -rd tech_file=$(BUILD)/6_final.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
-GDS_VIAS = $(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
-  vias = sum(1 for cell in layout.each_cell() if cell.name.startswith("VIA_")); \
-  print(f"{vias} via cells in {sys.argv[1]}"); sys.exit(0 if vias else 1)'
-
-$(BUILD)/eco1_gds.stamp: $(BUILD)/8_eco1.odb FORCE
-	@$(call stamp,$@,$(subst 6_final.def,8_eco1.def,$(GDS_INPUTS)),$(ECO1_GDS_MERGE))
-
-$(BUILD)/8_eco1.gds: $(BUILD)/eco1_gds.stamp $(BUILD)/6_final.gds
-	$(ECO1_GDS_MERGE) > $(BUILD)/8_gds.log 2>&1 || { tail -20 $(BUILD)/8_gds.log; exit 1; }
-	$(GDS_VIAS) $@
-
-$(BUILD)/eco1_fill_gds.stamp: $(BUILD)/9_eco1_fill.odb FORCE
-	@$(call stamp,$@,$(subst 7_fill.def,9_eco1_fill.def,$(FILL_GDS_INPUTS)),$(ECO1_FILL_GDS_MERGE))
-
-$(BUILD)/9_eco1_fill.gds: $(BUILD)/eco1_fill_gds.stamp $(BUILD)/6_final.gds
-	$(ECO1_FILL_GDS_MERGE) > $(BUILD)/9_gds.log 2>&1 || { tail -20 $(BUILD)/9_gds.log; exit 1; }
-	PDK_ROOT=$(PDK_ROOT) $(PYTHON_EXE) scripts/fill_gds.py $(BUILD)/9_eco1_fill_streamed.gds -o $@ | tee -a $(BUILD)/9_gds.log
-	rm $(BUILD)/9_eco1_fill_streamed.gds
-	$(GDS_VIAS) $@
-
-# Picture of an ECO layout with its spare, revision and new cells highlighted
-$(BUILD)/%_eco.png: $(BUILD)/%.odb flow/eco1_picture.tcl
-	FINAL_STAGE=$* openroad -gui -no_splash -exit flow/eco1_picture.tcl > $(BUILD)/$*_eco_picture.log 2>&1
-
-layout-eco1: $(BUILD)/8_eco1.odb $(BUILD)/8_eco1.gds $(BUILD)/8_eco1_shift_timing.txt $(BUILD)/8_eco1.png
-layout-eco1-fill: $(BUILD)/9_eco1_fill.odb $(BUILD)/9_eco1_fill.gds $(BUILD)/9_eco1_fill_shift_timing.txt $(BUILD)/9_eco1_fill.png
-
-# Sources of the ECO: model tests, unit tests, and the sign-off's groups
-# on the patched RTL
-eco-model-test: $(ECO_SRC)/patched
-	python3 $(ECO_SRC)/tests/test_model.py
-
-ECO_UNIT_WORK ?= build/eco/unit
-eco-unit-test: $(ECO_SRC)/patched
-	@status=0; \
-	for bench in $(basename $(notdir $(wildcard $(ECO_SRC)/tests/unit/*_tb.sv))); do \
-	  work=$(ECO_UNIT_WORK)/$$bench; rm -rf $$work; mkdir -p $(ECO_UNIT_WORK); size=""; \
-	  case $$bench in psi_albedo_slope_tb) size=-GSEED_ENTRIES=$(MUTANT_SEED_ENTRIES) ;; esac; \
-	  verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-	    -Wno-TIMESCALEMOD +define+FUNCTIONAL $$size --top-module $$bench -Mdir $$work \
-	    $(ECO_SRC)/tests/unit/$$bench.sv $(filter-out %/psi.sv,$(ECO_RTL)) $(CELL_MODELS) > $$work.build.log 2>&1 \
-	    || { echo "$$bench: build failed"; status=1; continue; }; \
-	  if $$work/V$$bench > $$work.log 2>&1 && grep -q 'PASS' $$work.log; then \
-	    echo "$$bench: $$(grep PASS $$work.log | tail -1)"; \
-	  else echo "$$bench: FAIL"; tail -3 $$work.log; status=1; fi; \
-	done; \
-	exit $$status
-
-# The released bench, unchanged, on the patched RTL. Each of its runs is
-# recorded as passing or failing with its first failure line, and the
-# record must equal eco/released_bench.expected, which names the runs that
-# fail and why. RELEASED_BENCH_RTL=rtl runs it on the released RTL instead,
-# where the record differs (ring passes) and the target fails.
-RELEASED_BENCH_RTL ?= patched
-RELEASED_BENCH ?= build/eco/released_bench_$(RELEASED_BENCH_RTL)
-RELEASED_BENCH_EXPECTED ?= eco/released_bench.expected
-RELEASED_BENCH_FILES := $(if $(filter rtl,$(RELEASED_BENCH_RTL)),$(RTL),$(ECO_RTL))
-RELEASED_BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-
-eco-released-bench: $(ECO_SRC)/patched
+released-bench:
 	@rm -rf $(RELEASED_BENCH) && mkdir -p $(RELEASED_BENCH)
 	verilator --binary --timing --assert -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  -Wno-TIMESCALEMOD +define+FUNCTIONAL --top-module psi_tb -Mdir $(RELEASED_BENCH)/obj \
-	  tb/psi_tb.sv $(RELEASED_BENCH_FILES) $(CELL_MODELS) > $(RELEASED_BENCH)/build.log 2>&1 \
+	  tb/psi_tb.sv $(RTL) $(CELL_MODELS) > $(RELEASED_BENCH)/build.log 2>&1 \
 	  || { tail -5 $(RELEASED_BENCH)/build.log; exit 1; }
 	@for run in $(RELEASED_BENCH_RUNS); do \
 	  args=$$(echo $$run | tr , ' '); name=$$(echo $$run | sed 's/^+test=//; s/,.*//'); \
@@ -814,31 +598,39 @@ eco-released-bench: $(ECO_SRC)/patched
 	done > $(RELEASED_BENCH)/record.txt
 	@cat $(RELEASED_BENCH)/record.txt
 	@diff -u $(RELEASED_BENCH_EXPECTED) $(RELEASED_BENCH)/record.txt \
-	  || { echo "the released bench on the $(RELEASED_BENCH_RTL) RTL differs from $(RELEASED_BENCH_EXPECTED)"; exit 1; }
-	@echo "the released bench on the $(RELEASED_BENCH_RTL) RTL gives the expected record"
+	  || { echo "the locked bench on the RTL differs from $(RELEASED_BENCH_EXPECTED)"; exit 1; }
+	@echo "the locked bench on the RTL gives the expected record"
 
-eco-signoff-rtl: $(ECO_SRC)/patched
-	signoff run signoff/$(GRADE)_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_rtl_$(GRADE)_eco1
+# The mutant of status bit 8 in which its clear wins over its set survives
+# the bench, since a set (an apply) and a clear (a write to status) come
+# from one ring write each and never meet in one cycle. This proves the
+# mutant equivalent to the ring node, register by register, and proves it
+# again with both decodes made to overlap, where it must fail on the
+# register length_refused alone.
+RING_MUTCHECK := build/mutcheck_ring
+RING_RTL := psi_ring_node.sv psi_sync.sv psi_clock_gate.sv psi_revision_bit.sv
+RING_MUTANT := tests/mutants/ring_node/length_clear_wins.patch
+RING_MUTANT_CONTROL := tests/mutants/ring_node/length_overlap_control.patch
 
-# Sign-off of the ECO layouts, with the own checks of release 1.2 and those of the ECO.
-# The release's views come first: the LEF comparison and its planted fault read them.
-ECO1_CHECKS := check-revision check-lef check-path-classes
-
-signoff-eco1: layout-eco1
+mutant-equivalence-ring:
 	@status=0; \
-	$(MAKE) --no-print-directory FINAL_STAGE=6_final handoff-views || status=1; \
-	signoff run signoff/$(GRADE)_eco1.toml --out build/signoff/$(GRADE)_eco1 $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(SIGNOFF_CHECKS) $(ECO1_CHECKS); do \
-	  echo "== $$check"; $(MAKE) --no-print-directory FINAL_STAGE=8_eco1 $$check || status=1; \
-	done; \
-	exit $$status
-
-signoff-eco1-fill: layout-eco1-fill
-	@status=0; \
-	$(MAKE) --no-print-directory FINAL_STAGE=7_fill handoff-views || status=1; \
-	signoff run signoff/$(GRADE)_eco1_fill.toml --out build/signoff/$(GRADE)_eco1_fill $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(SIGNOFF_FILL_CHECKS) $(ECO1_CHECKS); do \
-	  echo "== $$check"; $(MAKE) --no-print-directory FINAL_STAGE=9_eco1_fill $$check || status=1; \
+	for case in proof control; do \
+	  work=$(RING_MUTCHECK)/$$case; rm -rf $$work && mkdir -p $$work/gold/rtl $$work/gate/rtl; \
+	  cp tests/mutants/ring_node/cells.v $$work/; \
+	  for side in gold gate; do \
+	    cp $(addprefix rtl/,$(RING_RTL)) $$work/$$side/rtl/; \
+	    if [ $$case = control ]; then patch -s -p1 -d $$work/$$side < $(RING_MUTANT_CONTROL) || exit 1; fi; \
+	  done; \
+	  patch -s -p1 -d $$work/gate < $(RING_MUTANT) || exit 1; \
+	  if (cd $$work && yosys -q -l prove.log $(CURDIR)/tests/mutants/ring_node/equiv.ys > yosys.out 2>&1); then result=PROVED; else result=UNPROVED; fi; \
+	  unproven=$$(grep -E '^ *Unproven \$$equiv' $$work/prove.log | sed -e 's/.*: //'); \
+	  echo "length_clear_wins, $$case: $$result$${unproven:+ ($$unproven)}"; \
+	  case $$case:$$result in \
+	    proof:PROVED) grep -q 'Equivalence successfully proven' $$work/prove.log || { echo "the proof log lacks its verdict"; status=1; } ;; \
+	    control:UNPROVED) [ "$$unproven" = '\length_refused_gold \length_refused_gate' ] \
+	      || { echo "the control should fail on length_refused alone"; status=1; } ;; \
+	    *) echo "length_clear_wins, $$case: not as expected (see $$work/prove.log)"; status=1 ;; \
+	  esac; \
 	done; \
 	exit $$status
 
@@ -846,11 +638,9 @@ signoff-eco1-fill: layout-eco1-fill
 # giving the totals. The 140 MHz grade runs its own flow through placement
 # with its checks.
 CI_CHECKS := model-test unit-test signoff-rtl check-floorplan-selftest ci-flow equiv signoff-early \
-             check-sram-supply check-sram-supply-selftest mutant-equivalence \
+             check-sram-supply check-sram-supply-selftest mutant-equivalence mutant-equivalence-ring \
              xcheck-rtl xcheck-synth xcheck-selftest scan-sim scan-sim-selftest antenna-strict-selftest \
-             antenna-margins-selftest eco-model-test eco-unit-test eco-signoff-rtl eco-released-bench check-revision-selftest \
-             check-path-classes-selftest eco2-model-test eco2-unit-test eco2-signoff-rtl eco2-released-bench eco2-mutant-equivalence \
-             def-cut-selftest power-selftest
+             antenna-margins-selftest released-bench check-revision-selftest power-selftest
 CI_GRADE_CHECKS := check-floorplan-selftest ci-flow equiv signoff-early
 
 ci:
@@ -865,5 +655,4 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-include flow/eco2.mk
 include flow/power.mk

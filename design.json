@@ -18,6 +18,7 @@
   "rtl/psi_recip_seed.sv",
   "rtl/psi_registration.sv",
   "rtl/psi_registration_divider.sv",
+  "rtl/psi_revision_bit.sv",
   "rtl/psi_reset_sync.sv",
   "rtl/psi_ring_node.sv",
   "rtl/psi_sqrt.sv",
@@ -54,7 +55,7 @@
  "bench": {
   "top": "psi_tb",
   "files": [
-   "tb/psi_tb.sv"
+   "build/src/tb/psi_tb.sv"
   ],
   "inc": [],
   "data": [

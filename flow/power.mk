@@ -1,11 +1,10 @@
-# Power of the release 1.4 layouts with rows streaming, included by the
-# Makefile at the root
+# Power of the layouts with rows streaming, included by the Makefile at the root
 
 .PHONY: power power-signoff power-window power-by-unit power-selftest
 
 POWER_DIR := build/power$(GRADE_TAG)
-POWER_WORKLOAD := signoff/$(GRADE)_eco2_workload.toml
-POWER_SIGNOFF := build/signoff/power_$(GRADE)_eco2
+POWER_WORKLOAD := signoff/$(GRADE)_workload.toml
+POWER_SIGNOFF := build/signoff/power_$(GRADE)
 SRAM_TYP_LIB := $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib
 CELL_TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 power_window = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["power"][sys.argv[2]])' $(POWER_WORKLOAD) $(1))
@@ -15,16 +14,16 @@ power: power-signoff power-window power-by-unit
 # The routed and filled layouts one after the other, since both write
 # runs/signoff.csv, then the filled one with the SRAM accesses added
 power-signoff:
-	signoff run signoff/$(GRADE)_eco2.toml --only power,ir --record -j $(THREADS) --out $(POWER_SIGNOFF)
-	signoff run signoff/$(GRADE)_eco2_fill.toml --only power,ir --record -j $(THREADS) --out $(POWER_SIGNOFF)_fill
-	signoff run signoff/$(GRADE)_eco2_fill_supply.toml --only power,ir -j $(THREADS) --out $(POWER_SIGNOFF)_fill_supply
+	signoff run signoff/$(GRADE).toml --only power,ir --record -j $(THREADS) --out $(POWER_SIGNOFF)
+	signoff run signoff/$(GRADE)_fill.toml --only power,ir --record -j $(THREADS) --out $(POWER_SIGNOFF)_fill
+	signoff run signoff/$(GRADE)_fill_supply.toml --only power,ir -j $(THREADS) --out $(POWER_SIGNOFF)_fill_supply
 
 # Row times and SRAM pins of the workload in the window, against the
 # window of the configuration and the sign-off's SRAM share
-power-window: eco2-src
+power-window: $(BENCH_SRC)
 	@mkdir -p $(POWER_DIR)
-	@$(POWER_WINDOW_SIM) tests/power/psi_power_window_tb.sv $(ECO2_SRC)/tb/psi_tb.sv $(ECO2_RTL) $(CELL_MODELS) \
-	  +test=workload +cases=$(ECO2_SRC)/tests/cases/ +period_ns=$(CLK_PERIOD) \
+	@$(POWER_WINDOW_SIM) tests/power/psi_power_window_tb.sv $(BENCH_SRC) $(RTL) $(CELL_MODELS) \
+	  +test=workload +period_ns=$(CLK_PERIOD) \
 	  +window_from_ns=$(call power_window,from_ns) +window_to_ns=$(call power_window,to_ns) \
 	  > $(POWER_DIR)/window.log 2>&1 || { tail -20 $(POWER_DIR)/window.log; exit 1; }
 	@grep -E '^(LINE|ROW|WINDOW)' $(POWER_DIR)/window.log
@@ -35,8 +34,8 @@ power-window: eco2-src
 
 power-by-unit:
 	python3 scripts/power_by_unit.py --instances $(POWER_SIGNOFF)_fill/power/instances.tsv \
-	  --netlist $(BUILD)/11_eco2_fill.v --liberty $(CELL_TYP_LIB) $(SRAM_TYP_LIB) \
-	  --title "$(GRADE)_eco2_fill over the power window of $(POWER_WORKLOAD)" --out $(POWER_DIR)/power_by_unit.txt
+	  --netlist $(BUILD)/7_fill.v --liberty $(CELL_TYP_LIB) $(SRAM_TYP_LIB) \
+	  --title "$(GRADE)_fill over the power window of $(POWER_WORKLOAD)" --out $(POWER_DIR)/power_by_unit.txt
 
 # Both scripts on inputs that pass, then on a register with no cone, a cell
 # of no kind, a missing file, a window that misses the rows and a log that
@@ -59,12 +58,12 @@ power-selftest:
 	  echo "power_by_unit.py failed $$tsv: $$*"; \
 	done
 	@python3 scripts/sram_energy.py --log tests/power/window_psi.log --liberty $(SRAM_TYP_LIB) \
-	  --workload signoff/psi_eco2_workload.toml --window-report tests/power/window_report.json \
+	  --workload tests/power/workload_psi.toml --window-report tests/power/window_report.json \
 	  --run-report tests/power/run_report.json --out $(POWER_TEST)/sram.txt | grep '^SRAM PASS'
-	@sed 's/^from_ns = .*/from_ns = 92533.2/' signoff/psi_eco2_workload.toml > $(POWER_TEST)/shifted.toml
+	@sed 's/^from_ns = .*/from_ns = 92533.2/' tests/power/workload_psi.toml > $(POWER_TEST)/shifted.toml
 	@grep -v '^PIN u_linebuf.u_sram2.u_macro A_DIN men 1 ' tests/power/window_psi.log > $(POWER_TEST)/short.log
 	@for case in "tests/power/window_psi.log $(POWER_TEST)/shifted.toml from_ns 92533.2" \
-	             "$(POWER_TEST)/short.log signoff/psi_eco2_workload.toml not every SRAM has the toggles"; do \
+	             "$(POWER_TEST)/short.log tests/power/workload_psi.toml not every SRAM has the toggles"; do \
 	  set -- $$case; log=$$1; workload=$$2; shift 2; \
 	  if python3 scripts/sram_energy.py --log $$log --liberty $(SRAM_TYP_LIB) --workload $$workload \
 	       --window-report tests/power/window_report.json --out $(POWER_TEST)/bad.txt > $(POWER_TEST)/bad.log; then \

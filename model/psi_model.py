@@ -10,10 +10,24 @@ FLAG_SHORT = 1 << 1
 FLAG_LONG = 1 << 2
 FLAG_OVERRUN = 1 << 3
 FLAG_REFUSED = 1 << 4
+FLAG_LENGTH_REFUSED = 1 << 8
+FLAGS_STICKY = 0x1F | FLAG_LENGTH_REFUSED
 
 ADDRESS_LEAK = 9
 ADDRESS_LINE_LENGTH = 10
+ADDRESS_CONTROL = 11
+ADDRESS_STATUS = 12
+ADDRESS_LINE_COUNT = 13
+ADDRESS_REVISION = 14
 REGISTER_COUNT = 11
+
+CONTROL_APPLY = 1 << 0
+CONTROL_RESTART = 1 << 1
+
+STATUS_CONFIGURED = 1 << 5
+STATUS_CORE_READY = 1 << 7
+
+REVISION = 0x0104
 
 
 # Arithmetic
@@ -85,14 +99,19 @@ def line_length_valid(length):
 
 
 class ConfigSet:
-    def __init__(self, registers):
+    def __init__(self, registers, restart=False):
         self.coef = [[signed(registers[3 * r + c], 16) for c in range(3)]
                      for r in range(3)]
         self.leak = registers[ADDRESS_LEAK] & 0xFF
         self.line_length = registers[ADDRESS_LINE_LENGTH] & 0xFFF
+        self.restart = bool(restart)
+
+    def values(self):
+        return (self.coef, self.leak, self.line_length, self.restart)
 
     def __repr__(self):
-        return f"ConfigSet(coef={self.coef}, leak={self.leak}, N={self.line_length})"
+        return (f"ConfigSet(coef={self.coef}, leak={self.leak}, N={self.line_length}, "
+                f"restart={int(self.restart)})")
 
 
 # Row arithmetic
@@ -152,7 +171,8 @@ class Imager:
         self.previous = None
         self.fill = []
         self.previous_row = None
-        self.restart = False
+        self.new_fill = False
+        self.restart_armed = False
 
     @property
     def open_short_line(self):
@@ -169,37 +189,65 @@ class Imager:
             self.registers[address] = data & 0xFF
         elif address == ADDRESS_LINE_LENGTH:
             self.registers[address] = data & 0xFFF
-        elif address == 11:
-            raise ValueError("control is written by apply()")
-        elif address == 12:
-            self.flags &= ~(data & 0x1F)
+        elif address == ADDRESS_CONTROL:
+            if data & CONTROL_APPLY:
+                raise ValueError("an apply is written by apply()")
+        elif address == ADDRESS_STATUS:
+            self.flags &= ~(data & FLAGS_STICKY)
 
-    def apply(self):
-        """Apply the registers and return whether the apply was accepted."""
-        if not line_length_valid(self.registers[ADDRESS_LINE_LENGTH]):
+    def read(self, address):
+        """Register value as a ring read returns it once the core is idle."""
+        if address < REGISTER_COUNT:
+            return self.registers[address]
+        if address == ADDRESS_STATUS:
+            status = self.flags & FLAGS_STICKY
+            if self.configured:
+                status |= STATUS_CONFIGURED
+            if self.core_set is not None:
+                status |= STATUS_CORE_READY
+            return status
+        if address == ADDRESS_LINE_COUNT:
+            return self.line_count
+        if address == ADDRESS_REVISION:
+            return REVISION
+        return 0
+
+    def apply(self, restart=False, pending=False):
+        """Apply the registers, with restart for a write of 3, and return whether it was accepted.
+
+        pending says that a transfer is still in progress, which the line-level model cannot see.
+        """
+        length_valid = line_length_valid(self.registers[ADDRESS_LINE_LENGTH])
+        if not length_valid:
+            self.flags |= FLAG_LENGTH_REFUSED
+        if pending or not length_valid:
             self.flags |= FLAG_REFUSED
             return False
-        self.applied = ConfigSet(self.registers)
+        self.applied = ConfigSet(self.registers, restart)
         self.configured = True
         self._capture(self.applied)
         return True
 
     def _capture(self, config):
         if self.core_set is not None and config.line_length != self.core_set.line_length:
-            self.restart = True
+            self.new_fill = True
+        if config.restart:
+            self.restart_armed = True
         self.core_set = config
 
     def take_flags(self):
-        """Status bits 3:0 as read, then cleared together with bit 4."""
+        """Status bits 3:0 as read, then cleared together with bit 4; bit 8 stays."""
         flags = self.flags & 0xF
-        self.flags = 0
+        self.flags &= ~0x1F
         return flags
 
     # Resets
 
     def reset_core(self):
         self._clear_core()
-        self.core_set = self.applied if self.configured else None
+        self.core_set = None
+        if self.configured:
+            self._capture(self.applied)
 
     def reset_ring(self):
         self.registers = [0] * REGISTER_COUNT
@@ -218,7 +266,7 @@ class Imager:
         previous = self.previous
 
         # Continuation of the fill
-        if previous is None or self.restart:
+        if previous is None or self.new_fill:
             continues = False
         else:
             rotation = (strobe != 3 and previous.strobe != 3
@@ -238,10 +286,15 @@ class Imager:
             self.fill = [line]
             self.previous_row = None
         self.previous = line
-        self.restart = False
+        self.new_fill = False
 
         if len(self.fill) < 5:
             return None
+
+        # Any queued row disarms the restart, a fill's first row included
+        if self.restart_armed:
+            self.previous_row = None
+            self.restart_armed = False
         h_up = self.previous_row or [0] * config.line_length
         row = solve_row(self.fill, config, h_up)
         self.previous_row = [h for h, _ in row]

@@ -56,7 +56,7 @@ module psi #(
 
   // Configuration ring and transfers
   logic         cfg_req;
-  logic [163:0] cfg_data;
+  logic [164:0] cfg_data;
   logic         cfg_ack;
   logic         cfg_want;
   logic         stat_req;
@@ -83,7 +83,9 @@ module psi #(
   logic                   cfg_ready;
   logic                   cfg_bank;
   logic [11:0]            cfg_line_length;
+  logic                   cfg_restart;
   logic [1:0]             bank_busy;
+  logic                   row_push;
   logic [1:0][8:0][15:0]  bank_coef;
   logic [1:0][7:0]        bank_leak;
   logic                   line_start;
@@ -109,9 +111,11 @@ module psi #(
     .flag_long       (flag_long),
     .flag_overrun    (flag_overrun),
     .bank_busy       (bank_busy),
+    .row_push        (row_push),
     .cfg_ready       (cfg_ready),
     .cfg_bank        (cfg_bank),
     .cfg_line_length (cfg_line_length),
+    .cfg_restart     (cfg_restart),
     .bank_coef       (bank_coef),
     .bank_leak       (bank_leak)
   );
@@ -169,7 +173,9 @@ module psi #(
     .cfg_ready       (cfg_ready),
     .cfg_bank        (cfg_bank),
     .cfg_line_length (cfg_line_length),
+    .cfg_restart     (cfg_restart),
     .bank_busy       (bank_busy),
+    .row_push        (row_push),
     .line_start      (line_start),
     .line_stamp      (line_stamp),
     .row_queued      (row_queued),

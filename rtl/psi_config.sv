@@ -9,7 +9,7 @@ module psi_config (
   input  logic                  scan_en,
 
   input  logic                  cfg_req,
-  input  logic [163:0]          cfg_data,
+  input  logic [164:0]          cfg_data,
   output logic                  cfg_ack,
   output logic                  cfg_want,
 
@@ -23,10 +23,12 @@ module psi_config (
   input  logic                  flag_long,
   input  logic                  flag_overrun,
   input  logic [1:0]            bank_busy,
+  input  logic                  row_push,
 
   output logic                  cfg_ready,
   output logic                  cfg_bank,
   output logic [11:0]           cfg_line_length,
+  output logic                  cfg_restart,
   output logic [1:0][8:0][15:0] bank_coef,
   output logic [1:0][7:0]       bank_leak
 );
@@ -103,7 +105,8 @@ module psi_config (
   end
 
   // Banks
-  // Order on cfg_data: line length in 163:152, leak in 151:144, coef i in 16i+15:16i.
+  // Order on cfg_data: restart in 164, line length in 163:152, leak in 151:144,
+  // coef i in 16i+15:16i.
   logic [1:0][11:0] bank_length;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -144,6 +147,22 @@ module psi_config (
       cfg_line_length = staged_length;
     end else if (cfg_ready) begin
       cfg_line_length = bank_length[cfg_bank];
+    end
+  end
+
+  // Restart
+  // A capture of a set with the restart bit arms the restart until the next row is
+  // queued, and a capture without the bit leaves it armed. In the write cycle the bit
+  // goes to the line buffers directly, as the new line length does.
+  logic restart_armed;
+
+  assign cfg_restart = restart_armed || (write && cfg_data[164]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_armed <= 1'b0;
+    end else begin
+      restart_armed <= (restart_armed || (write && cfg_data[164])) && !row_push;
     end
   end
 

@@ -20,7 +20,9 @@ module psi_linebuf (
   input  logic             cfg_ready,
   input  logic             cfg_bank,
   input  logic [11:0]      cfg_line_length,
+  input  logic             cfg_restart,
   output logic [1:0]       bank_busy,
+  output logic             row_push,
 
   output logic             line_start,
   output logic [23:0]      line_stamp,
@@ -120,7 +122,7 @@ module psi_linebuf (
   assign strobe_in_turn  = in_strobe != 2'd3 && strobe_previous != 2'd3 && in_strobe == strobe_expected;
   assign same_length     = cfg_line_length == line_length;
   assign fill_continues  = line_open && strobe_in_turn && same_length && line_full && !long_seen && !restart_due;
-  assign first_row       = fill_count == 3'd4;
+  assign first_row       = fill_count == 3'd4 || cfg_restart;
 
   always_comb begin
     if (!fill_continues) begin
@@ -132,7 +134,8 @@ module psi_linebuf (
     end
   end
 
-  assign push = line_begin && fill_continues && fill_count >= 3'd4;
+  assign push     = line_begin && fill_continues && fill_count >= 3'd4;
+  assign row_push = push;
 
   // Line state
   logic line_clk;

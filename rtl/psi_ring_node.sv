@@ -1,8 +1,9 @@
 // Configuration ring node in ring_clk.
 // Every ring word is registered and leaves on the next edge, and a header with done 0
-// and hop 0 is executed on its data word. An accepted apply copies registers 0 to 10
-// into the applied set and sends it to the core by a four-phase handshake, which also
-// answers the core when it asks after its own reset. Status returns by a second handshake.
+// and hop 0 is executed on its data word. An accepted apply copies registers 0 to 10 and
+// the restart bit of control into the applied set and sends it to the core by a
+// four-phase handshake, which also answers the core when it asks after its own reset.
+// Status returns by a second handshake.
 module psi_ring_node (
   input  logic         ring_clk,
   input  logic         ring_rst_n,
@@ -14,7 +15,7 @@ module psi_ring_node (
   output logic [15:0]  ring_out_data,
 
   output logic         cfg_req,
-  output logic [163:0] cfg_data,
+  output logic [164:0] cfg_data,
   input  logic         cfg_ack,
   input  logic         cfg_want,
 
@@ -28,6 +29,9 @@ module psi_ring_node (
   localparam logic [3:0] ADDR_CONTROL     = 4'd11;
   localparam logic [3:0] ADDR_STATUS      = 4'd12;
   localparam logic [3:0] ADDR_LINE_COUNT  = 4'd13;
+  localparam logic [3:0] ADDR_REVISION    = 4'd14;
+
+  localparam logic [15:0] REVISION = 16'h0104;
 
   // Crossings from the core
   logic ack_sync;
@@ -183,8 +187,9 @@ module psi_ring_node (
   assign apply_refuse     = apply_command && !apply_accept;
 
   // Applied set
-  // Order on cfg_data: line length in 163:152, leak in 151:144, coef i in 16i+15:16i.
-  // The set has no reset, so a ring reset leaves it as the core may still be taking it.
+  // Order on cfg_data: restart in 164, line length in 163:152, leak in 151:144,
+  // coef i in 16i+15:16i. The set has no reset, so a ring reset leaves it as the core
+  // may still be taking it.
   logic applied_clk;
 
   psi_clock_gate u_applied_gate (
@@ -195,7 +200,7 @@ module psi_ring_node (
   );
 
   always_ff @(posedge applied_clk) begin
-    cfg_data <= {line_length, leak, coef};
+    cfg_data <= {ring_in_data[1], line_length, leak, coef};
   end
 
   always_ff @(posedge applied_clk or negedge ring_rst_n) begin
@@ -285,6 +290,35 @@ module psi_ring_node (
     end
   end
 
+  // Length refused, status bit 8
+  // Every apply with an invalid length is refused, so the flags' gate is
+  // open for its set as well as for its clear.
+  logic length_refused;
+  logic length_set;
+  logic length_clear;
+
+  assign length_set   = apply_command && !length_valid;
+  assign length_clear = status_write && ring_in_data[8];
+
+  always_ff @(posedge flags_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      length_refused <= 1'b0;
+    end else begin
+      length_refused <= (length_refused && !length_clear) || length_set;
+    end
+  end
+
+  // Revision
+  logic [15:0] revision;
+
+  for (genvar i = 0; i < 16; i++) begin : g_revision
+    psi_revision_bit #(
+      .VALUE (REVISION[i])
+    ) u_bit (
+      .value (revision[i])
+    );
+  end
+
   // Register read
   logic [15:0] read_value;
 
@@ -298,8 +332,9 @@ module psi_ring_node (
     case (header_addr)
       ADDR_LEAK:        read_value = {8'd0, leak};
       ADDR_LINE_LENGTH: read_value = {4'd0, line_length};
-      ADDR_STATUS:      read_value = {8'd0, core_ready, transfer_pending, configured, flags};
+      ADDR_STATUS:      read_value = {7'd0, length_refused, core_ready, transfer_pending, configured, flags};
       ADDR_LINE_COUNT:  read_value = line_count;
+      ADDR_REVISION:    read_value = revision;
       default:          ;
     endcase
   end

@@ -1,4 +1,4 @@
-include = ["signoff/psi140.limits.toml", "signoff/psi_sources.toml", "signoff/psi140_modes.toml", "signoff/psi_design.toml", "signoff/psi_workload.toml"]
+include = ["signoff/psi140.limits.toml", "signoff/psi_sources.toml", "signoff/psi140_modes.toml", "signoff/psi_design.toml", "signoff/psi140_workload.toml"]
 design = "designs/psi140.json"
 
 # The 140 MHz grade, routed layout
@@ -7,8 +7,8 @@ synth = "build/psi140/1_synth.v"
 def = "build/psi140/6_final.def"
 gds = "build/psi140/6_final.gds"
 
-# The grade takes the slot of release 1.1, so its pins, their order and the
-# outline must equal those of the filled 1.1 layout.
+# The grade takes the slot of the 115 MHz grade, so its pins, their order
+# and the outline must equal those of that grade's filled layout.
 [frozen]
 start = "build/psi/7_fill.def"
 keep = ["pins", "pin_order", "outline"]

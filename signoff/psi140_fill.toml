@@ -1,9 +1,8 @@
-include = ["signoff/psi140.limits.toml", "signoff/psi_sources.toml", "signoff/psi140_modes.toml", "signoff/psi_design.toml", "signoff/psi_workload.toml"]
+include = ["signoff/psi140.limits.toml", "signoff/psi_sources.toml", "signoff/psi140_modes.toml", "signoff/psi_design.toml", "signoff/psi140_workload.toml"]
 design = "designs/psi140.json"
 
-# The 140 MHz grade with diodes at the exposed inputs, decap cells and
-# metal fill, made by the same ECO stage as release 1.1 on its routed
-# database. Activ fill is in the GDS alone.
+# The 140 MHz grade, filled: the routed database with diodes at the exposed
+# inputs, decap cells and metal fill. Activ fill is in the GDS alone.
 [files]
 synth = "build/psi140/1_synth.v"
 def = "build/psi140/7_fill.def"

@@ -1,8 +1,8 @@
 include = ["signoff/psi.limits.toml", "signoff/psi_sources.toml", "signoff/psi_modes.toml", "signoff/psi_design.toml", "signoff/psi_workload.toml"]
 design = "design.json"
 
-# Release 1.1: the routed 1.0 database with diodes at six inputs, decap
-# cells and metal fill. Activ fill is in the GDS alone.
+# The 115 MHz grade, filled: the routed database with diodes at six inputs,
+# decap cells and metal fill. Activ fill is in the GDS alone.
 [files]
 synth = "build/psi/1_synth.v"
 def = "build/psi/7_fill.def"

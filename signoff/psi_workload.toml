@@ -1,3 +1,9 @@
-# Run whose activity gives the power of the released configurations
+# Power at 115 MHz with every unit active: the bench's workload over rows 1
+# to 5, which stream out back to back and each read the previous row (row 0
+# has none to read), from the falling edge before the first word of row 1 to
+# the one after the last word of row 5 (10,240 cycles of 8.7 ns, make
+# power-window)
 [power]
-workload = "test=workload"
+workload = "+test=workload"
+from_ns = 92524.5
+to_ns = 181612.5

@@ -25,7 +25,29 @@ OP_RESET_RING = 0x8
 OP_DRAIN = 0x9
 OP_CHECK_FLAGS = 0xA
 OP_APPLY_RING_RESET = 0xB
+OP_BENCH = 0xC
+OP_READ = 0xD
+OP_RACE = 0xE
 OP_END = 0xF
+
+APPLY_REFUSED = 1 << 0
+APPLY_RESTART = 1 << 1
+APPLY_NO_WAIT = 1 << 2
+APPLY_LENGTH_FLAG = 1 << 3
+
+BENCH_HOLD = 0
+BENCH_RELEASE = 1
+BENCH_LAG = 2
+BENCH_REAPPLY = 3
+BENCH_FRAMES = 4
+BENCH_BUSY_APPLY = 5
+BENCH_SYNC = 6
+
+BUSY_REFUSE_PENDING = 1 << 4
+BUSY_LENGTH_FLAG = 1 << 5
+
+SYNC_CHECKED = 0
+SYNC_IDLE = 1
 
 RESET_BOUNDARY = 0xE0000000
 CHOICE = 0x60000000
@@ -190,24 +212,174 @@ class Case:
         self.pixels = 0
         self.strobe = 2
         self.branch = None
+        self.race = None
+        self.line_apply = None
+        self.busy = None
 
     def write(self, address, data):
+        if self.busy is not None:
+            raise AssertionError(f"{self.name}: write while an apply waits for a bank")
         self.model.write(address, data)
+        if self.race is not None:
+            self.race["before"].write(address, data)
         self.stim.append((OP_WRITE << 28) | (address << 16) | (data & 0xFFFF))
 
-    def configure(self, coef, leak, length):
+    def load_set(self, coef, leak):
         for address, word in enumerate(coef):
             self.write(address, word)
         self.write(psi_model.ADDRESS_LEAK, leak)
+
+    def configure(self, coef, leak, length):
+        self.load_set(coef, leak)
         self.write(psi_model.ADDRESS_LINE_LENGTH, length)
         self.apply()
 
-    def apply(self, refused=False):
-        accepted = self.model.apply()
-        if accepted == refused:
+    def apply(self, refused=False, restart=False, pending=False, wait=True, in_line=0):
+        """Apply between lines, or with in_line from that pixel of the next line on."""
+        if self.line_apply is not None or self.busy is not None:
+            raise AssertionError(f"{self.name}: apply while one waits for its line")
+        if in_line and (refused or not wait or in_line >= 1 << 12):
             raise AssertionError(
-                f"{self.name}: apply accepted={accepted}, expected refused={refused}")
-        self.stim.append((OP_APPLY << 28) | int(refused))
+                f"{self.name}: apply inside a line must be accepted and waited for")
+        if in_line:
+            self.line_apply = restart
+        else:
+            accepted = self.model.apply(restart, pending)
+            if accepted == refused:
+                raise AssertionError(
+                    f"{self.name}: apply accepted={accepted}, expected refused={refused}")
+            self.close_race()
+        word = (OP_APPLY << 28) | (in_line << 16)
+        if refused:
+            # The bench reads bits 4 and 8 after a refused apply and then clears bit 4
+            word |= APPLY_REFUSED
+            if self.model.flags & psi_model.FLAG_LENGTH_REFUSED:
+                word |= APPLY_LENGTH_FLAG
+            self.model.write(psi_model.ADDRESS_STATUS, psi_model.FLAG_REFUSED)
+        if restart:
+            word |= APPLY_RESTART
+        if not wait:
+            word |= APPLY_NO_WAIT
+        self.stim.append(word)
+
+    def read(self, address):
+        self.stim.append((OP_READ << 28) | (address << 16) | self.model.read(address))
+
+    def hold(self, pixel=0):
+        """res_ready low from this pixel of the next line, or at once, until released."""
+        self.stim.append((OP_BENCH << 28) | (BENCH_HOLD << 24) | pixel)
+
+    def release(self, pixel=0):
+        self.stim.append((OP_BENCH << 28) | (BENCH_RELEASE << 24) | pixel)
+
+    def check_lag(self, minimum):
+        """At least this many rows queued but not yet out."""
+        self.stim.append((OP_BENCH << 28) | (BENCH_LAG << 24) | (minimum << 20)
+                         | self.model.rows_produced)
+
+    def reapply_pending(self, restart):
+        # The bench applies the set in force again at the next line start, while both banks
+        # are in use, so the transfer waits and the second apply is refused. The set is the
+        # same, so the rows do not depend on when the core takes it.
+        held = self.model.core_set.values()
+        if self.model.applied.values()[:3] != held[:3]:
+            raise AssertionError(f"{self.name}: reapply of a set that is not in force")
+        self.model.apply()
+        self.model.apply(restart, pending=True)
+        self.model.write(psi_model.ADDRESS_STATUS, psi_model.FLAG_REFUSED)
+        value = psi_model.CONTROL_APPLY | (psi_model.CONTROL_RESTART if restart else 0)
+        value |= self.model.flags & psi_model.FLAG_LENGTH_REFUSED
+        self.stim.append((OP_BENCH << 28) | (BENCH_REAPPLY << 24) | value)
+
+    def frames(self, *writes):
+        """Ring writes as frames back to back; an apply among them must be refused."""
+        if self.busy is not None or not 0 < len(writes) < 16:
+            raise AssertionError(f"{self.name}: bad frames {writes}")
+        self.stim.append((OP_BENCH << 28) | (BENCH_FRAMES << 24) | len(writes))
+        for address, data in writes:
+            if address == psi_model.ADDRESS_CONTROL and data & psi_model.CONTROL_APPLY:
+                if self.model.apply(bool(data & psi_model.CONTROL_RESTART)):
+                    raise AssertionError(f"{self.name}: apply among frames accepted")
+            else:
+                self.model.write(address, data)
+            self.stim.append((OP_WRITE << 28) | (address << 16) | (data & 0xFFFF))
+
+    def busy_apply(self, restart=False, refuse_pending=False, bad_length=0):
+        """Apply at the next line start while both banks are in use.
+
+        The rows of the older bank are held until the line after that starts, so the core
+        captures the set only then, and the row queued at that line still takes the old set.
+        Meanwhile a plain apply (refuse_pending) and one with bad_length are refused.
+        """
+        self._check_race("apply with both banks in use")
+        if self.busy is not None or self.branch is not None or not 0 <= bad_length < 1 << 12:
+            raise AssertionError(f"{self.name}: bad apply with both banks in use")
+        if bad_length and psi_model.line_length_valid(bad_length):
+            raise AssertionError(f"{self.name}: line length {bad_length} is valid")
+        word = (OP_BENCH << 28) | (BENCH_BUSY_APPLY << 24) | (bad_length << 12)
+        word |= psi_model.CONTROL_APPLY | (psi_model.CONTROL_RESTART if restart else 0)
+        if refuse_pending:
+            word |= BUSY_REFUSE_PENDING
+        if self.model.flags & psi_model.FLAG_LENGTH_REFUSED:
+            word |= BUSY_LENGTH_FLAG
+        self.busy = {"restart": restart, "refuse_pending": refuse_pending,
+                     "bad_length": bad_length, "lines": 0}
+        self.stim.append(word)
+
+    def _busy_line(self):
+        busy = self.busy
+        busy["lines"] += 1
+        if busy["lines"] == 1:
+            if busy["refuse_pending"]:
+                self.model.apply(pending=True)
+                self.model.write(psi_model.ADDRESS_STATUS, psi_model.FLAG_REFUSED)
+            if busy["bad_length"]:
+                length = self.model.registers[psi_model.ADDRESS_LINE_LENGTH]
+                self.model.write(psi_model.ADDRESS_LINE_LENGTH, busy["bad_length"])
+                self.model.apply(pending=True)
+                self.model.write(psi_model.ADDRESS_LINE_LENGTH, length)
+                self.model.write(psi_model.ADDRESS_STATUS, psi_model.FLAG_REFUSED)
+            self.stim.append((OP_BENCH << 28) | (BENCH_SYNC << 24) | SYNC_CHECKED)
+            return
+        self.busy = None
+        if not self.model.apply(busy["restart"]):
+            raise AssertionError(f"{self.name}: apply with both banks in use refused")
+        self.stim.append((OP_BENCH << 28) | (BENCH_SYNC << 24) | SYNC_IDLE)
+
+    def race_apply(self, delay, series, restart=True):
+        """Apply whose capture lands close to the next line's first pixel.
+
+        The bench starts the ring write at a fixed phase of both clocks and the next line delay
+        clk cycles later, so the capture falls before, in or after the line's first cycles. The
+        rows come as two blocks, capture after the line start and capture before it, up to the
+        next apply, which must restart the height so that both end alike.
+        """
+        if self.race is not None or self.branch is not None or delay >= 1 << 16 or series > 15:
+            raise AssertionError(f"{self.name}: race apply inside a race or branch")
+        before = copy.deepcopy(self.model)
+        if not before.apply(restart):
+            raise AssertionError(f"{self.name}: race apply refused")
+        self.race = {"before": before, "restart": restart, "waiting": True,
+                     "rows_before": [], "rows_after": []}
+        self.stim.append((OP_RACE << 28) | (series << 24) | (int(restart) << 16) | delay)
+
+    def close_race(self):
+        race, self.race = self.race, None
+        if race is None:
+            return
+        after, before = self.model, race["before"]
+        if race["waiting"] or not race["rows_after"]:
+            raise AssertionError(f"{self.name}: race closed before its line")
+        before.apply(after.applied.restart)
+        if not (after.restart_armed and before.restart_armed) or state(after) != state(before):
+            raise AssertionError(f"{self.name}: the race alternatives do not meet again")
+        late, early = race["rows_after"], race["rows_before"]
+        if late == early or len(late) != len(early):
+            raise AssertionError(f"{self.name}: the race alternatives give the same rows")
+        self.rows.append(CHOICE | len(late))
+        self.rows.extend(late)
+        self.rows.append(CHOICE | len(early))
+        self.rows.extend(early)
 
     def line(self, strobe, stamp, pixels):
         if self.model.core_set is None:
@@ -219,6 +391,20 @@ class Case:
         self.pixels += len(pixels)
         self.strobe = strobe
         row = self.model.line(strobe, stamp, pixels)
+        if self.busy is not None:
+            self._busy_line()
+        if self.line_apply is not None:
+            if not self.model.apply(self.line_apply):
+                raise AssertionError(f"{self.name}: apply inside a line refused")
+            self.line_apply = None
+        if self.race is not None:
+            race = self.race
+            race["rows_after"].extend(row_words(row))
+            race["rows_before"].extend(row_words(race["before"].line(strobe, stamp, pixels)))
+            if race["waiting"]:
+                self.model.apply(race["restart"])
+                race["waiting"] = False
+            return
         if self.branch is None:
             self.rows.extend(row_words(row))
             return
@@ -241,6 +427,7 @@ class Case:
 
     def reset_core(self):
         self.close_branch()
+        self._check_race("core reset")
         self.model.reset_core()
         self.stim.append(OP_RESET_CORE << 28)
         self.rows.append(RESET_BOUNDARY)
@@ -249,16 +436,19 @@ class Case:
         self.model.reset_ring()
         self.stim.append(OP_RESET_RING << 28)
 
-    def apply_with_ring_reset(self, delay, phase):
+    def apply_with_ring_reset(self, delay, phase, restart=False):
         """Apply, then reset the ring side inside the transfer."""
+        self._check_race("ring reset")
         base = copy.deepcopy(self.model)
         kept = copy.deepcopy(self.model)
-        if not self.model.apply():
+        if not self.model.apply(restart):
             raise AssertionError(f"{self.name}: apply before the ring reset refused")
         self.model.reset_ring()
         kept.reset_ring()
-        self.branch = {"base": base, "core": kept, "lines": [], "kept": [], "new": []}
-        self.stim.append((OP_APPLY_RING_RESET << 28) | (phase << 8) | delay)
+        self.branch = {"base": base, "core": kept, "lines": [], "kept": [], "new": [],
+                       "restart": restart}
+        self.stim.append((OP_APPLY_RING_RESET << 28) | (int(restart) << 16) | (phase << 8)
+                         | delay)
 
     def close_branch(self):
         # The bench accepts the rows after the ring reset under the old set or
@@ -270,16 +460,27 @@ class Case:
         kept, new = branch["kept"], branch["new"]
         if not new or kept == new or len(kept) != len(new):
             raise AssertionError(f"{self.name}: rows after the ring reset cannot tell the sets apart")
+        # The restart bit counts as one more word when the two sets differ in it.
         base = branch["base"]
         old_words = [value & 0xFFFF for row in base.applied.coef for value in row]
         old_words.append(base.applied.leak)
         new_words = base.registers[:psi_model.ADDRESS_LINE_LENGTH]
-        for index in range(psi_model.ADDRESS_LINE_LENGTH):
-            for mostly, other in ((new_words, old_words), (old_words, new_words)):
+        old_set = (old_words, base.applied.restart)
+        new_set = (new_words, branch["restart"])
+        words = psi_model.ADDRESS_LINE_LENGTH
+        if old_set[1] != new_set[1]:
+            words += 1
+        for index in range(words):
+            for (mostly, mostly_restart), (other, other_restart) in ((new_set, old_set),
+                                                                     (old_set, new_set)):
                 mixed = copy.deepcopy(base)
                 mixed.registers[:psi_model.ADDRESS_LINE_LENGTH] = mostly
-                mixed.registers[index] = other[index]
-                mixed.apply()
+                restart = mostly_restart
+                if index < psi_model.ADDRESS_LINE_LENGTH:
+                    mixed.registers[index] = other[index]
+                else:
+                    restart = other_restart
+                mixed.apply(restart)
                 rows = []
                 for line in branch["lines"]:
                     rows.extend(row_words(mixed.line(*line)))
@@ -290,9 +491,14 @@ class Case:
         self.rows.append(CHOICE | len(new))
         self.rows.extend(new)
 
+    def _check_race(self, what):
+        if self.race is not None or self.line_apply is not None or self.busy is not None:
+            raise AssertionError(f"{self.name}: {what} inside a race or before an apply's line")
+
     def _check_drainable(self):
         # A short line finishes its row only at the next line start, so a
         # drain behind it would wait forever.
+        self._check_race("drain")
         if self.model.open_short_line:
             raise AssertionError(f"{self.name}: drain behind a short line")
 
@@ -305,10 +511,12 @@ class Case:
         flags = self.model.take_flags()
         if expected is not None and flags != expected:
             raise AssertionError(f"{self.name}: flags {flags:x}, expected {expected:x}")
+        flags |= self.model.flags & psi_model.FLAG_LENGTH_REFUSED
         self.stim.append((OP_CHECK_FLAGS << 28) | flags)
 
     def save(self):
         self.close_branch()
+        self._check_race("end")
         self.stim.append(OP_END << 28)
         for suffix, words in (("stim", self.stim), ("rows", self.rows)):
             path = os.path.join(CASE_DIR, f"{self.name}.{suffix}.hex")
@@ -316,8 +524,21 @@ class Case:
                 handle.write(f"{len(words):08x}\n")
                 handle.writelines(f"{word:08x}\n" for word in words)
         results = sum(1 for word in self.rows if word != RESET_BOUNDARY and word & CHOICE != CHOICE)
-        print(f"{self.name:14s} {self.lines:4d} lines {self.model.rows_produced:4d} rows "
+        print(f"{self.name:19s} {self.lines:4d} lines {self.model.rows_produced:4d} rows "
               f"{results:6d} results {self.pixels:6d} pixels {len(self.stim):6d} stim words")
+
+
+def line_state(line):
+    if line is None:
+        return None
+    return (line.strobe, line.stamp, line.pixels, line.short, line.long)
+
+
+def state(model):
+    """What decides a model's later rows once a restart is armed."""
+    return (model.core_set.values(), model.applied.values(), model.registers,
+            [line_state(line) for line in model.fill], line_state(model.previous),
+            model.new_fill, model.flags, model.line_count, model.configured)
 
 
 def row_words(row):
@@ -657,8 +878,382 @@ def ring_mix():
     return case
 
 
+# Release 1.3: height restart and revision
+
+def skipped_line(case, scene, encoder):
+    strobe = (case.strobe + 2) % 3
+    stamp = encoder.next()
+    case.line(strobe, stamp, scene.render(strobe, encoder.row, case.model.core_set.line_length))
+
+
+def restart_flowing():
+    case, scene, encoder = realistic_case("restart_flowing", 64, 200, 1401)
+    case.scene_lines(scene, encoder, 8)
+
+    # Restart alone, then with a new set, each applied inside a line
+    case.apply(restart=True, in_line=8)
+    case.scene_lines(scene, encoder, 4)
+    case.load_set(COEF_B, 120)
+    case.apply(restart=True, in_line=24)
+    case.scene_lines(scene, encoder, 4)
+
+    # Restart between lines, then an apply without it
+    case.apply(restart=True)
+    case.scene_lines(scene, encoder, 4)
+    case.write(psi_model.ADDRESS_LEAK, 230)
+    case.apply(in_line=16)
+    case.scene_lines(scene, encoder, 4)
+
+    # Armed while a new fill starts
+    skipped_line(case, scene, encoder)
+    case.apply(restart=True, in_line=8)
+    case.scene_lines(scene, encoder, 7)
+    case.check_flags(psi_model.FLAG_ROTATION)
+
+    # Together with a new line length
+    case.write(psi_model.ADDRESS_LINE_LENGTH, 48)
+    case.apply(restart=True)
+    case.scene_lines(scene, encoder, 7)
+    case.check_flags(0)
+    return case
+
+
+def restart_lagging():
+    case, scene, encoder = realistic_case("restart_lagging", 64, 200, 1501)
+    case.scene_lines(scene, encoder, 4)
+
+    # The rows of the two lines before the apply are still queued or in progress at the
+    # capture. In the first trial they start only after the next line has queued the first
+    # row, in the second one of them starts while the restart is armed.
+    for coef, leak, release in ((COEF_B, 120, 12), (None, None, 0)):
+        case.hold(32)
+        case.scene_lines(scene, encoder, 2)
+        if coef is not None:
+            case.load_set(coef, leak)
+        case.apply(restart=True)
+        case.check_lag(2)
+        case.release(release)
+        if not release:
+            case.gap(100)
+        case.scene_lines(scene, encoder, 6)
+    case.check_flags(0)
+    return case
+
+
+def restart_two_applies():
+    case, scene, encoder = realistic_case("restart_two_applies", 32, 170, 1901)
+    case.scene_lines(scene, encoder, 7)
+
+    # Restart first, then an apply without it, the reverse, and both with restart
+    for first, second in (((COEF_B, 90, True), (COEF_C, 230, False)),
+                          ((COEF_A, 170, False), (COEF_B, 60, True)),
+                          ((COEF_C, 230, True), (COEF_C, 230, True))):
+        for coef, leak, restart in (first, second):
+            case.load_set(coef, leak)
+            case.apply(restart=restart)
+        case.scene_lines(scene, encoder, 4)
+
+    # Three applies, the restart in the first
+    for coef, leak, restart in ((COEF_A, 200, True), (COEF_B, 110, False), (COEF_C, 240, False)):
+        case.load_set(coef, leak)
+        case.apply(restart=restart)
+    case.scene_lines(scene, encoder, 4)
+
+    # An armed restart across a fill start, under a second apply without the bit
+    case.load_set(COEF_A, 180)
+    case.apply(restart=True)
+    skipped_line(case, scene, encoder)
+    case.load_set(COEF_B, 200)
+    case.apply()
+    case.scene_lines(scene, encoder, 6)
+    case.check_flags(psi_model.FLAG_ROTATION)
+    return case
+
+
+LINE_START_DELAYS = range(6, 31)
+
+
+def restart_line_start():
+    case, scene, encoder = realistic_case("restart_line_start", 16, 230, 2001)
+    case.scene_lines(scene, encoder, 7)
+    sets = [(COEF_A, 230), (COEF_B, 150), (COEF_C, 250)]
+    current = 0
+
+    def trial(series, delay, restart):
+        case.race_apply(delay, series, restart)
+        case.scene_lines(scene, encoder, 3)
+        case.apply(restart=True)
+        case.scene_lines(scene, encoder, 2)
+
+    # One apply with restart
+    for delay in LINE_START_DELAYS:
+        current = (current + 1) % 2
+        case.load_set(*sets[current])
+        trial(0, delay, True)
+
+    # A second apply close to the line start, after one with restart and after one without
+    for series, first_restart in ((1, True), (2, False)):
+        for delay in LINE_START_DELAYS:
+            case.load_set(*sets[(current + 1) % 3])
+            case.apply(restart=first_restart)
+            current = (current + 2) % 3
+            case.load_set(*sets[current])
+            trial(series, delay, not first_restart)
+    case.check_flags(0)
+    return case
+
+
+def restart_refused():
+    case, scene, encoder = realistic_case("restart_refused", 64, 200, 1601)
+    case.scene_lines(scene, encoder, 4)
+
+    # Restart refused while a transfer waits for a free bank
+    case.hold(32)
+    case.scene_lines(scene, encoder, 2)
+    case.load_set(COEF_B, 120)
+    case.apply()
+    case.check_lag(2)
+    case.release(12)
+    case.reapply_pending(restart=True)
+    case.scene_lines(scene, encoder, 6)
+
+    # Restart refused right behind an accepted apply
+    case.load_set(COEF_A, 230)
+    case.apply(wait=False)
+    case.apply(restart=True, refused=True, pending=True)
+    case.scene_lines(scene, encoder, 5)
+
+    # Restart refused for an invalid line length, then an apply without it
+    case.load_set(COEF_C, 90)
+    for length in (18, 0, 2052):
+        case.write(psi_model.ADDRESS_LINE_LENGTH, length)
+        case.apply(restart=True, refused=True)
+    case.write(psi_model.ADDRESS_LINE_LENGTH, 64)
+    case.scene_lines(scene, encoder, 4)
+    case.apply()
+    case.scene_lines(scene, encoder, 4)
+    case.check_flags(0)
+    return case
+
+
+def restart_bit_alone():
+    case, scene, encoder = realistic_case("restart_bit_alone", 32, 180, 1701)
+    case.scene_lines(scene, encoder, 7)
+    control = psi_model.ADDRESS_CONTROL
+
+    # New registers and a write of 2 change nothing
+    case.load_set(COEF_B, 90)
+    case.write(control, psi_model.CONTROL_RESTART)
+    case.read(psi_model.ADDRESS_STATUS)
+    case.scene_lines(scene, encoder, 4)
+    case.write(control, 0)
+    case.read(psi_model.ADDRESS_STATUS)
+    case.scene_lines(scene, encoder, 2)
+    case.apply()
+    case.scene_lines(scene, encoder, 4)
+    case.write(control, psi_model.CONTROL_RESTART)
+    case.read(psi_model.ADDRESS_STATUS)
+    case.scene_lines(scene, encoder, 4)
+
+    # Nor on a ring side that holds no applied set
+    case.reset_ring()
+    case.load_set(COEF_C, 230)
+    case.write(psi_model.ADDRESS_LINE_LENGTH, 32)
+    case.write(control, psi_model.CONTROL_RESTART)
+    case.read(psi_model.ADDRESS_STATUS)
+    case.scene_lines(scene, encoder, 4)
+    case.apply()
+    case.scene_lines(scene, encoder, 4)
+    case.check_flags(0)
+    return case
+
+
+def restart_reset_core():
+    case, scene, encoder = realistic_case("restart_reset_core", 32, 190, 1801)
+    case.scene_lines(scene, encoder, 7)
+
+    # Armed, no row queued since, then the core reset
+    case.load_set(COEF_B, 100)
+    case.apply(restart=True)
+    case.reset_core()
+    case.scene_lines(scene, encoder, 8)
+    case.apply(restart=True)
+    case.scene_lines(scene, encoder, 4)
+
+    # Armed, then an apply without the bit, then the reset
+    case.load_set(COEF_C, 240)
+    case.apply(restart=True)
+    case.load_set(COEF_A, 210)
+    case.apply()
+    case.reset_core()
+    case.scene_lines(scene, encoder, 7)
+
+    # Reset while the transfer with the restart is in progress
+    case.load_set(COEF_B, 150)
+    case.apply(restart=True, wait=False)
+    case.reset_core()
+    case.scene_lines(scene, encoder, 7)
+    case.apply(restart=True)
+    case.scene_lines(scene, encoder, 3)
+    case.check_flags(0)
+    return case
+
+
+def restart_ring_reset():
+    case = Case("restart_ring_reset")
+    scene = Scene(2101, 16)
+    encoder = Encoder(2102, start=random.Random(2103).randrange(1 << 24))
+    old_leak, new_leak = 140, 60
+
+    # A ring reset in each ring_clk cycle of a transfer with restart, at three offsets
+    for trial in range(3 * 16):
+        if trial:
+            case.reset_core()
+        case.configure(COEF_A, old_leak, 16)
+        case.scene_lines(scene, encoder, 6)
+        case.load_set(COEF_B, new_leak)
+        case.write(psi_model.ADDRESS_LINE_LENGTH, 16)
+        case.apply_with_ring_reset(trial % 16, trial // 16, restart=True)
+        case.scene_lines(scene, encoder, 3)
+        case.drain()
+    case.check_flags(0)
+    return case
+
+
+def revision():
+    case, scene, encoder = realistic_case("revision", 16, 150, 2201)
+    revision_address = psi_model.ADDRESS_REVISION
+    for address, data in ((revision_address, 0xFFFF), (revision_address, 0x0000), (15, 0x1234)):
+        case.read(address)
+        case.write(address, data)
+        case.read(address)
+    case.read(psi_model.ADDRESS_CONTROL)
+    case.scene_lines(scene, encoder, 6)
+
+    # Control reads 0 after each kind of write
+    case.apply(restart=True)
+    case.read(psi_model.ADDRESS_CONTROL)
+    case.write(psi_model.ADDRESS_CONTROL, psi_model.CONTROL_RESTART)
+    case.read(psi_model.ADDRESS_CONTROL)
+    case.apply()
+    case.read(psi_model.ADDRESS_CONTROL)
+    case.scene_lines(scene, encoder, 4)
+
+    # Neither reset changes the revision
+    case.reset_ring()
+    for address in (revision_address, 15, psi_model.ADDRESS_CONTROL):
+        case.read(address)
+    case.configure(COEF_B, 100, 16)
+    case.scene_lines(scene, encoder, 3)
+    case.reset_core()
+    case.read(revision_address)
+    case.scene_lines(scene, encoder, 6)
+    case.check_flags(0)
+    return case
+
+
+# Release 1.4: length refused
+
+def length_refused():
+    case, scene, encoder = realistic_case("length_refused", 32, 180, 2301)
+    status = psi_model.ADDRESS_STATUS
+    control = psi_model.ADDRESS_CONTROL
+    length = psi_model.ADDRESS_LINE_LENGTH
+    apply_bad = (control, psi_model.CONTROL_APPLY)
+    case.read(psi_model.ADDRESS_REVISION)
+    case.read(status)
+    case.scene_lines(scene, encoder, 6)
+
+    # Bad lengths with no transfer pending, each with bits 4 and 8 read back
+    for bad in (18, 0, 2052, 34):
+        case.write(length, bad)
+        case.apply(refused=True, restart=bad == 0)
+        case.read(status)
+    case.write(length, 32)
+    case.scene_lines(scene, encoder, 3)
+
+    # Writes of 1 to bit 4 alone and to bits 15:9 leave bit 8, then bit 8 alone
+    for clear in (0x0010, 0xFE00, 0x0100):
+        case.write(status, clear)
+        case.read(status)
+
+    # Bits 4 and 8 set by a bare apply frame, then cleared one by one or together
+    case.write(length, 12)
+    for clears in ((0x0100, 0x0010), (0x0010, 0x0100), (0x0110,)):
+        case.frames(apply_bad)
+        case.read(status)
+        for clear in clears:
+            case.write(status, clear)
+            case.read(status)
+
+    # Writes elsewhere neither set nor clear it, with a bad length and bit 8 in their data
+    others = ((psi_model.ADDRESS_LEAK, 0x0100 | 180), (length, 0x0102), (control, 0x0102),
+              (control, 0x0100), (control, 0), (psi_model.ADDRESS_REVISION, 0xFFFF), (15, 0xFFFF))
+    for address, data in others:
+        case.write(address, data)
+    case.read(status)
+    case.frames(apply_bad)
+    for address, data in others:
+        case.write(address, data)
+    case.read(status)
+    case.write(status, 0x0110)
+    case.read(status)
+
+    # Set and clear two ring_clk cycles apart, in both orders
+    case.frames(apply_bad, (status, 0x0100))
+    case.read(status)
+    case.frames((status, 0x0110), apply_bad)
+    case.read(status)
+    case.frames((status, 0x0100), apply_bad, (status, 0x0010))
+    case.read(status)
+
+    # An accepted apply and a core reset keep bit 8
+    case.write(length, 32)
+    case.apply()
+    case.read(status)
+    case.scene_lines(scene, encoder, 3)
+    case.reset_core()
+    case.scene_lines(scene, encoder, 6)
+    case.read(status)
+    case.check_flags(0)
+
+    # A ring reset clears it
+    case.reset_ring()
+    case.read(status)
+    case.read(psi_model.ADDRESS_REVISION)
+    case.configure(COEF_B, 100, 32)
+    case.scene_lines(scene, encoder, 5)
+    case.check_flags(0)
+    return case
+
+
+def restart_wait():
+    case, scene, encoder = realistic_case("restart_wait", 64, 200, 2401)
+    case.scene_lines(scene, encoder, 6)
+
+    # The rows of the set in force lag from the middle of a line and the next set takes the
+    # other bank, so an apply at the next line start waits until the line after it
+    trials = ((COEF_B, 120, COEF_C, 90, True, True, 0),
+              (COEF_A, 200, COEF_B, 150, False, False, 2052),
+              (COEF_C, 240, COEF_A, 170, True, True, 62))
+    for first, first_leak, second, second_leak, restart, refuse_pending, bad_length in trials:
+        case.hold(32)
+        case.scene_lines(scene, encoder, 1)
+        case.load_set(first, first_leak)
+        case.apply()
+        case.check_lag(1)
+        case.load_set(second, second_leak)
+        case.busy_apply(restart, refuse_pending, bad_length)
+        case.scene_lines(scene, encoder, 6)
+    case.check_flags(0)
+    return case
+
+
 CASES = [workload, ready_random, stalls, lag_apply, reset_core, reset_ring,
-         reset_both, stamps, breaks, extremes, overrun, ring, reset_phase, ring_mix]
+         reset_both, stamps, breaks, extremes, overrun, ring, reset_phase, ring_mix,
+         restart_flowing, restart_lagging, restart_two_applies, restart_line_start,
+         restart_refused, restart_bit_alone, restart_reset_core, restart_ring_reset, revision,
+         length_refused, restart_wait]
 
 
 def main():

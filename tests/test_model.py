@@ -254,6 +254,290 @@ def test_resets():
     assert imager.line(0, 0, [0] * 16) is None
 
 
+# Height restart
+
+def flowing(leak=200):
+    imager = configured(diagonal(), leak, 16)
+    rows = [imager.line(strobe, 10 * i, [1000 + 300 * strobe + 7 * i] * 16)
+            for i, strobe in enumerate([0, 1, 2, 0, 1, 2])]
+    assert rows[5] is not None
+    return imager, rows[5]
+
+
+def next_row(imager, stamp=100):
+    strobe = 0 if imager.previous is None else (imager.previous.strobe + 1) % 3
+    return imager.line(strobe, stamp, [1200 + 200 * strobe] * 16)
+
+
+def restarted(imager, row):
+    return row == m.solve_row(imager.fill, imager.core_set, [0] * 16)
+
+
+def test_restart_zeroes_h_up_of_next_row():
+    imager, _ = flowing()
+    assert imager.apply(restart=True)
+    assert imager.applied.restart and imager.restart_armed
+    row = next_row(imager)
+    assert restarted(imager, row)
+    assert not imager.restart_armed
+    follow = next_row(imager, 110)
+    assert follow == m.solve_row(imager.fill, imager.core_set, [h for h, _ in row])
+    assert not restarted(imager, follow)
+
+
+def test_apply_without_restart_keeps_h_up():
+    imager, _ = flowing()
+    assert imager.apply()
+    assert not imager.applied.restart and not imager.restart_armed
+    assert not restarted(imager, next_row(imager))
+
+
+def test_restart_bit_alone_does_nothing():
+    imager, _ = flowing()
+    before = imager.core_set
+    imager.write(0, 2 * UNIT)
+    imager.write(m.ADDRESS_CONTROL, m.CONTROL_RESTART)
+    imager.write(m.ADDRESS_CONTROL, 0)
+    assert imager.core_set is before and not imager.restart_armed
+    assert imager.flags == 0
+    assert not restarted(imager, next_row(imager))
+    try:
+        imager.write(m.ADDRESS_CONTROL, m.CONTROL_APPLY | m.CONTROL_RESTART)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an apply written as a plain register write was taken")
+
+
+def test_refused_restart_does_nothing():
+    imager, _ = flowing()
+    applied = imager.applied
+    imager.write(m.ADDRESS_LINE_LENGTH, 18)
+    assert not imager.apply(restart=True)
+    imager.write(m.ADDRESS_LINE_LENGTH, 16)
+    assert not imager.apply(restart=True, pending=True)
+    assert imager.applied is applied and not applied.restart
+    assert not imager.restart_armed
+    assert imager.take_flags() == 0 and imager.flags == m.FLAG_LENGTH_REFUSED
+    assert not restarted(imager, next_row(imager))
+
+
+def test_capture_without_bit_keeps_restart_armed():
+    imager, _ = flowing()
+    assert imager.apply(restart=True)
+    imager.write(0, 2 * UNIT)
+    assert imager.apply()
+    assert imager.restart_armed and not imager.applied.restart
+    row = next_row(imager)
+    assert imager.core_set.coef[0][0] == 2 * UNIT
+    assert restarted(imager, row)
+
+
+def test_restart_armed_across_fill_start():
+    imager, _ = flowing()
+    assert imager.apply(restart=True)
+    assert imager.line(1, 100, [1000] * 16) is None
+    assert imager.restart_armed
+    rows = [next_row(imager, 110 + 10 * i) for i in range(5)]
+    assert rows[:3] == [None] * 3
+    assert not imager.restart_armed
+    assert rows[4] == m.solve_row(imager.fill, imager.core_set, [h for h, _ in rows[3]])
+    assert imager.take_flags() == m.FLAG_ROTATION
+
+
+def test_core_reset_disarms():
+    imager, _ = flowing()
+    assert imager.apply(restart=True)
+    assert imager.apply()
+    imager.reset_core()
+    assert not imager.restart_armed
+    assert imager.core_set is imager.applied
+
+    # The set sent again after the reset carries the bit of the last accepted apply
+    assert imager.apply(restart=True)
+    imager.reset_core()
+    assert imager.restart_armed
+    rows = [next_row(imager, 200 + 10 * i) for i in range(6)]
+    assert rows[4] is not None and not imager.restart_armed
+    assert not restarted(imager, rows[5])
+
+
+def test_ring_reset_keeps_restart_bit():
+    imager, _ = flowing()
+    assert imager.apply(restart=True)
+    imager.reset_ring()
+    assert imager.applied.restart and imager.restart_armed
+
+
+# Revision and control
+
+def test_revision_and_empty_addresses():
+    imager, _ = flowing()
+    assert imager.read(m.ADDRESS_REVISION) == 0x0104
+    imager.write(m.ADDRESS_REVISION, 0xFFFF)
+    imager.write(15, 0x1234)
+    assert imager.read(m.ADDRESS_REVISION) == 0x0104
+    assert imager.read(15) == 0
+    assert imager.apply(restart=True)
+    assert imager.read(m.ADDRESS_CONTROL) == 0
+    imager.reset_ring()
+    assert imager.read(m.ADDRESS_REVISION) == 0x0104
+    assert imager.read(m.ADDRESS_STATUS) == m.STATUS_CORE_READY
+
+
+# Length refused
+
+def status(imager):
+    return imager.read(m.ADDRESS_STATUS) & ~(m.STATUS_CONFIGURED | m.STATUS_CORE_READY)
+
+
+def test_length_refused_without_pending():
+    imager, _ = flowing()
+    assert status(imager) == 0
+    for length in (0, 12, 18, 2050, 2052, 4095):
+        imager.write(m.ADDRESS_LINE_LENGTH, length)
+        assert not imager.apply()
+        assert status(imager) == m.FLAG_REFUSED | m.FLAG_LENGTH_REFUSED
+        imager.write(m.ADDRESS_STATUS, m.FLAG_REFUSED | m.FLAG_LENGTH_REFUSED)
+        assert status(imager) == 0
+
+
+def test_length_refused_while_pending():
+    imager, _ = flowing()
+    imager.write(m.ADDRESS_LINE_LENGTH, 18)
+    assert not imager.apply(restart=True, pending=True)
+    assert status(imager) == m.FLAG_REFUSED | m.FLAG_LENGTH_REFUSED
+    assert not imager.applied.restart and not imager.restart_armed
+
+
+def test_pending_refusal_leaves_length_flag():
+    imager, _ = flowing()
+    assert not imager.apply(pending=True)
+    assert status(imager) == m.FLAG_REFUSED
+    imager.write(m.ADDRESS_LINE_LENGTH, 0)
+    assert not imager.apply()
+    imager.write(m.ADDRESS_STATUS, m.FLAG_REFUSED)
+    imager.write(m.ADDRESS_LINE_LENGTH, 16)
+    assert not imager.apply(pending=True)
+    assert status(imager) == m.FLAG_REFUSED | m.FLAG_LENGTH_REFUSED
+
+
+def test_accepted_apply_leaves_length_flag():
+    imager, _ = flowing()
+    imager.write(m.ADDRESS_LINE_LENGTH, 2052)
+    assert not imager.apply()
+    imager.write(m.ADDRESS_STATUS, m.FLAG_REFUSED)
+    imager.write(m.ADDRESS_LINE_LENGTH, 16)
+    assert imager.apply()
+    assert status(imager) == m.FLAG_LENGTH_REFUSED
+
+
+def test_length_refused_clears():
+    imager, _ = flowing()
+    imager.write(m.ADDRESS_LINE_LENGTH, 10)
+    assert not imager.apply()
+    both = m.FLAG_REFUSED | m.FLAG_LENGTH_REFUSED
+
+    # Only a write of 1 to bit 8 of status clears it
+    for address, data in ((m.ADDRESS_STATUS, 0xFE00), (m.ADDRESS_STATUS, 0x00EF),
+                          (m.ADDRESS_LEAK, 0x0100), (m.ADDRESS_CONTROL, 0x0102),
+                          (m.ADDRESS_REVISION, 0xFFFF), (15, 0xFFFF)):
+        imager.write(address, data)
+        assert status(imager) == both
+    imager.write(m.ADDRESS_STATUS, 0x0010)
+    assert status(imager) == m.FLAG_LENGTH_REFUSED
+    assert imager.take_flags() == 0
+    assert status(imager) == m.FLAG_LENGTH_REFUSED
+    imager.write(m.ADDRESS_STATUS, 0x0100)
+    assert status(imager) == 0
+
+    assert not imager.apply()
+    imager.write(m.ADDRESS_STATUS, 0x0100)
+    assert status(imager) == m.FLAG_REFUSED
+    assert not imager.apply()
+    imager.write(m.ADDRESS_STATUS, 0x0110)
+    assert status(imager) == 0
+
+
+def test_length_refused_resets():
+    imager, _ = flowing()
+    imager.write(m.ADDRESS_LINE_LENGTH, 18)
+    assert not imager.apply()
+    imager.reset_core()
+    assert status(imager) == m.FLAG_REFUSED | m.FLAG_LENGTH_REFUSED
+    imager.reset_ring()
+    assert imager.read(m.ADDRESS_STATUS) == m.STATUS_CORE_READY
+
+
+def test_status_high_bits_read_zero():
+    imager, _ = flowing()
+    assert imager.line(1, 100, [1000] * 16) is None
+    imager.write(m.ADDRESS_LINE_LENGTH, 18)
+    assert not imager.apply()
+    imager.write(m.ADDRESS_STATUS, 0xFE00)
+    assert status(imager) == m.FLAG_ROTATION | m.FLAG_REFUSED | m.FLAG_LENGTH_REFUSED
+
+
+# Apply close to a line start
+
+def race_case(restart_to_close=True):
+    import gen_cases
+
+    case = gen_cases.Case("race")
+    scene = gen_cases.Scene(9, 16)
+    encoder = gen_cases.Encoder(10, start=5000)
+    case.configure(gen_cases.COEF_A, 230, 16)
+    case.scene_lines(scene, encoder, 6)
+    case.load_set(gen_cases.COEF_B, 150)
+    case.race_apply(12, 0)
+    lines = []
+    for _ in range(3):
+        strobe = case.next_strobe()
+        lines.append((strobe, encoder.next(), scene.render(strobe, encoder.row, 16)))
+        case.line(*lines[-1])
+    start = len(case.rows)
+    case.apply(restart=restart_to_close)
+    return case, start, lines
+
+
+def test_race_blocks():
+    import gen_cases
+
+    case, start, lines = race_case()
+    length = case.rows[start] & 0xFFFFF
+    assert length == 3 * 16
+    assert case.rows[start + length + 1] == gen_cases.CHOICE | length
+    late = case.rows[start + 1:start + length + 1]
+    early = case.rows[start + length + 2:]
+    assert len(early) == length and late != early
+
+    # Each block is what a core gives with the capture after or before the first line
+    for after, rows in ((True, late), (False, early)):
+        reference = gen_cases.Case("reference")
+        reference.configure(gen_cases.COEF_A, 230, 16)
+        reference.scene_lines(gen_cases.Scene(9, 16), gen_cases.Encoder(10, start=5000), 6)
+        reference.load_set(gen_cases.COEF_B, 150)
+        first = len(reference.rows)
+        if not after:
+            reference.apply(restart=True)
+        reference.line(*lines[0])
+        if after:
+            reference.apply(restart=True)
+        for line in lines[1:]:
+            reference.line(*line)
+        assert reference.rows[first:] == rows
+    assert late[:16] != early[:16] and late[16:32] != early[16:32]
+
+
+def test_race_must_close_with_restart():
+    try:
+        race_case(restart_to_close=False)
+    except AssertionError as error:
+        assert "do not meet again" in str(error)
+    else:
+        raise AssertionError("a race closed by an apply without restart was accepted")
+
+
 # Generated cases
 
 def branch_case(new_coef, new_leak):

@@ -14,7 +14,9 @@ module psi_linebuf_tb;
   logic             cfg_ready = 1'b0;
   logic             cfg_bank = 1'b0;
   logic [11:0]      cfg_line_length = 12'd16;
+  logic             cfg_restart = 1'b0;
   logic [1:0]       bank_busy;
+  logic             row_push;
   logic             line_start;
   logic [23:0]      line_stamp;
   logic             row_queued;
@@ -50,7 +52,9 @@ module psi_linebuf_tb;
     .cfg_ready       (cfg_ready),
     .cfg_bank        (cfg_bank),
     .cfg_line_length (cfg_line_length),
+    .cfg_restart     (cfg_restart),
     .bank_busy       (bank_busy),
+    .row_push        (row_push),
     .line_start      (line_start),
     .line_stamp      (line_stamp),
     .row_queued      (row_queued),
@@ -88,6 +92,8 @@ module psi_linebuf_tb;
     int length;
     int strobe_a;
     bit first_row;
+    bit restart;
+    bit middle;
     int bank;
     int frac_b;
     int frac_c;
@@ -103,6 +109,8 @@ module psi_linebuf_tb;
   int    rows_pushed;
   int    rows_checked;
   int    rows_skipped;
+  int    restart_rows;
+  int    plain_rows;
   int    errors;
   int    cycle;
 
@@ -116,6 +124,10 @@ module psi_linebuf_tb;
   bit model_hold;
   bit lanes_on_head;
   int reset_line;
+  bit restart_begin;
+  bit restart_sampled;
+  bit push_sampled;
+  bit push_previous;
 
   // Flag counts
   int seen_rotation;
@@ -215,7 +227,8 @@ module psi_linebuf_tb;
     end
     if (push) begin
       rows[rows_pushed] = '{k: k, length: lines[k].length, strobe_a: lines[k - 2].strobe,
-                            first_row: fill_before == 4, bank: lines[k].bank,
+                            first_row: fill_before == 4 || restart_begin, restart: restart_begin,
+                            middle: fill_before == 5, bank: lines[k].bank,
                             frac_b: -1, frac_c: -1, victim: 1'b0};
       pending.push_back(rows_pushed);
       frac_row       = rows_pushed;
@@ -303,6 +316,9 @@ module psi_linebuf_tb;
           || out_strobe_a !== 2'(row.strobe_a) || out_frac_b !== 8'(row.frac_b)
           || out_frac_c !== 8'(row.frac_c)) begin
         fail($sformatf("row k=%0d x=%0d: descriptor fields", row.k, slot_x));
+      end else if (slot_x == 0 && row.middle) begin
+        restart_rows += int'(row.restart);
+        plain_rows   += int'(!row.restart);
       end
     end
     slot_x++;
@@ -339,11 +355,26 @@ module psi_linebuf_tb;
   // Monitor, in decision order
   always @(posedge clk) begin
     cycle++;
+    restart_begin   = restart_sampled;
+    restart_sampled = cfg_restart;
+    push_previous   = push_sampled;
+    push_sampled    = rst_n && row_push;
     if (rst_n) begin
-      if ($isunknown({out_valid, out_first, out_last, line_start, row_queued, bank_busy, flag_rotation,
-                      flag_short, flag_long, flag_overrun})) begin
+      if ($isunknown({out_valid, out_first, out_last, line_start, row_queued, row_push, bank_busy,
+                      flag_rotation, flag_short, flag_long, flag_overrun})) begin
         fail("control output unknown");
       end
+
+      // row_push is the push that row_queued shows one cycle later
+      if (row_queued !== push_previous) begin
+        fail($sformatf("row_queued %0d after row_push %0d", row_queued, push_previous));
+      end
+
+      // The restart stays up until a push takes it, as the core holds it
+      if (row_push && cfg_restart) begin
+        cfg_restart <= 1'b0;
+      end
+
       // Every bank named by a row that is queued or running is busy
       foreach (pending[i]) begin
         if (bank_busy[rows[pending[i]].bank] !== 1'b1) begin
@@ -481,7 +512,8 @@ module psi_linebuf_tb;
   end
 
   // One line at the pins
-  task automatic send_line(int strobe, int length, int sent, int bank, int gap_percent);
+  // A restart is raised in the cycle the line begins (1) or in its middle (2)
+  task automatic send_line(int strobe, int length, int sent, int bank, int gap_percent, int restart = 0);
     int index;
     index = lines_sent;
     if (cfg_ready) begin
@@ -518,6 +550,9 @@ module psi_linebuf_tb;
       if (x == 0) begin
         cfg_line_length = 12'(length);
         cfg_bank        = 1'(bank);
+      end
+      if ((restart == 1 && x == 0) || (restart == 2 && x == sent / 2)) begin
+        cfg_restart = 1'b1;
       end
     end
     pix_valid = 1'b0;
@@ -601,6 +636,18 @@ module psi_linebuf_tb;
     stall_random = 1'b0;
     if (seen_overrun != 0) begin
       fail("overrun in the directed lines");
+    end
+
+    // Restarts in the middle of a fill, one raised as line 6 begins and one inside
+    // line 8, which the push of line 9 takes
+    for (int i = 0; i < 12; i++) begin
+      send_line(i % 3, 16, 16, i % 2, 20, (i == 6) ? 1 : (i == 8) ? 2 : 0);
+    end
+    send_line(0, 16, 16, 0, 20);
+    drain();
+    if (restart_rows != 2 || plain_rows == 0) begin
+      fail($sformatf("%0d restarted and %0d plain rows in the middle of a fill, expected 2 and some",
+                     restart_rows, plain_rows));
     end
 
     // Overrun: stall held across several lines that arrive back to back
@@ -687,7 +734,7 @@ module psi_linebuf_tb;
         1:       sent = length + 1 + $urandom % 8;
         default: sent = length;
       endcase
-      send_line(strobe, length, sent, $urandom % 2, 30);
+      send_line(strobe, length, sent, $urandom % 2, 30, (i % 11 == 5) ? 1 : (i % 13 == 7) ? 2 : 0);
       idle($urandom % 3);
     end
 
@@ -700,7 +747,8 @@ module psi_linebuf_tb;
     end
 
     // Reset, then lines back to back for the latency, N=16 and N=2048
-    rst_n = 1'b0;
+    rst_n       = 1'b0;
+    cfg_restart = 1'b0;
     idle(3);
     rst_n = 1'b1;
     model_reset();
@@ -734,6 +782,10 @@ module psi_linebuf_tb;
     $display("lines %0d, rows pushed %0d, checked %0d, skipped %0d (overrun)", lines_started,
              rows_pushed, rows_checked, rows_skipped);
     $display("reads deferred by a write: %0d", deferred_reads);
+    $display("rows in the middle of a fill: %0d restarted, %0d plain", restart_rows, plain_rows);
+    if (restart_rows <= 2) begin
+      fail("no restarted row among the random lines");
+    end
     $display("flags: rotation %0d, short %0d, long %0d, overrun %0d", seen_rotation, seen_short,
              seen_long, seen_overrun);
     $display("back to back: last pixel in to last slot out at most %0d cycles", worst_tail);

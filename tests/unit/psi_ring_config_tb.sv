@@ -12,6 +12,7 @@ module psi_ring_config_tb;
   localparam logic [3:0] ADDR_CONTROL     = 4'd11;
   localparam logic [3:0] ADDR_STATUS      = 4'd12;
   localparam logic [3:0] ADDR_LINE_COUNT  = 4'd13;
+  localparam logic [3:0] ADDR_REVISION    = 4'd14;
 
   localparam int RESET_RING = 0;
   localparam int RESET_CORE = 1;
@@ -51,7 +52,7 @@ module psi_ring_config_tb;
   logic [15:0] ring_out_data;
 
   logic         cfg_req;
-  logic [163:0] cfg_data;
+  logic [164:0] cfg_data;
   logic         cfg_ack;
   logic         cfg_want;
   logic         stat_req;
@@ -67,6 +68,7 @@ module psi_ring_config_tb;
   logic                  cfg_ready;
   logic                  cfg_bank;
   logic [11:0]           cfg_line_length;
+  logic                  cfg_restart;
   logic [1:0][8:0][15:0] bank_coef;
   logic [1:0][7:0]       bank_leak;
 
@@ -118,9 +120,11 @@ module psi_ring_config_tb;
     .flag_long       (flag_long),
     .flag_overrun    (flag_overrun),
     .bank_busy       (bank_busy),
+    .row_push        (1'b0),
     .cfg_ready       (cfg_ready),
     .cfg_bank        (cfg_bank),
     .cfg_line_length (cfg_line_length),
+    .cfg_restart     (cfg_restart),
     .bank_coef       (bank_coef),
     .bank_leak       (bank_leak)
   );
@@ -424,8 +428,8 @@ module psi_ring_config_tb;
   task automatic read_status(output logic [7:0] status);
     logic [15:0] value;
     ring_read(ADDR_STATUS, value);
-    if (value[15:8] !== 8'd0) begin
-      fail("status bits 15:8 not zero");
+    if (value[15:9] !== 7'd0) begin
+      fail("status bits 15:9 not zero");
     end
     status = value[7:0];
   endtask
@@ -668,8 +672,8 @@ module psi_ring_config_tb;
     end
     ring_write(ADDR_CONTROL, 16'hfffe);
     expect_read(ADDR_CONTROL, 16'd0, "control");
-    ring_write(4'd14, 16'hbeef);
-    expect_read(4'd14, 16'd0, "unknown address");
+    ring_write(ADDR_REVISION, 16'hbeef);
+    expect_read(ADDR_REVISION, 16'h0104, "revision");
     expect_read(4'd15, 16'd0, "unknown address");
     ring_write(ADDR_LINE_COUNT, 16'h1234);
     expect_read(ADDR_LINE_COUNT, 16'd0, "line count write");
@@ -712,9 +716,11 @@ module psi_ring_config_tb;
     foreach (bad_lengths[i]) begin
       ring_write(ADDR_LINE_LENGTH, {4'd0, bad_lengths[i]});
       apply();
-      expect_read(ADDR_STATUS, 16'h0010, "invalid length refused");
+      expect_read(ADDR_STATUS, 16'h0110, "invalid length refused");
       ring_write(ADDR_STATUS, 16'h0010);
-      expect_read(ADDR_STATUS, 16'h0000, "refused bit cleared");
+      expect_read(ADDR_STATUS, 16'h0100, "refused bit cleared");
+      ring_write(ADDR_STATUS, 16'h0100);
+      expect_read(ADDR_STATUS, 16'h0000, "length refused bit cleared");
     end
     if (cfg_ready) begin
       fail("core took a refused set");
@@ -735,7 +741,7 @@ module psi_ring_config_tb;
       fail("first set not current in bank 0");
     end
     check_bank(1'b0, set_a, "first apply");
-    if (cfg_line_length !== 12'd16 || cfg_data !== set_a) begin
+    if (cfg_line_length !== 12'd16 || cfg_data[163:0] !== set_a) begin
       fail("first apply length or applied set wrong");
     end
     check_status_copy("first apply");
@@ -748,7 +754,7 @@ module psi_ring_config_tb;
     apply();
     ring_write(4'd0, ~set_b.coef[0]);
     wait_idle();
-    if (cfg_data !== set_b) begin
+    if (cfg_data[163:0] !== set_b) begin
       fail("register write after an apply changed the applied set");
     end
     if (cfg_bank !== 1'b1 || !u_config.pending || cfg_line_length !== 12'd2048) begin
@@ -799,7 +805,7 @@ module psi_ring_config_tb;
     if (!status[4] || !status[6]) begin
       fail("apply while pending not refused");
     end
-    if (cfg_data !== set_e) begin
+    if (cfg_data[163:0] !== set_e) begin
       fail("refused apply changed the applied set");
     end
     forced_busy[1] = 1'b0;
