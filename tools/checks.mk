@@ -55,7 +55,8 @@ SCAN_BROKEN_CHAIN := 3
 
 $(SCAN_DIR)/chains.f: $(BUILD)/3_place.odb scripts/scan_chains.py
 	@mkdir -p $(SCAN_DIR)
-	python3 scripts/scan_chains.py lengths $(SCAN_NETLIST) --models $(CELL_MODELS) --table $(SCAN_DIR)/chains.txt --plusargs $@
+	python3 scripts/scan_chains.py lengths $(SCAN_NETLIST) --models $(CELL_MODELS) --table $(SCAN_DIR)/chains.txt --plusargs $@ \
+	  $(SCAN_EXEMPT_OPTIONS)
 
 scan-sim: $(SCAN_DIR)/chains.f
 	$(call SIM_CHECK,psi_scan_tb,-f $(SCAN_DIR)/chains.f tb/psi_scan_tb.sv $(SCAN_NETLIST) $(CELL_MODELS),$(SCAN_DIR)/scan_sim.log,SCAN)

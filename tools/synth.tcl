@@ -39,6 +39,13 @@ read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 set clk_period $::env(CLK_PERIOD)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
+# Revision ties
+# Both tie cells of every revision bit stay, the one that drives nothing
+# too, so that a metal change can swap them. Without dont_touch gatesyn
+# removes the cell that has no load. Kept modules name them by path.
+set revision_ties [expr {$units_only ? "u_ring_node/g_revision*/u_*" : "u_ring_node.g_revision*.u_bit.u_*"}]
+set_dont_touch [get_cells $revision_ties]
+
 # Cells by unit, with buffers and ties counted apart from the logic. Only kept
 # modules put their path in front of a cell's name, so a flat netlist is
 # counted as a whole.
