@@ -107,7 +107,7 @@ KIT_VIEWS := $(SLOW_LIB) $(MACRO_SLOW_LIB) $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 SYNTH_INPUTS := $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(KIT_VIEWS)
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SDC_FUNC) flow/settings.tcl flow/floorplan.tcl flow/pins.tcl \
                     flow/pdn.tcl flow/scan.tcl scripts/outline.tcl tools/tools.mk $(KIT_VIEWS) $(GRADE_SETTINGS)
-PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/settings.tcl flow/place.tcl flow/pins.tcl \
+PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/settings.tcl flow/place.tcl flow/spares.tcl flow/pins.tcl \
                 flow/scan.tcl tools/tools.mk $(KIT_VIEWS) $(GRADE_SETTINGS)
 FAST_VIEWS := $(FAST_LIB) $(MACRO_FAST_LIB)
 CTS_INPUTS := $(BUILD)/3_place.odb $(SDC_FUNC) flow/settings.tcl flow/cts.tcl flow/clocks.tcl \

@@ -130,6 +130,23 @@ if {[info exists pin_order_file]} {
   source flow/pins.tcl
 }
 
+# Revision ties
+# Every revision bit has its own tiehi and tielo, one of them without load.
+# They take the names that the revision check reads. dont_touch keeps them
+# through the tie repair below, which would otherwise give the load a new tie
+# cell and remove the pair.
+set revision_cells 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ring_node\.g_revision\\?\[([0-9]+)\\?\]\.u_bit\.u_(high|low)$} [$inst getName] -> bit side]} {
+    $inst rename revision_${bit}_$side
+    $inst setDoNotTouch 1
+    incr revision_cells
+  }
+}
+if {$revision_cells != 32} {
+  utl::error FLW 103 "Revision: $revision_cells tie cells in the netlist, not 32"
+}
+
 # Scan cells and ties
 # The flops take their scan twins before the grid is built. The tie cells of
 # synthesis serve up to a hundred pins each, so each load gets its own.

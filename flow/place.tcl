@@ -25,6 +25,35 @@ if {![info exists pin_order_file]} { source flow/pins.tcl }
 global_placement -density $place_density -timing_driven -incremental
 write_def $results/3_1_global.def
 
+# Spare cells
+source flow/spares.tcl
+
+# Revision pairs
+# Legalization keeps the sites east of each driving revision tie free, and
+# its idle partner, which drives nothing, takes them afterwards. The pair then
+# stands side by side, so that a metal change can swap the two.
+set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set revision_pairs {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  set pair [lmap side {high low} { $block findInst revision_${bit}_$side }]
+  set driving ""
+  foreach inst $pair {
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1} {
+        set driving $inst
+      }
+    }
+  }
+  if {$driving eq ""} { utl::error FLW 105 "Revision: neither tie cell of bit $bit drives a load" }
+  set idle [lindex [lsearch -all -inline -not -exact $pair $driving] 0]
+  lappend revision_pairs $driving $idle
+  set_placement_padding -instances [$driving getName] -right [expr {[[$idle getMaster] getWidth] / $site_width}]
+  lassign [$driving getLocation] x y
+  $idle setLocation $x $y
+  $idle setPlacementStatus PLACED
+}
+
 # Repair and legalization
 # The scan enable is held by case analysis, so repair is told to take its
 # net as well and keep its fanout within the library's limit. The margin on
@@ -33,9 +62,67 @@ write_def $results/3_1_global.def
 estimate_parasitics -placement
 repair_design -case_ports -cap_margin $repair_cap_margin
 detailed_placement
+foreach {driving idle} $revision_pairs {
+  set_placement_padding -instances [$driving getName] -right 0
+  set box [$driving getBBox]
+  $idle setOrient [$driving getOrient]
+  $idle setLocation [$box xMax] [$box yMin]
+}
+
+# Spares and revision ties stay where they stand
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || [string match revision_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 improve_placement
 global_connect
 check_placement -verbose
+
+# Spare groups and revision pairs as legalized
+set report [open $results/3_place_spares.txt w]
+puts $report "grid $across x $up points, [llength $spare_anchors] groups, [llength $spare_dropped] points dropped"
+puts $report "spare cells [llength $spare_instances]"
+puts $report [format "%-6s %9s %9s %12s %12s" group x_um y_um logic_cells farthest_um]
+set scattered {}
+set group 0
+foreach anchor $spare_anchors {
+  lassign $anchor x y cells
+  set number [format %02d $group]
+  set farthest 0.0
+  foreach inst $spare_instances {
+    if {![string match spare_${number}_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y) / $dbu}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts $report [format "%-6s %9.2f %9.2f %12d %12.1f" $number [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}] $cells $farthest]
+  if {$farthest > $spare_radius} { lappend scattered spare_$number }
+  incr group
+}
+puts $report [format "%-6s %9s %9s  %s" dropped x_um y_um reason]
+foreach point $spare_dropped {
+  lassign $point i j x y reason
+  puts $report [format "%-6s %9.2f %9.2f  %s" $i,$j [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $reason]
+}
+
+# Gap between the two ties of each revision bit, where they share a row
+puts $report [format "%-4s %10s %10s %10s %10s %7s" bit high_x_um high_y_um low_x_um low_y_um gap_um]
+for {set bit 0} {$bit < 16} {incr bit} {
+  set high [[$block findInst revision_${bit}_high] getBBox]
+  set low [[$block findInst revision_${bit}_low] getBBox]
+  set gap -
+  if {[$high yMin] == [$low yMin]} {
+    set gap [format %.2f [expr {(max([$high xMin], [$low xMin]) - min([$high xMax], [$low xMax])) / double($dbu)}]]
+  }
+  puts $report [format "%-4d %10.2f %10.2f %10.2f %10.2f %7s" $bit {*}[lmap value \
+    [list [$high xMin] [$high yMin] [$low xMin] [$low yMin]] { expr {$value / double($dbu)} }] $gap]
+}
+close $report
+if {[llength $scattered]} {
+  utl::error FLW 106 "Spares: [join $scattered {, }] have cells farther than $spare_radius um from their grid point"
+}
 
 # Reports
 estimate_parasitics -placement

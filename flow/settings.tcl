@@ -77,6 +77,25 @@ set place_density 0.62
 set repair_cap_margin 20
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*}
 
+# Spare cells
+# One group at each point of a square grid over the rows, as in release 1.3.
+# A point within the halo of an SRAM, or with fewer than spare_min_cells
+# logic cells within spare_reach, gets none. Every cell of a group must stand
+# within spare_radius of its point once legalized. The group's tie cells take
+# every input, spare_tie_fanout each.
+set spare_pitch 185.0
+set spare_halo 20.0
+set spare_reach 100.0
+set spare_min_cells 100
+set spare_radius 30.0
+set spare_cells {
+  sg13g2_inv_1 2  sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_mux2_1 1  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1  sg13g2_xor2_1 1  sg13g2_buf_2 1  sg13g2_sdfrbpq_1 2
+}
+set spare_tie sg13g2_tielo
+set spare_tie_count 4
+set spare_tie_fanout 8
+
 # Port buffers
 # Inputs get theirs ahead of the clock tree. In the 115 MHz grade hold
 # repair then put a buffer on every output as well, so only the 140 MHz

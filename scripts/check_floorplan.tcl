@@ -262,7 +262,10 @@ proc next_in_chain {net_name port} {
 
 set chains 0
 set expected_chains [tcl::mathop::+ {*}[dict values $chain_counts]]
-set scan_flops [llength [lmap {name placement} $components { expr {[info exists pin_net($name/SCD)] ? $name : [continue]} }]]
+# Spare flops are tied and on no chain
+set scan_flops [llength [lmap {name placement} $components {
+  expr {[info exists pin_net($name/SCD)] && ![string match spare_* $name] ? $name : [continue]}
+}]]
 set chained 0
 for {set port 0} {[dict exists $pins "scan_in\[$port\]"]} {incr port} {
   set net_name $pin_net(PIN/scan_in\[$port\])

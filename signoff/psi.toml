@@ -57,3 +57,11 @@ build = "make -o build/psi/6_final.odb handoff-views && python3 tests/liberty/al
 command = "make -o build/psi/6_final.odb liberty-check"
 says = "FAULT slow: pix_first rise setup_rising from clk"
 needs = ["build/psi/6_final.odb", "build/psi/handoff/*"]
+
+# Revision register of its tie pairs
+[[fault]]
+name = "revision_pair_missing"
+build = '''sed -i -e "/ revision_3_high /d" -e "/ revision_3_low /d" build/psi/6_final.v'''
+command = "make -o build/psi/6_final.odb check-revision"
+needs = ["build/psi/6_final.odb", "build/psi/6_final.v"]
+says = "REVISION FAIL 30 revision cells, not 32"

@@ -81,3 +81,11 @@ needs = ["build/psi140/6_final.odb", "build/psi140/6_final.v", "build/psi140/hin
 # netlist undecided (INCONCLUSIVE). Either fails the check, which is
 # what the fault must show.
 says = "equiv-final] Error"
+
+# Revision register of its tie pairs
+[[fault]]
+name = "revision_pair_missing"
+build = '''sed -i -e "/ revision_3_high /d" -e "/ revision_3_low /d" build/psi140/6_final.v'''
+command = "make GRADE=psi140 -o build/psi140/6_final.odb check-revision"
+needs = ["build/psi140/6_final.odb", "build/psi140/6_final.v"]
+says = "REVISION FAIL 30 revision cells, not 32"

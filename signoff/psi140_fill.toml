@@ -90,3 +90,11 @@ needs = ["build/psi140/7_fill.odb", "build/psi140/7_fill.v", "build/psi140/hints
 # netlist undecided (INCONCLUSIVE). Either fails the check, which is
 # what the fault must show.
 says = "equiv-final] Error"
+
+# Revision register of its tie pairs
+[[fault]]
+name = "revision_pair_missing"
+build = '''sed -i -e "/ revision_3_high /d" -e "/ revision_3_low /d" build/psi140/7_fill.v'''
+command = "make GRADE=psi140 FINAL_STAGE=7_fill -o build/psi140/7_fill.odb check-revision"
+needs = ["build/psi140/7_fill.odb", "build/psi140/7_fill.v"]
+says = "REVISION FAIL 30 revision cells, not 32"

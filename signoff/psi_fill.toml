@@ -73,3 +73,11 @@ build = '''make FINAL_STAGE=7_fill -o build/psi/7_fill.odb handoff-views && sed 
 command = "make FINAL_STAGE=7_fill -o build/psi/7_fill.odb antenna-margins"
 needs = ["build/psi/7_fill.odb", "build/psi/handoff_7_fill/*"]
 says = "FAULT scan_in[2]: ratio"
+
+# Revision register of its tie pairs
+[[fault]]
+name = "revision_pair_missing"
+build = '''sed -i -e "/ revision_3_high /d" -e "/ revision_3_low /d" build/psi/7_fill.v'''
+command = "make FINAL_STAGE=7_fill -o build/psi/7_fill.odb check-revision"
+needs = ["build/psi/7_fill.odb", "build/psi/7_fill.v"]
+says = "REVISION FAIL 30 revision cells, not 32"
