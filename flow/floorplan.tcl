@@ -97,6 +97,16 @@ $upright setPlacementStatus FIRM
 # Rows stop a halo short of every macro, which keeps cells off their pins
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# West passage
+# The west column beside the middle tier carries the vertical wires between
+# the two channels. The placer filled it with logic, whose pins took its
+# tracks, and global routing overflowed there. A soft blockage keeps global
+# placement out of it, and legalization may still use it.
+set passage [odb::dbBlockage_create $block [expr {round($core_left * $dbu)}] \
+  [expr {round(($middle_y - $macro_halo) * $dbu)}] [expr {round(($west_x - $macro_halo) * $dbu)}] \
+  [expr {round(($middle_y + $sram_height + $macro_halo) * $dbu)}]]
+$passage setSoft
+
 # Pins
 # A grade with a given pin order places each pin where that order has it,
 # centred on its coordinate along the edge. Otherwise the pins get their
