@@ -28,6 +28,8 @@ module psi_linebuf_reader (
 );
 
   logic [9:0]  written;
+  logic        chase_closed;
+  logic [9:0]  chase_words;
   logic [9:0]  pointer;
   logic        issue_zero;
   logic        arrive_valid;
@@ -39,6 +41,8 @@ module psi_linebuf_reader (
   logic [2:0]  held;
   logic        pending;
   logic        room;
+  logic        chase_open;
+  logic [9:0]  chase_written;
   logic        behind;
   logic        padding;
   logic        fetch;
@@ -66,6 +70,36 @@ module psi_linebuf_reader (
     end
   end
 
+  // Newest line of the row, once a newer line enters this SRAM
+  // The row's newest line has then ended, so the lane keeps its length and
+  // reads the words that it still needs, whatever the newer line writes.
+  logic close_now;
+  logic chase_clk;
+
+  assign close_now = line_begin && chase && !row_start;
+
+  psi_clock_gate u_chase_gate (
+    .clk         (clk),
+    .enable      (close_now),
+    .test_enable (scan_en),
+    .gated_clk   (chase_clk)
+  );
+
+  always_ff @(posedge chase_clk) begin
+    chase_words <= written;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chase_closed <= 1'b0;
+    end else begin
+      chase_closed <= !row_start && (chase_closed || close_now);
+    end
+  end
+
+  assign chase_open    = line_open && !chase_closed;
+  assign chase_written = chase_closed ? chase_words : written;
+
   // Fetch decision
   // A read is issued only when its word has a place to land, counting the
   // head, the read register and both reads in flight. The head may still hold
@@ -74,18 +108,20 @@ module psi_linebuf_reader (
   assign pending = active && pointer != row_words;
   assign room    = held < 3'd2 || pop;
   assign busy    = pending;
-  assign behind  = pointer >= written;
+  assign behind  = pointer >= chase_written;
 
   // The newest line is read only behind the writer. Once its line has ended
   // short, the missing words are sent as zeros without touching the SRAM.
-  assign padding  = chase && !line_open && behind;
-  assign fetch    = pending && room && !(chase && line_open && behind);
+  assign padding  = chase && !chase_open && behind;
+  assign fetch    = pending && room && !(chase && chase_open && behind);
   assign read_now = fetch && !padding && !write_request;
   assign zero_now = fetch && padding;
 
   // A write into a word that this lane still has to fetch. The newest line is
-  // left out because the writer fills it ahead of the lane by design.
-  assign overrun_hit = write_request && pending && !chase && pointer <= {1'b0, write_address};
+  // left out while it is written, because the writer fills it ahead of the
+  // lane by design. A newer line in its SRAM hits only the words that it had.
+  assign overrun_hit = write_request && pending && pointer <= {1'b0, write_address}
+                     && (!chase || (chase_closed && {1'b0, write_address} < chase_words));
 
   // SRAM pins
   always_ff @(posedge clk or negedge rst_n) begin

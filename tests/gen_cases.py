@@ -42,6 +42,7 @@ BENCH_REAPPLY = 3
 BENCH_FRAMES = 4
 BENCH_BUSY_APPLY = 5
 BENCH_SYNC = 6
+BENCH_HOLD_AFTER = 7
 
 BUSY_REFUSE_PENDING = 1 << 4
 BUSY_LENGTH_FLAG = 1 << 5
@@ -271,6 +272,10 @@ class Case:
 
     def release(self, pixel=0):
         self.stim.append((OP_BENCH << 28) | (BENCH_RELEASE << 24) | pixel)
+
+    def hold_after(self, results):
+        """res_ready low once this many results of the next row have left, until released."""
+        self.stim.append((OP_BENCH << 28) | (BENCH_HOLD_AFTER << 24) | results)
 
     def check_lag(self, minimum):
         """At least this many rows queued but not yet out."""
@@ -1249,11 +1254,48 @@ def restart_wait():
     return case
 
 
+# Held rows
+
+def held_row():
+    case, scene, encoder = realistic_case("held_row", 128, 0, 2501)
+
+    def lines(count, pixels, gap=2, strobe=None):
+        for _ in range(count):
+            line_strobe = case.next_strobe() if strobe is None else strobe
+            case.line(line_strobe, encoder.next(), scene.render(line_strobe, encoder.row, pixels))
+            case.gap(gap)
+
+    # The row of line 2 is held after 50 results while seven short lines pass through all
+    # six line SRAMs. They write words 0 to 2 only, which the row has read, so it must
+    # come out exact once res_ready rises, with no overrun.
+    lines(4, 128)
+    case.hold_after(50)
+    lines(1, 128)
+    lines(1, 9, strobe=case.strobe)
+    lines(5, 9)
+    lines(1, 9, gap=50)
+    case.release()
+    lines(1, 128)
+    case.check_flags(psi_model.FLAG_ROTATION | psi_model.FLAG_SHORT)
+
+    # A row held the same way over a new line length and six lines, the sixth left open
+    lines(3, 128)
+    case.hold_after(50)
+    lines(1, 128)
+    case.write(psi_model.ADDRESS_LINE_LENGTH, 32)
+    case.apply()
+    lines(5, 32)
+    lines(1, 32, gap=50)
+    case.release()
+    case.check_flags(0)
+    return case
+
+
 CASES = [workload, ready_random, stalls, lag_apply, reset_core, reset_ring,
          reset_both, stamps, breaks, extremes, overrun, ring, reset_phase, ring_mix,
          restart_flowing, restart_lagging, restart_two_applies, restart_line_start,
          restart_refused, restart_bit_alone, restart_reset_core, restart_ring_reset, revision,
-         length_refused, restart_wait]
+         length_refused, restart_wait, held_row]
 
 
 def main():

@@ -138,6 +138,8 @@ module psi_linebuf_tb;
   int expect_short;
   int expect_long;
   int sweep_overruns;
+  int held_overruns;
+  int overruns_before;
 
   int slot_x;
   int frac_countdown;
@@ -246,6 +248,16 @@ module psi_linebuf_tb;
     return line > k && (line - k) % 6 >= 2;
   endfunction
 
+  // A later line in the buffer of line k itself
+  function automatic bit newest_line(int line, int k);
+    return line > k && (line - k) % 6 == 0;
+  endfunction
+
+  // Words of line k in its SRAM, past which a row reads zeros
+  function automatic int line_words(int k);
+    return ((lines[k].sent < lines[k].length ? lines[k].sent : lines[k].length) + 3) / 4;
+  endfunction
+
   function automatic int lane_pointer(int buffer);
     case (buffer)
       0:       return int'(dut.g_reader[0].u_reader.pointer);
@@ -263,8 +275,10 @@ module psi_linebuf_tb;
     int line;
     int lanes_row;
     int pointer;
+    int k;
     bit queued;
     bit lanes;
+    bit needed;
     line      = lines_started - 1;
     queued    = 1'b0;
     lanes     = 1'b0;
@@ -275,9 +289,11 @@ module psi_linebuf_tb;
           queued |= older_line(line, rows[pending[i]].k);
         end
       end
-      if (lanes_row >= 0 && older_line(line, rows[lanes_row].k)) begin
+      if (lanes_row >= 0) begin
+        k       = rows[lanes_row].k;
+        needed  = older_line(line, k) || (newest_line(line, k) && int'(dut.write_address) < line_words(k));
         pointer = lane_pointer((line - reset_line) % 6);
-        lanes   = pointer <= int'(dut.write_address) && pointer != rows[lanes_row].length / 4;
+        lanes   = needed && pointer <= int'(dut.write_address) && pointer != rows[lanes_row].length / 4;
       end
     end
     if (dut.overrun !== (queued || lanes)) begin
@@ -571,6 +587,57 @@ module psi_linebuf_tb;
     end
   endtask
 
+  // Stall from the given slot of the next row to be queued
+  task automatic stall_at_slot(int slots);
+    int row;
+    row = rows_pushed;
+    do begin
+      @(posedge clk);
+      #1;
+    end while (!(taken.size() != 0 && taken[0] == row && slot_x == slots));
+    stall_force = 1'b1;
+  endtask
+
+  // Five lines at N=128, the row of the fifth held after 50 slots
+  task automatic held_fill(int newest_sent);
+    for (int i = 0; i < 5; i++) begin
+      if (i == 4) begin
+        fork
+          stall_at_slot(50);
+        join_none
+      end
+      send_line(i % 3, 128, (i == 4) ? newest_sent : 128, 0, 0);
+      idle(2);
+    end
+  endtask
+
+  // Lines after a held fill, the first out of turn
+  task automatic newer_lines(int count, int length, int sent, int last_sent, int bank);
+    for (int i = 0; i < count; i++) begin
+      send_line((i + 1) % 3, length, (i == count - 1) ? last_sent : sent, bank, 0);
+      idle(2);
+    end
+  endtask
+
+  // 50 cycles after the last pixel the stall ends, and every queued row must
+  // leave without a further line
+  task automatic release_held(string what);
+    int guard;
+    idle(48);
+    stall_force = 1'b0;
+    guard = 0;
+    while ((pending.size() != 0 || taken.size() != 0) && guard < 1000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (taken.size() != 0) begin
+      fail($sformatf("%s: row k=%0d stopped at slot %0d of %0d with the stall released", what,
+                     rows[taken[0]].k, slot_x, rows[taken[0]].length));
+    end else if (pending.size() != 0) begin
+      fail($sformatf("%s: %0d queued rows not taken with the stall released", what, pending.size()));
+    end
+  endtask
+
   task automatic drain();
     int guard;
     guard = 0;
@@ -746,6 +813,44 @@ module psi_linebuf_tb;
       fail($sformatf("%0d overruns after the random lines", seen_overrun));
     end
 
+    // Held rows whose newest line's buffer takes the sixth line after it. The
+    // newer lines write only words that the lanes have fetched, or the zero tail
+    // of a short newest line, so the row must come out exact once the stall ends,
+    // without a further line.
+    overruns_before = seen_overrun;
+    held_fill(128);
+    newer_lines(7, 128, 9, 9, 0);
+    release_held("seven short lines");
+    send_line(2, 128, 128, 0, 0);
+    drain();
+    held_fill(128);
+    newer_lines(6, 32, 32, 32, 1);
+    release_held("six lines of a new length");
+    send_line(2, 32, 32, 1, 0);
+    drain();
+    held_fill(40);
+    newer_lines(6, 128, 9, 128, 0);
+    release_held("short newest line");
+    send_line(2, 128, 128, 0, 0);
+    drain();
+    if (seen_overrun != overruns_before) begin
+      fail($sformatf("%0d overruns from held rows that lost no word", seen_overrun - overruns_before));
+    end
+
+    // A full line in the buffer of a full newest line overwrites words that the
+    // lanes have not fetched
+    overruns_before = seen_overrun;
+    held_fill(128);
+    newer_lines(6, 128, 9, 128, 0);
+    release_held("newest line overwritten");
+    send_line(1, 128, 128, 0, 0);
+    drain();
+    held_overruns = seen_overrun - overruns_before;
+    if (held_overruns != 1) begin
+      fail($sformatf("%0d overruns from a held row whose newest line was overwritten, expected 1",
+                     held_overruns));
+    end
+
     // Reset, then lines back to back for the latency, N=16 and N=2048
     rst_n       = 1'b0;
     cfg_restart = 1'b0;
@@ -776,7 +881,7 @@ module psi_linebuf_tb;
       fail($sformatf("flags rotation %0d/%0d short %0d/%0d long %0d/%0d", seen_rotation,
                      expect_rotation, seen_short, expect_short, seen_long, expect_long));
     end
-    if (seen_overrun != 1 + sweep_overruns) begin
+    if (seen_overrun != 1 + sweep_overruns + held_overruns) begin
       fail($sformatf("%0d overruns at the end", seen_overrun));
     end
     $display("lines %0d, rows pushed %0d, checked %0d, skipped %0d (overrun)", lines_started,
