@@ -177,12 +177,12 @@ Status transfer
 ---------------
 
 The core sends its flags, whether it holds a set, and the line count to the
-ring side by the same
-kind of handshake, from a held register without reset that it loads only
-while the handshake is idle. The flags that the core raised since the last
-load are sent and then cleared in the core; the ring side ORs them into its
-sticky bits and copies the count. A status change reaches ``status`` and ``line_count`` within 12 ``ring_clk`` cycles
-of the pixel or capture that causes it.
+ring side by the same kind of handshake, from a held register without reset
+that it loads only while the handshake is idle and never during a core
+reset. The flags that the core raised since the last load are sent and then
+cleared in the core; the ring side ORs them into its sticky bits and copies
+the count. A status change reaches ``status`` and ``line_count`` within 12
+``ring_clk`` cycles of the pixel or capture that causes it.
 
 Resets
 ------

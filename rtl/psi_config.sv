@@ -190,19 +190,25 @@ module psi_config (
   // short, long and overrun. A flag raised in the load cycle waits for the next send.
   logic [3:0] flags;
   logic [3:0] flags_in;
+  logic       stat_running;
   logic       stat_load;
   logic       stat_clk;
 
+  // The held word has no reset, so it must not load while the core is in
+  // reset: the ring side may still be capturing it on the old request. The
+  // first load comes one edge after the release.
   assign flags_in  = {flag_overrun, flag_long, flag_short, flag_rotation};
-  assign stat_load = !stat_req && !stat_ack_sync;
+  assign stat_load = stat_running && !stat_req && !stat_ack_sync;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flags    <= 4'd0;
-      stat_req <= 1'b0;
+      stat_running <= 1'b0;
+      flags        <= 4'd0;
+      stat_req     <= 1'b0;
     end else begin
-      flags    <= stat_load ? flags_in : (flags | flags_in);
-      stat_req <= stat_load || (stat_req && !stat_ack_sync);
+      stat_running <= 1'b1;
+      flags        <= stat_load ? flags_in : (flags | flags_in);
+      stat_req     <= stat_load || (stat_req && !stat_ack_sync);
     end
   end
 

@@ -533,6 +533,63 @@ module psi_ring_config_tb;
     end
   endtask
 
+  // Core reset across a status transfer
+  // The held status word must not change while the core is in reset, so the ring side
+  // keeps the core's last report until the first one after the release. The reset falls
+  // from 0 to about 420 ns after a line start, which spans a whole status handshake.
+  int status_cuts;
+
+  task automatic status_reset_sweep(input int steps, input real step_ns);
+    for (int step = 0; step < steps; step++) begin
+      logic [15:0] count;
+      logic [15:0] results[$];
+      real         offset;
+
+      offset = step * step_ns;
+      line_starts(2);
+      ring_write(ADDR_STATUS, 16'h001f);
+      check_status_copy("before a core reset in a status transfer");
+      ring_read(ADDR_LINE_COUNT, count);
+      expect_read(ADDR_STATUS, 16'h00a0, "before a core reset in a status transfer");
+
+      // One line start, then the core reset
+      @(posedge clk);
+      #2;
+      line_request = 1'b1;
+      @(posedge line_start);
+      #(offset);
+      if ((u_ring_node.u_stat_request_sync.first || u_ring_node.stat_request_sync) && !stat_ack) begin
+        status_cuts++;
+      end
+      assert_reset(RESET_CORE);
+
+      // Status, then line_count, read from the first ring_clk edge of the reset on
+      fork
+        begin
+          #(RESET_NS);
+          rst_n = 1'b1;
+        end
+        burst('{header(4'd0, 1'b0, 1'b0, ADDR_STATUS), header(4'd0, 1'b0, 1'b0, ADDR_LINE_COUNT)},
+              '{16'($urandom), 16'($urandom)}, results);
+      join
+      if (results[0] !== 16'h00a0) begin
+        fail($sformatf("core reset %0.1f ns after a line start: status reads %h in the reset, 00a0 expected",
+                       offset, results[0]));
+      end
+      if (results[1] !== count && results[1] !== count + 16'd1) begin
+        fail($sformatf("core reset %0.1f ns after a line start: line_count reads %0d, %0d or %0d expected",
+                       offset, results[1], count, count + 16'd1));
+      end
+
+      // The set returns and status follows the core again
+      for (int i = 0; i < 200 && !cfg_ready; i++) begin
+        @(posedge clk);
+      end
+      wait_idle();
+      check_status_copy("after a core reset in a status transfer");
+    end
+  endtask
+
   task automatic sweep(input int kind, input int steps, input real step_ns);
     for (int step = 0; step < steps; step++) begin
       set_t       old_set;
@@ -971,6 +1028,12 @@ module psi_ring_config_tb;
     check_bank(1'b0, set_c, "answer to the core's ask");
     check_status_copy("core reset");
 
+    // Core resets swept over a status transfer
+    status_reset_sweep(96, 4.4);
+    if (status_cuts == 0) begin
+      fail("no core reset fell while the ring side was taking a status word");
+    end
+
     // Resets swept over a transfer
     install(random_set());
     sweep(RESET_RING, 216, 3.3);
@@ -986,8 +1049,8 @@ module psi_ring_config_tb;
     if (errors != 0) begin
       $fatal(1, "psi_ring_config_tb: %0d errors", errors);
     end
-    $display("psi_ring_config_tb: PASS, %0d lines checked (%0d begun in a write cycle, %0d writes dropped), %0d resets swept, ring resets kept the old set %0d times and left the new one %0d times",
-             lines_checked, lines_on_write, dropped_writes, 3 * 216, outcome_old, outcome_new);
+    $display("psi_ring_config_tb: PASS, %0d lines checked (%0d begun in a write cycle, %0d writes dropped), %0d resets swept, ring resets kept the old set %0d times and left the new one %0d times, %0d of 96 core resets cut a status transfer",
+             lines_checked, lines_on_write, dropped_writes, 3 * 216, outcome_old, outcome_new, status_cuts);
     $finish;
   end
 
