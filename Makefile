@@ -525,7 +525,7 @@ while read -r line; do \
 done < $(3)
 endef
 
-REVISION := 0x0104
+REVISION := 0x0105
 .PHONY: check-revision check-revision-selftest scan-exempt-selftest released-bench mutant-equivalence-ring
 
 # Revision register

@@ -100,7 +100,7 @@ addr     name             rw    reset  contents
 11       ``control``      w     0      bit 0: apply; bit 1: restart, from release 1.3 (reads 0)
 12       ``status``       rw1c  0      see below
 13       ``line_count``   r     0      lines accepted by the core, counted at their first pixel, modulo 2^16
-14       ``revision``     r     --     bits 15:8 major, 7:0 minor; 0x0103 in release 1.3, 0x0104 from 1.4
+14       ``revision``     r     --     bits 15:8 major, 7:0 minor; 0x0103 in release 1.3, 0x0104 in 1.4, 0x0105 from 1.5
 =======  ===============  ====  =====  ================================================
 
 Address 15 reads 0 and drops writes. Up to release 1.2, address 14 does

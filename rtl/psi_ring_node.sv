@@ -31,7 +31,7 @@ module psi_ring_node (
   localparam logic [3:0] ADDR_LINE_COUNT  = 4'd13;
   localparam logic [3:0] ADDR_REVISION    = 4'd14;
 
-  localparam logic [15:0] REVISION = 16'h0104;
+  localparam logic [15:0] REVISION = 16'h0105;
 
   // Crossings from the core
   logic ack_sync;

@@ -373,15 +373,15 @@ def test_ring_reset_keeps_restart_bit():
 
 def test_revision_and_empty_addresses():
     imager, _ = flowing()
-    assert imager.read(m.ADDRESS_REVISION) == 0x0104
+    assert imager.read(m.ADDRESS_REVISION) == 0x0105
     imager.write(m.ADDRESS_REVISION, 0xFFFF)
     imager.write(15, 0x1234)
-    assert imager.read(m.ADDRESS_REVISION) == 0x0104
+    assert imager.read(m.ADDRESS_REVISION) == 0x0105
     assert imager.read(15) == 0
     assert imager.apply(restart=True)
     assert imager.read(m.ADDRESS_CONTROL) == 0
     imager.reset_ring()
-    assert imager.read(m.ADDRESS_REVISION) == 0x0104
+    assert imager.read(m.ADDRESS_REVISION) == 0x0105
     assert imager.read(m.ADDRESS_STATUS) == m.STATUS_CORE_READY
 
 

@@ -730,7 +730,7 @@ module psi_ring_config_tb;
     ring_write(ADDR_CONTROL, 16'hfffe);
     expect_read(ADDR_CONTROL, 16'd0, "control");
     ring_write(ADDR_REVISION, 16'hbeef);
-    expect_read(ADDR_REVISION, 16'h0104, "revision");
+    expect_read(ADDR_REVISION, 16'h0105, "revision");
     expect_read(4'd15, 16'd0, "unknown address");
     ring_write(ADDR_LINE_COUNT, 16'h1234);
     expect_read(ADDR_LINE_COUNT, 16'd0, "line count write");

@@ -231,10 +231,10 @@ module psi_ring_node_tb;
     repeat (2) @(negedge ring_clk);
 
     // Revision and the address above it
-    expect_read(ADDR_REVISION, 16'h0104, "revision");
+    expect_read(ADDR_REVISION, 16'h0105, "revision");
     expect_read(4'd15, 16'h0000, "address 15");
     ring_write(ADDR_REVISION, 16'hbeef);
-    expect_read(ADDR_REVISION, 16'h0104, "revision after a write");
+    expect_read(ADDR_REVISION, 16'h0105, "revision after a write");
     ring_write(4'd15, 16'hffff);
     expect_read(4'd15, 16'h0000, "address 15 after a write");
     expect_status(16'h0000, "status after the writes");
@@ -384,7 +384,7 @@ module psi_ring_node_tb;
     ring_rst_n = 1'b1;
     repeat (2) @(negedge ring_clk);
     out_queue = {};
-    expect_read(ADDR_REVISION, 16'h0104, "revision after a ring reset");
+    expect_read(ADDR_REVISION, 16'h0105, "revision after a ring reset");
     expect_status(16'h0000, "status after a ring reset");
 
     if (errors != 0) begin
