@@ -1278,6 +1278,20 @@ def held_row():
     lines(1, 128)
     case.check_flags(psi_model.FLAG_ROTATION | psi_model.FLAG_SHORT)
 
+    # The same hold with the row's newest line in each line SRAM in turn. Eight
+    # short lines make a round 13 lines long, so each round's newest line
+    # stands one SRAM on from the round before.
+    for _ in range(6):
+        lines(3, 128)
+        case.hold_after(50)
+        lines(1, 128)
+        lines(1, 9, strobe=case.strobe)
+        lines(6, 9)
+        lines(1, 9, gap=50)
+        case.release()
+        lines(1, 128)
+    case.check_flags(psi_model.FLAG_ROTATION | psi_model.FLAG_SHORT)
+
     # A row held the same way over a new line length and six lines, the sixth left open
     lines(3, 128)
     case.hold_after(50)
