@@ -19,10 +19,19 @@ set sdc_func $::env(SDC_FUNC)
 set clk_period $::env(CLK_PERIOD)
 set_thread_count $::env(THREADS)
 
-# Outline
+# Outline and pins
+# The outline froze with the RTL of release 1.0, and the chip top holds the
+# slot of release 1.1, so both grades take that die, core and pin order as
+# given. Derived from the cell area of a later synthesis, the die would grow
+# and the pin bands would move. The derivation stays for the record.
 set growth 1.16
 set target_utilization 0.53
 set core_margin {10.08 11.34}
+set fixed_die {0.0 0.0 2509.920 1254.960}
+set fixed_core {10.08 11.34 2499.840 1243.620}
+set pin_order_file doc/pin_order.txt
+# Pin shapes as the pin placer drew them for release 1.1
+set pin_shapes {Metal2 {0.2 0.72} Metal3 {0.72 0.2} Metal4 {0.2 0.72} Metal5 {0.72 0.2}}
 
 # Tracks
 # The platform's tracks miss the cells' grid, so Metal1 to Metal5 get one
@@ -97,10 +106,9 @@ set spare_tie_count 4
 set spare_tie_fanout 8
 
 # Port buffers
-# Inputs get theirs ahead of the clock tree. In the 115 MHz grade hold
-# repair then put a buffer on every output as well, so only the 140 MHz
-# grade asks for output buffers here.
-set port_buffers {-inputs}
+# Every input and output gets one ahead of the clock tree. Hold repair can
+# leave an output driven straight by its port register.
+set port_buffers {-inputs -outputs}
 
 # Clock tree
 # The Liberty fanout limit of 8 holds for clock nets too, so no cluster of
