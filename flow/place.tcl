@@ -61,7 +61,13 @@ for {set bit 0} {$bit < 16} {incr bit} {
 # SRAM outputs, whose limit is 64 fF.
 estimate_parasitics -placement
 repair_design -case_ports -cap_margin $repair_cap_margin
+
+# A spare group legalizes into a tight cluster of 32 tied inputs, which took
+# every vertical track of one gcell in the 115 MHz grade. Padding spreads it.
+set spare_names [lmap inst $spare_instances { $inst getName }]
+set_placement_padding -instances $spare_names -left $spare_padding -right $spare_padding
 detailed_placement
+set_placement_padding -instances $spare_names -left 0 -right 0
 foreach {driving idle} $revision_pairs {
   set_placement_padding -instances [$driving getName] -right 0
   set box [$driving getBBox]

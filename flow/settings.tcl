@@ -89,14 +89,16 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg
 # Spare cells
 # One group at each point of a square grid over the rows, as in release 1.3.
 # A point within the halo of an SRAM, or with fewer than spare_min_cells
-# logic cells within spare_reach, gets none. Every cell of a group must stand
-# within spare_radius of its point once legalized. The group's tie cells take
+# logic cells within spare_reach, gets none. Every cell of a group, padded
+# by spare_padding sites on each side, must stand within spare_radius of its
+# point once legalized. The group's tie cells take
 # every input, spare_tie_fanout each.
 set spare_pitch 185.0
 set spare_halo 20.0
 set spare_reach 100.0
 set spare_min_cells 100
 set spare_radius 30.0
+set spare_padding 1
 set spare_cells {
   sg13g2_inv_1 2  sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_mux2_1 1  sg13g2_a21oi_1 1
   sg13g2_o21ai_1 1  sg13g2_xor2_1 1  sg13g2_buf_2 1  sg13g2_sdfrbpq_1 2
