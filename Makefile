@@ -110,11 +110,11 @@ FLOORPLAN_INPUTS := $(BUILD)/1_synth.v $(SDC_FUNC) flow/settings.tcl flow/floorp
 PLACE_INPUTS := $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/settings.tcl flow/place.tcl flow/spares.tcl flow/pins.tcl \
                 flow/scan.tcl tools/tools.mk $(KIT_VIEWS) $(GRADE_SETTINGS)
 FAST_VIEWS := $(FAST_LIB) $(MACRO_FAST_LIB)
-CTS_INPUTS := $(BUILD)/3_place.odb $(SDC_FUNC) flow/settings.tcl flow/cts.tcl flow/clocks.tcl \
+CTS_INPUTS := $(BUILD)/3_place.odb $(SDC_FUNC) flow/settings.tcl flow/cts.tcl flow/clocks.tcl flow/port_buffers.tcl \
               flow/timing_report.tcl tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS) $(GRADE_SETTINGS)
 ROUTE_INPUTS := $(BUILD)/4_cts.odb $(SDC_FUNC) flow/settings.tcl flow/route.tcl flow/timing_report.tcl \
                 tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS) $(GRADE_SETTINGS)
-ECO_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) flow/settings.tcl flow/eco.tcl flow/timing_report.tcl \
+ECO_INPUTS := $(BUILD)/5_route.odb $(SDC_FUNC) flow/settings.tcl flow/eco.tcl flow/port_buffers.tcl flow/timing_report.tcl \
               tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS) $(GRADE_SETTINGS)
 FINAL_INPUTS := $(BUILD)/5_2_eco.odb $(SDC_FUNC) flow/settings.tcl flow/finish.tcl flow/timing_report.tcl \
                 tools/tools.mk $(KIT_VIEWS) $(FAST_VIEWS) $(GRADE_SETTINGS)

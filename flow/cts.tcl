@@ -24,6 +24,17 @@ foreach {layer adjustment} $route_adjustments {
 buffer_ports {*}$port_buffers
 detailed_placement
 
+# Pins whose net now meets buffers alone, listed for the hold ECO
+source flow/port_buffers.tcl
+set block [ord::get_db_block]
+set buffered_pins [open $results/4_cts_port_buffers.txt w]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[buffers_only $net]} { puts $buffered_pins [$bterm getName] }
+}
+close $buffered_pins
+
 # SRAM clock pins off the tree
 # The tree would balance the SRAMs with the registers. They are taken off
 # and hung on earlier taps once the tree stands.
@@ -190,6 +201,7 @@ estimate_parasitics -placement
 # equivalence check follows more easily.
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+
 detailed_placement
 global_connect
 check_placement -verbose

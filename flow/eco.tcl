@@ -48,6 +48,28 @@ foreach inst [$block getInsts] {
   }
 }
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Port buffers, again
+# Setup repair can rebuffer a pin's net and leave the pin on logic, as it
+# did with ring_rst_n of the 140 MHz grade. Each pin that the tree stage
+# gave a buffer and that lost it gets a buffer beside it again, and its net
+# is then kept from repair.
+source flow/port_buffers.tcl
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set pins [open $results/4_cts_port_buffers.txt]
+foreach name [split [string trim [read $pins]] "\n"] {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {[buffers_only $net]} continue
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set label port_[regsub -all {[^A-Za-z0-9]+} $name _]
+  insert_buffer -buffer_cell $port_buffer_cell -net [string map [list \[ \\\[ \] \\\]] [$net getName]] \
+    -location $location -buffer_name $label -net_name $label
+  [$bterm getNet] setDoNotTouch 1
+  puts $report "port_buffer $name"
+}
+close $pins
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

@@ -64,6 +64,7 @@ foreach name $needing {
   set inst [odb::dbInst_create $block $diode_master [string trimright $inst_name _]]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
   dict set diode_nets [$net getName] $net
   puts $report "diode [$inst getName] on $name"

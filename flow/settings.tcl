@@ -111,6 +111,7 @@ set spare_tie_fanout 8
 # Every input and output gets one ahead of the clock tree. Hold repair can
 # leave an output driven straight by its port register.
 set port_buffers {-inputs -outputs}
+set port_buffer_cell sg13g2_buf_2
 
 # Clock tree
 # The Liberty fanout limit of 8 holds for clock nets too, so no cluster of
