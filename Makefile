@@ -533,14 +533,16 @@ check-revision: $(FINAL).odb
 	python3 scripts/check_revision.py $(FINAL).v --expect $(REVISION) --models $(CELL_MODELS)
 
 REVISION_FAULTS := missing_pair wrong_value both_drive
+# The self-test's netlists in tests/revision give 0x0103
+REVISION_SELFTEST := 0x0103
 
 check-revision-selftest:
 	@mkdir -p $(CHECKS_DIR)/revision
-	@python3 scripts/check_revision.py tests/revision/good.v --expect $(REVISION) --models $(CELL_MODELS) \
+	@python3 scripts/check_revision.py tests/revision/good.v --expect $(REVISION_SELFTEST) --models $(CELL_MODELS) \
 	  > $(CHECKS_DIR)/revision/good.log || { tail -3 $(CHECKS_DIR)/revision/good.log; echo "the revision check failed the good netlist"; exit 1; }
 	@tail -1 $(CHECKS_DIR)/revision/good.log
 	@for fault in $(REVISION_FAULTS); do \
-	  $(call EXPECT_FAILURE,python3 scripts/check_revision.py tests/revision/$$fault.v --expect $(REVISION) --models $(CELL_MODELS),$(CHECKS_DIR)/revision/$$fault.log,tests/revision/$$fault.expected); \
+	  $(call EXPECT_FAILURE,python3 scripts/check_revision.py tests/revision/$$fault.v --expect $(REVISION_SELFTEST) --models $(CELL_MODELS),$(CHECKS_DIR)/revision/$$fault.log,tests/revision/$$fault.expected); \
 	done; \
 	echo "the revision check failed every broken netlist and passed the good one, as it should"
 
