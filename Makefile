@@ -476,9 +476,12 @@ paths-excerpt: port-slack
 
 # Release
 # A release run is the whole sign-off of the four configurations, then the
-# command's release bars on them on the same build, SIGNOFF_JOBS at a time.
-# Releases 1.0 to 1.4 are built by the targets release-1.0 to release and the
-# ECO rules of commit d213be3, run at that commit.
+# command's release bars on them on the same build, SIGNOFF_JOBS at a time,
+# and the four DEFs against their hashes from the release run. Releases 1.0
+# to 1.4 are built by the targets release-1.0 to release and the ECO rules
+# of commit d213be3, run at that commit.
+RELEASE_HASHES := runs/release-1.5.sha256
+
 release:
 	@status=0; mkdir -p $(SIGNOFF_LOGS); \
 	$(MAKE) --no-print-directory signoff || status=1; \
@@ -486,6 +489,7 @@ release:
 	  'signoff run signoff/CONFIG.toml --release --out build/signoff/release_CONFIG > $(SIGNOFF_LOGS)/release_CONFIG.log 2>&1' \
 	  || status=1; \
 	grep -h '^SIGNOFF ' $(foreach config,$(RELEASE_CONFIGS),$(SIGNOFF_LOGS)/release_$(config).log); \
+	echo "== release layouts"; sha256sum -c $(RELEASE_HASHES) || status=1; \
 	exit $$status
 check-sram-supply-final: $(FINAL).odb
 	CHECK_DB=$(FINAL).odb $(PNR_RUN) flow/check_sram_supply.tcl > $(FINAL)_sram_supply.log 2>&1 \
