@@ -12,9 +12,12 @@ Views
 -----
 
 ``make FINAL_STAGE=7_fill handoff`` writes the views below from the filled
-layout database of release 1.1 into ``build/psi/handoff_7_fill/`` and checks
-them. Those of release 1.0, without fill, come from ``make handoff`` into
-``build/psi/handoff/``.
+layout database into ``build/psi/handoff_7_fill/`` and checks them, and
+``make GRADE=psi140 FINAL_STAGE=7_fill handoff`` does the same for the
+140 MHz grade. Those of the routed layout, without fill, come from ``make
+handoff``. From release 1.5 these are the views of the release; the
+sections on releases 1.3 and 1.4 below tell what those ECO releases changed
+and are built at commit ``d213be3``.
 
 ==============================================  ===========================================
 file                                            contents
@@ -180,16 +183,15 @@ Supply power
 
 Size the block's supply for the power with every unit active: lines arrive
 back to back at the clock and a result word leaves on every cycle, which is
-the worst case in operation. For release 1.4, filled:
+the worst case in operation. For release 1.5, filled:
 
 ===============================================  ==========  ==========
 figure                                           115 MHz     140 MHz
 ===============================================  ==========  ==========
-supply figure, rows streaming                    48.3 mW     59.3 mW
-supply current at 1.20 V                         40.3 mA     49.5 mA
-static drop at the supply figure, block's share  0.077%      0.087%
-the sign-off's own figure over the same window   36.9 mW     45.4 mW
-whole workload run, average of a run from empty  25.9 mW     31.8 mW
+supply figure, rows streaming                    48.4 mW     58.9 mW
+supply current at 1.20 V                         40.3 mA     49.1 mA
+static drop at the supply figure, block's share  0.129%      0.086%
+the sign-off's own figure over the same window   37.0 mW     45.0 mW
 ===============================================  ==========  ==========
 
 The figures are at the typical corner (1.20 V, 25 C, cells and SRAMs). The
@@ -200,9 +202,10 @@ one. The supply figure is the sign-off's power over that window with the
 SRAMs' share counted from their accesses: the sign-off prices an SRAM's
 clock edge as if its three enables were independent and gives the SRAMs a
 third of their accesses (``signoff/pending``, ``sram_access_power``). The
-whole-run average starts from empty, with four lines that give no row, and
-must not be used for the supply. Run 021 (``runs/021-steady-power.rst``)
-holds the derivation.
+average over the whole workload run, which starts from empty with four
+lines that give no row, must not be used for the supply. Runs 021 and 022
+(``runs/021-steady-power.rst``, ``runs/022-release-1.5.rst``) hold the
+derivation.
 
 The supply figure at 115 MHz divides as follows (140 MHz in brackets):
 
@@ -210,25 +213,25 @@ The supply figure at 115 MHz divides as follows (140 MHz in brackets):
 part                                       mW
 =========================================  =================
 SRAMs, 15,329 reads and 5,114 writes       17.4 (21.2)
-flops, clock pins included                 15.0 (18.3)
-logic                                      8.0 (10.0)
-clock buffers                              6.0 (7.6)
+flops, clock pins included                 15.1 (18.3)
+logic                                      8.2 (9.9)
+clock buffers                              5.8 (7.3)
 hold and repair buffers                    1.5 (1.8)
 clock gates                                0.3 (0.4)
 decap, fill and tie cells (leakage)        0.05 (0.05)
 =========================================  =================
 
-Of the sign-off's own figure, 26.1 mW (32.0) is internal power, 10.7 mW
+Of the sign-off's own figure, 26.0 mW (31.7) is internal power, 10.9 mW
 (13.3) switching and 0.06 mW leakage. The supply figure replaces its SRAM
 share of 5.9 mW (7.2) by the counted 17.4 mW (21.2).
 
-The block's 0.5% rests on the drop at the supply figure, 0.077% (0.92 mV)
-at 115 MHz and 0.087% (1.04 mV) at 140 MHz. That figure assumes TopMetal2
-straps every 300 um across the block, the first 150 um above its lower
-edge, with TopVia2 on every crossing with a TopMetal1 strap (132 feed points
-a net, ``signoff/psi_sources.toml``). The margin covers the feed model and
-the static activity. With sparser straps the block's own drop at the
-whole-run average of 25.8 mW (run 005) becomes:
+The block's 0.5% rests on the drop at the supply figure, 0.129% (1.55 mV)
+at 115 MHz and 0.086% (1.04 mV) at 140 MHz. That figure assumes
+TopMetal2 straps every 300 um across the block, the first 150 um above its
+lower edge, with TopVia2 on every crossing with a TopMetal1 strap (132 feed
+points a net, ``signoff/psi_sources.toml``). The margin covers the feed
+model and the static activity. With sparser straps the drop of release
+1.0's layout at its whole-run average of 25.8 mW (run 005) became:
 
 =====================  ===========  ============
 TopMetal2 strap pitch  feeds a net  block's drop
@@ -238,11 +241,12 @@ TopMetal2 strap pitch  feeds a net  block's drop
 1,200 um (one strap)   33           0.096%
 =====================  ===========  ============
 
-These were not run again at the supply figure. Scaled by the supply
-current, the worst, one strap at 1,200 um, would stay below 0.25%, well
+These were not run again for release 1.5. Scaled by the supply current and
+by the drop of release 1.5 against release 1.4 at the same straps (0.129%
+against 0.077% at 115 MHz), one strap at 1,200 um would give about 0.3%,
 inside the block's share. The top's own 2.5% is counted to those feed
 points, and its straps must carry the block's supply current, 40.3 mA at
-115 MHz and 49.5 mA at 140 MHz.
+115 MHz and 49.1 mA at 140 MHz.
 
 Routing layers
 --------------
@@ -694,3 +698,29 @@ The revision pairs of bits 0, 1 and 2 changed drivers: the ``_low`` cells
 of bits 0 and 1 and the ``_high`` cell of bit 2 now drive the read
 multiplexer, and their partners drive nothing. The other 13 pairs are as
 in release 1.3, so every bit can still change in metal alone.
+
+Release 1.5
+-----------
+
+Release 1.5 keeps the interface of release 1.4 and gives ``revision``
+0x0105. Its RTL reads a row held by ``res_ready`` as ``plan.rst``
+("Memories") states and never loads the status word during a core reset
+(``interface.rst``). The readers' new registers cannot be made in metal,
+so both grades are laid out afresh from ``rtl/``. The top takes every mask
+and every view of each grade again: the GDS, the LEF, both netlists, the
+Liberty models of the three corners, the SPEF and the SDC.
+
+What stays the same: the outline, every pin with its shape, layer and
+position (``doc/pin_order.txt``), the pin order, the supply straps, the
+port budgets and the clocks. The floorplan, the macro places, the power
+grid and the clock structure are those of release 1.1.
+
+Spare and revision cells. The placement makes the spare groups of release
+1.3 anew on its 185 um grid: 49 groups (833 cells) in the 115 MHz grade and
+50 groups (850 cells) in the 140 MHz grade, every cell free. Each group
+holds the 17 cells listed under "Spare cells and revision cells" above.
+The groups stand where the new placement has logic around a grid point,
+so their places differ from release 1.4's, and ``build/GRADE/3_place_spares.txt``
+lists them. The 16 revision pairs stand side by side, each with one cell
+that drives nothing, so every bit of ``revision`` can still change in the
+metal layers alone.

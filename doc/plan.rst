@@ -266,7 +266,11 @@ produces at most one word in four cycles and never stalls. Each read lane
 keeps a two-word prefetch buffer, so a read that is deferred by a write never
 reaches the pipeline. Line ``k`` is read by its row while it is written: the
 lane for line ``k`` reads word ``w`` only once word ``w`` is written, or once
-the line has ended short (the word then reads as zero). The previous-row
+the line has ended short (the word then reads as zero). A row held by
+``res_ready`` can outlive line ``k`` in its SRAM: once a newer line starts
+there, the lane keeps line ``k``'s word count and reads the words that it
+still needs from the SRAM, and a write of the newer line into one of those
+words is an overrun. The previous-row
 SRAM is read for ``h_up`` ahead of the integrator, and each word is read for
 row ``r`` before row ``r`` overwrites it. SRAM read data is registered in the
 cycle after the read.
@@ -311,6 +315,9 @@ gives a core of about 2,530 x 1,265 um.
   ``res_`` pins, and the ring node against the north edge beside the
   ``ring_`` pins.
 * Scan ports are on the south edge. Macro halos are at least 20 um.
+* The west column beside the middle tier is a soft placement blockage. It
+  carries the vertical wires between the two channels, and logic placed
+  there took their tracks.
 
 The three tiers take 3 x 191.34 = 574 um of height, which leaves about
 690 um for two channels and the edge margins at a core height of 1,265 um.
@@ -515,16 +522,17 @@ applies the same bound to its wires to ``rst_n`` and ``ring_rst_n``.
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The grade takes the die, the core and the pins of release 1.1 as given
-(``flow/psi140.tcl``). It does not derive the outline from its own cell
-area, which synthesis at 7.14 ns makes a little larger: at the 1.x formula
-0.83% more cell area would already give a die of 2,517.12 x 1,258.74 um,
-over the specification's goal, and move the pin bands by 1.9 um. The
-floorplan places each pin at the edge, layer and position that
+The grade takes the die, the core and the pins of release 1.1 as given,
+and from release 1.5 the 115 MHz grade does too (``flow/settings.tcl``).
+Neither derives the outline from its own cell area, which a later
+synthesis makes a little larger: at the 1.x formula 0.83% more cell area
+would already give a die of 2,517.12 x 1,258.74 um, over the
+specification's goal, and move the pin bands by 1.9 um. The floorplan
+places each pin at the edge, layer and position that
 ``doc/pin_order.txt`` gives, with the shapes of release 1.1, and the
-sign-off's ``[frozen]`` check compares pins, pin order and outline with
-the filled 1.1 layout. The macro places, channels, grid and clock
-structure are those of release 1.1.
+sign-off's ``[frozen]`` check compares the 140 MHz grade's pins, pin order
+and outline with the filled 115 MHz layout. The macro places, channels,
+grid and clock structure are those of release 1.1.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~
@@ -571,10 +579,12 @@ Release 1.3: height restart and revision
 ----------------------------------------
 
 From release 1.3 on, both grades have two additions to the interface, and
-nothing else changes. Release 1.3 reaches the released layouts as a
-functional ECO (see "ECO of release 1.3" below); the frozen RTL of
-releases 1.0 to 1.2 stays as it is, and the change is a patch in ``eco/``
-that the build applies to a copy.
+nothing else changes. Release 1.3 reached the released layouts as a
+functional ECO (see "ECO of release 1.3" below), with the change as a
+patch in ``eco/`` that the build applied to a copy of the frozen RTL.
+Releases 1.3 and 1.4 were built that way up to commit ``d213be3``, where
+their patches, scripts and rules still run; from release 1.5 ``rtl/``
+holds both changes (see "Release 1.5").
 
 Height restart
 ~~~~~~~~~~~~~~
@@ -779,3 +789,30 @@ flags register, and the scan enable of a flags register. It enters the
 clock, so the shift hop into it needs no hold buffer, and the flop that
 followed ``flags[4]`` now follows it. The first spare flop of group 40 was
 not used, because a Metal2 wire of another net runs over its output pin.
+
+Release 1.5: a new layout of both grades
+----------------------------------------
+
+Release 1.5 changes no rule of the interface and adds no feature. Its RTL
+reads a held row's newest line as "Memories" states, loads the status word
+only out of reset (``interface.rst``, "Status transfer"), and gives
+``revision`` 0x0105.
+
+The readers' state (a closed flag and a 10-bit word count for each of
+the six line SRAMs) and the status load's reset flop are new registers, so
+the change cannot be made in metal alone. Both grades are laid out afresh
+from ``rtl/`` by the main flow, with the floorplan, pins, pin order and
+outline of the releases before. The placement makes the spare groups and
+revision pairs that release 1.3 added by its ECO:
+
+* A spare group (the 17 cells of "ECO of release 1.3") stands at every
+  point of a 185 um grid over the rows that is clear of the SRAMs and
+  their 20 um halo and has at least 100 logic cells within 100 um. Its
+  cells are made on the point after the timing-driven global placement,
+  their inputs tied low by the group's four tie cells, and legalization
+  places them within 30 um of it. They are then locked, on no scan chain
+  and off the clock tree (``flow/spares.tcl``, ``flow/settings.tcl``).
+* Synthesis keeps both tie cells of each revision bit. The floorplan names
+  them ``revision_<bit>_high`` and ``revision_<bit>_low``, and placement
+  stands the one that drives nothing beside its partner, so every bit can
+  still change in the metal layers alone.

@@ -4,10 +4,11 @@ Releases
 The imager comes in two speed grades with the same RTL, outline and pins,
 115 MHz (``psi``) and 140 MHz (``psi140``). Releases 1.0 and 1.1 are the
 115 MHz grade without and with fill, release 1.2 is the 140 MHz grade, and
-releases 1.3 and 1.4 are ECOs on the released layouts of both grades.
-Release 1.4 is the hand-off. Every release is a commit that ``make``
-builds again from a clean checkout, and the runs named here are recorded
-in ``runs/`` (`table of runs <../runs/README.rst>`__).
+releases 1.3 and 1.4 are ECOs on the released layouts of both grades, and
+release 1.5 is a new layout of both grades. Release 1.5 is the hand-off.
+Every release is a commit that ``make`` builds again from a clean checkout
+(releases 1.0 to 1.4 at commit ``d213be3``), and the runs named here are
+recorded in ``runs/`` (`table of runs <../runs/README.rst>`__).
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,17 @@ in ``runs/`` (`table of runs <../runs/README.rst>`__).
      - run
      - verdict
      - what it is
-   * - 1.4 (hand-off of both grades)
+   * - 1.5 (hand-off of both grades)
+     - 115 and 140 MHz
+     - fee21d6
+     - 022
+     - ``psi``: ``SIGNOFF PASS``, 30 passed, own checks passed.
+       ``psi_fill``: ``SIGNOFF OPEN``, open ``drc`` ``rule/TM2.c``.
+       ``psi140``: ``SIGNOFF OPEN``, 31 passed, open the planted fault
+       ``sram_lead_short``; ``psi140_fill``: open that and ``drc``. At the release bars ``psi`` gives ``SIGNOFF PASS`` (31 passed) and ``psi_fill`` ``FAIL`` on TM2.c; those of the 140 MHz grade were not run.
+     - a new layout of both grades: a held row read from its own line, the
+       status word kept in a core reset, revision 0x0105
+   * - 1.4 (hand-off of both grades until 1.5)
      - 115 and 140 MHz
      - d213be3
      - 016, 018, 019, 020, 021
@@ -65,6 +76,135 @@ in ``runs/`` (`table of runs <../runs/README.rst>`__).
      - 007, again in 013
      - ``SIGNOFF PASS psi: 31 passed``, also at the release bars
      - without fill
+
+Release 1.5
+-----------
+
+**Release 1.5, both grades, is commit fee21d6 (run 022).** It changes no rule
+of the interface. Its RTL reads the rest of a held row's newest line from
+that line's SRAM whatever newer line enters it, never loads the status word
+during a core reset, and gives ``revision`` 0x0105 (``plan.rst``,
+"Memories" and "Release 1.5"; ``interface.rst``, "Status transfer").
+
+The readers' new state and the status word's reset flop are new
+registers, so the change could not be made in metal. ``rtl/`` now holds
+the changes of releases 1.3 and 1.4 with these, and both grades are laid
+out afresh by the main flow. The outline, the pins, their order, the
+supply straps, the port budgets and the clocks are those of release 1.1;
+every cell and wire is new, so the chip top takes every mask and view
+again (``integration.rst``, "Release 1.5"). The placement makes the spare
+groups and revision pairs that release 1.3 added by ECO. The ECO patches
+of releases 1.3 and 1.4 (``eco/``), their rules (``flow/eco1.mk``,
+``flow/eco2.mk``) and scripts stay in the tree and run at commit
+``d213be3``. The layout runs changed the flow in four places, each with
+its cause in run 022: a soft placement blockage in the west column beside
+the middle tier, the die, core and pin order of release 1.1 for the
+115 MHz grade too, a buffer on every output, and one site of padding on
+each spare cell while it legalizes. A pin that setup repair leaves without
+its buffer gets it back in the hold ECO on the routed database.
+
+Run 022 ran the whole sign-off of the four configurations with their own
+checks. ``psi`` is ``SIGNOFF PASS psi: 30 passed`` with every own check
+passing, and ``psi_fill`` is ``SIGNOFF OPEN``, open only ``drc``
+``rule/TM2.c``. ``psi140`` is ``SIGNOFF OPEN psi140: 31 passed``, open only
+the planted fault ``sram_lead_short``, and ``psi140_fill`` is ``SIGNOFF
+OPEN``, open ``drc`` (TM2.c) and that fault: the clock report, an own
+check, finds the clock of ``u_linebuf.u_sram2`` 0.510 ns (filled 0.520 ns)
+ahead of its read registers where the grade asks for 0.6 ns, so it fails
+on the clean layout and the fault cannot be shown. That SRAM's read paths
+meet setup with +0.206 ns. At the release bars ``psi`` gives ``SIGNOFF PASS psi: 31 passed`` and
+``psi_fill`` ``FAIL`` on ``drc`` (TM2.c) alone. The bars of the 140 MHz
+configurations were not run, since their open rows fail a bar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 24 22 20
+
+   * - target
+     - specification
+     - 115 MHz (``psi``, ``psi_fill``)
+     - 140 MHz (``psi140``, ``psi140_fill``)
+     - source
+   * - throughput, 2,048-pixel lines
+     - at most 2,100 cycles
+     - 2,076 cycles
+     - 2,076 cycles
+     - sign-off bench
+   * - size
+     - about 32,000 cells, at most 64,000
+     - 32,748 cells
+     - 32,745 cells
+     - sign-off size
+   * - outline and pins
+     - 2:1 at 53%, at most 3,149,850 um2; the slot of release 1.1
+     - 2,509.92 x 1,254.96 um, pins from ``doc/pin_order.txt``
+     - the same, ``frozen`` against the filled 115 MHz layout
+     - sign-off goals, frozen
+   * - setup, slow corner
+     - met
+     - +1.105 ns; filled +1.007 ns (flow)
+     - +0.101 ns; filled +0.069 ns (flow)
+     - sign-off, flow
+   * - hold, fast corner, both modes
+     - met
+     - +0.060 ns shift, +0.094 ns func
+     - +0.066 ns shift, +0.100 ns func
+     - sign-off
+   * - integration loop, no exception
+     - met
+     - +1.29 ns, filled +1.25 ns
+     - +0.26 ns, filled +0.22 ns
+     - ``make port-slack``
+   * - revision register
+     - 0x0105
+     - ``REVISION PASS 0x0105``
+     - the same
+     - ``make check-revision``
+   * - final netlists against the RTL
+     - equivalent
+     - equivalent, routed and filled (``scan_en`` at 0)
+     - the same
+     - sign-off equiv, ``make equiv-final``
+   * - bench, mutants, coverage
+     - bit-exact, the sign-off's bars
+     - 12 runs pass on RTL and final netlists; 27 of 30 mutants, 19 of 20 in control; lines 100%
+     - the same
+     - sign-off
+   * - locked bench on the RTL
+     - recorded
+     - 11 of 12 pass; ``ring`` fails only on address 14 reading 0x0105
+     - (same RTL)
+     - ``make released-bench``
+   * - scan
+     - every chain, lengths recorded
+     - 9 chains, 4,737 flops, chain 8 (``ring_clk``) 388
+     - the same
+     - ``make scan-sim-final``
+   * - spare cells
+     - kept for metal changes
+     - 49 groups, 833 cells, all free
+     - 50 groups, 850 cells, all free
+     - ``build/GRADE/3_place_spares.txt``
+   * - SRAM clock lead
+     - 0.6 ns at 140 MHz, 0.55 ns at least
+     - (none asked)
+     - 0.510 ns at ``u_sram2`` (pending ``sram_clock_lead``), 0.581 ns or more elsewhere
+     - ``make clock-report``
+   * - supply power, rows streaming (rows 1 to 5 of the workload)
+     - given to the top with breakdown and drop
+     - 48.4 mW filled with the SRAM accesses counted; the sign-off alone 36.9 mW, filled 37.0 mW
+     - 58.9 mW filled with the SRAM accesses counted; the sign-off alone 44.9 mW, filled 45.0 mW
+     - ``make power``, sign-off
+   * - static IR drop
+     - the block's 0.5%, judged at 0.5% in both grades
+     - 0.128%; 0.129% at the supply figure
+     - 0.091%, filled 0.086%; 0.086% at the supply figure
+     - sign-off ir
+   * - DRC, LVS, antennas
+     - clean
+     - clean; filled only TM2.c (pending)
+     - the same
+     - sign-off
 
 Release 1.4
 -----------
@@ -679,22 +819,20 @@ and the sign-off's own worst paths in `runs/009-paths.txt
 Building a release
 ------------------
 
-``make release`` builds release 1.4 from a clean checkout. It rebuilds
-the release 1.0, 1.2 and 1.3 databases of both grades against their
-hashes, runs the release 1.4 ECO on the routed and the filled 1.3 database
-of each grade, and runs the whole sign-off and the own checks of the four
-release 1.4 configurations two at a time. It then runs their release bars
-and compares the layouts of releases 1.0 to 1.4 with their hashes.
-``make release-1.3``, ``make release-1.2``, ``make release-1.1`` and
-``make release-1.0`` reproduce the earlier releases. ``make release-1.3``
-was last run whole in run 020, on d04cc8a.
+``make release`` builds release 1.5 from a clean checkout. It lays out
+both grades, routed and filled, side by side, runs the whole sign-off and
+the own checks of the four configurations two at a time, then their
+release bars, and compares the four DEFs with ``runs/release-1.5.sha256``.
+Releases 1.0 to 1.4 are built at commit ``d213be3``, where ``make
+release`` builds release 1.4 and ``make release-1.3`` to ``make
+release-1.0`` the earlier ones; their ECO rules (``flow/eco1.mk``,
+``flow/eco2.mk``), patches (``eco/``) and scripts stay in the tree, and
+the current Makefile leaves them out.
 
 Every target takes ``GRADE=psi140`` for the 140 MHz grade, which builds
 into ``build/psi140/``. The default is the 115 MHz grade in
 ``build/psi/``. The own checks, the hand-off and the reports read the
-routed database unless ``FINAL_STAGE`` names another stage: ``7_fill``
-(releases 1.1 and 1.2), ``8_eco1`` and ``9_eco1_fill`` (release 1.3,
-routed and filled), ``10_eco2`` and ``11_eco2_fill`` (release 1.4). They
+routed database unless ``FINAL_STAGE=7_fill`` names the filled one. They
 then write into folders of their own (``handoff_7_fill/`` and so on).
 
 Both grades read the same constraints, ``constraints/psi_func.sdc`` and
@@ -725,54 +863,21 @@ grade.
    * - ``make signoff-fill``
      - the same on the filled layout with ``signoff/GRADE_fill.toml``, with
        the antenna margin and density checks
-   * - ``make layout-eco1``
-     - the release 1.3 ECO on the grade's routed release database (checked
-       against its hash first): ``8_eco1.odb``, GDS and picture
-   * - ``make layout-eco1-fill``
-     - the fill stage of 1.1 on the ECO layout, ``9_eco1_fill.odb``, and its
-       GDS
-   * - ``make signoff-eco1``, ``make signoff-eco1-fill``
-     - the whole sign-off of ``signoff/GRADE_eco1.toml`` or
-       ``GRADE_eco1_fill.toml``, every own check of 1.2 on that layout, and
-       the revision, abstract and path-class checks against the release
-   * - ``make layout-eco2``, ``make layout-eco2-fill``
-     - the release 1.4 ECO on the grade's routed or filled 1.3 database
-       (checked against its hash and after the mapping check):
-       ``10_eco2.odb`` or ``11_eco2_fill.odb``, GDS and pictures
-   * - ``make signoff-eco2``, ``make signoff-eco2-fill``
-     - the whole sign-off of ``signoff/GRADE_eco2.toml`` or
-       ``GRADE_eco2_fill.toml`` and every own check of 1.3 on that layout,
-       with the spare census and the GDS comparison
-   * - ``make check-mapping``, ``make spare-census``, ``make compare-gds``
-     - the grade's mapping against its 1.3 netlist; the spare groups' used
-       and free cells; the GDS against release 1.3's, layer by layer
    * - ``make signoff``
-     - the layouts of both grades side by side, then the four release 1.4
-       sign-offs two at a time (``SIGNOFF_JOBS``), logs in
-       ``build/signoff/logs/``; fails if any fails
+     - the layouts of both grades side by side, then the four sign-offs
+       two at a time (``SIGNOFF_JOBS``), logs in ``build/signoff/logs/``;
+       fails if any fails
    * - ``make release``
-     - ``make signoff``, the release bars of the four, and the 1.x layouts
+     - ``make signoff``, the release bars of the four, and the four DEFs
        against their hashes
-   * - ``make release-1.3``, ``make release-1.2``, ``make release-1.1``,
-       ``make release-1.0``
-     - an earlier release's sign-off and its release bars
-   * - ``make eco2-src``, ``make eco2-model-test``, ``make eco2-unit-test``,
-       ``make eco2-released-bench``
-     - the release 1.4 copy in ``build/eco2/src/``, its model and unit
-       tests, and the released bench on its RTL
-   * - ``make eco-src``, ``make eco-model-test``, ``make eco-unit-test``
-     - the patched copy in ``build/eco/src/``, its model tests and unit
-       tests
-   * - ``make eco-released-bench``
-     - the released bench, unchanged, on the patched RTL, against
-       ``eco/released_bench.expected``
-   * - ``make check-revision``, ``make check-lef``
-     - the 32 revision tie cells and the value they give; the ECO's
-       abstract against its release's
+   * - ``make check-revision``
+     - the 32 revision tie cells and the value they give
+   * - ``make released-bench``
+     - the locked bench, unchanged, on the RTL, against
+       ``tests/released_bench.expected``
    * - ``make path-classes``
      - worst slack by path class (ports, loop, dividers, albedo sum, SRAMs)
-       of the final layout; on an ECO layout also against the release,
-       failing on a loss over 20 ps
+       of the final layout
    * - ``make antenna-strict``
      - the kit's antenna deck in its stricter reading on the final GDS (also
        run by the sign-off targets)
@@ -784,7 +889,7 @@ grade.
      - the views for the chip top (GDS, LEF, netlists, Liberty per corner,
        SPEF, SDC, pin order)
    * - ``make power``
-     - release 1.4's power with rows streaming: the sign-off's power and
+     - the power with rows streaming: the sign-off's power and
        drop of the grade's routed, filled and supply configurations
        (``make power-signoff``), the window bench's rows and SRAM counts
        against them (``make power-window``) and the filled power by unit
@@ -808,6 +913,16 @@ functional and the scan-shift SDC, and the pin list.
      - database
      - command
      - folder
+   * - 1.5
+     - 115 MHz
+     - ``build/psi/7_fill.odb``
+     - ``make FINAL_STAGE=7_fill handoff``
+     - ``build/psi/handoff_7_fill/``
+   * - 1.5
+     - 140 MHz
+     - ``build/psi140/7_fill.odb``
+     - ``make GRADE=psi140 FINAL_STAGE=7_fill handoff``
+     - ``build/psi140/handoff_7_fill/``
    * - 1.4
      - 115 MHz
      - ``build/psi/11_eco2_fill.odb``
@@ -839,12 +954,15 @@ functional and the scan-shift SDC, and the pin list.
      - ``make FINAL_STAGE=7_fill handoff``
      - ``build/psi/handoff_7_fill/``
 
-From 1.1 and 1.2 to 1.3 the top takes the GDS, both netlists, Liberty,
+The views of releases 1.1 to 1.4 come from the databases named, built at
+commit ``d213be3``. From 1.1 and 1.2 to 1.3 the top takes the GDS, both netlists, Liberty,
 SPEF and SDC again. The LEF, pins, pin order and supply straps stay the
 same, and ``make check-lef`` shows it. From 1.3 to 1.4 it takes the GDS
 (new metal masks only), both netlists, Liberty and SPEF again, and the
 LEF, pins, base layers and SDC stay (`integration.rst
-<integration.rst>`__, "Release 1.4"). The views of one grade must not be
+<integration.rst>`__, "Release 1.4"). From 1.4 to 1.5 it takes every
+view and mask again, and the outline, pins, pin order and supply straps
+stay (`integration.rst <integration.rst>`__, "Release 1.5"). The views of one grade must not be
 mixed with those of the other. The outline, pins and supply straps of the
 LEF are the same, but its antenna areas, the netlist, Liberty, SPEF and SDC
 are each grade's own. `integration.rst <integration.rst>`__ says what the
@@ -862,20 +980,15 @@ scan checks with their self-tests, the self-tests of the strict antenna
 count and the antenna margin check, and the exhaustive square-root check
 of the undecided mutants.
 
-For release 1.3 it applies the patch to a copy and runs the patched model's
-tests, the patched unit tests, ``signoff run --only
-lock,design,bench,coverage,mutants`` of ``psi_eco1``, the released bench on
-the patched RTL, and the self-tests of the revision and path-class checks.
-For release 1.4 it applies both patches to a copy and runs the 1.4 model
-tests, unit tests, ``signoff run --only lock,design,bench,coverage,mutants``
-of ``psi_eco2``, the released bench on the 1.4 RTL, the proof of the bit 8
-mutant with its control (``make eco2-mutant-equivalence``, by Yosys) and
-the self-test of the ECO stage's cut at the pin (``make
-def-cut-selftest``), and the self-tests of the power scripts on inputs
-that must fail (``make power-selftest``). For the 140 MHz grade it runs the flow through
-placement with its checks, the equivalence of the placed netlist, the early
-sign-off and the floorplan check's self-test. It ends with a line ``N
-passed, N failed``.
+It runs the locked bench on the RTL against its record (``make
+released-bench``), the proof of the status bit 8 mutant with its control
+(``make mutant-equivalence-ring``, by Yosys), and the self-tests of the
+revision check and of the power scripts. For the 140 MHz grade it runs the
+flow through placement with its checks, the equivalence of the placed
+netlist, the early sign-off and the floorplan check's self-test. It ends
+with a line ``N passed, N failed``. Until release 1.4 it also ran the
+checks of the patched copies of releases 1.3 and 1.4, which run at commit
+``d213be3``.
 
 Run times
 ---------

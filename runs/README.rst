@@ -41,6 +41,9 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 020  d04cc8a  1.3 release 140  +0.13   0.00    +0.063    --        1      32,510      634,966     +0.51, +0.48 with fill
 021  6f9b17e  1.4 final        +1.49   0.00    +0.075    --        1      32,338      635,421     --
 021  6f9b17e  1.4 final 140    +0.13   0.00    +0.062    --        1      32,406      634,966     --
+022  adcca6e  1.5 route 115    +0.60   0.00    --        26 gcell  --     32,755      --          (stopped at global route)
+022  e2af3e9  1.5 final        +1.10   0.00    +0.060    0         0      32,748      640,868     +1.29, +1.25 with fill
+022  e2af3e9  1.5 final 140    +0.10   0.00    +0.066    0         0      32,745      641,419     +0.26, +0.22 with fill
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -130,6 +133,15 @@ Records
   ``021-sram-energy-GRADE.txt`` and ``021-power-by-unit-GRADE.txt`` the
   outputs of ``scripts/sram_energy.py`` and ``scripts/power_by_unit.py``.
 
+* ``022-release-1.5.rst``: release 1.5, both grades laid out afresh: the
+  two RTL faults, their tests and the mutant that asked for a better one;
+  the layout runs and the four flow changes they led to; the whole
+  sign-offs, the 140 MHz grade's SRAM clock lead, the release bars of the
+  115 MHz grade, the power at the supply figure, and an interrupted run.
+  ``022-signoff-excerpt.txt`` holds the check lines,
+  ``022-sram-energy-GRADE.txt`` and ``022-power-by-unit-GRADE.txt`` the
+  power scripts' outputs.
+
 * ``020-release-bars.rst``: the release bar of ``psi140_eco2_fill`` that
   run 019 left unfinished, the ``tool:`` rows tried again, and ``make
   release-1.3`` run whole on ``d04cc8a``, with its verdicts, bars, hashes
@@ -164,15 +176,18 @@ bar of the filled 140 MHz release 1.4 layout. Rows 021 are the whole
 sign-offs of the release 1.4 layouts with the power window (filled on
 ``441df2b``, routed on ``6f9b17e``, the same configurations); their cells
 are the sign-off's count of the 1.4 RTL's synthesis, their DRC counts TM2.c
-of the filled layouts, and the loop slack was not read.
+of the filled layouts, and the loop slack was not read. Rows 022 are
+release 1.5: the first layout of the 115 MHz grade, stopped at global
+routing (placement WNS and the congested gcells), and the sign-offs of the
+final layouts of both grades, whose DRC of the filled layouts counts TM2.c
+alone and whose loop slack is the flow's (``make port-slack``).
 
-``signoff.csv`` holds the main figures of run 005 for ``psi``, of run 008
-for ``psi_fill``, of run 012 for ``psi140`` and ``psi140_fill``, and of run
-014 for the four release 1.3 configurations, and of run 017 for the four
-release 1.4 configurations (the 115 MHz rows again from run 019, whose
-layouts they are, and ``power_mw`` of all four from run 021, over the
-window of rows 1 to 5), written
-by the sign-off command's ``--record``. The check ``record`` holds later
+``signoff.csv`` holds the main figures of run 022 for ``psi``,
+``psi_fill``, ``psi140`` and ``psi140_fill`` (release 1.5), of run 014 for
+the four release 1.3 configurations, and of run 017 for the four release
+1.4 configurations (the 115 MHz rows again from run 019, whose layouts they
+are, and ``power_mw`` of all four from run 021, over the window of rows 1
+to 5), written by the sign-off command's ``--record``. The check ``record`` holds later
 runs to them. ``release-1.x.sha256`` holds the SHA-256 of the 1.0 final DEF
 and the 1.1 filled DEF as built from the release commits (runs 007 and
 009), of the 1.2 routed and filled DEFs (run 013) and of the four 1.3 DEFs
@@ -180,4 +195,6 @@ and the 1.1 filled DEF as built from the release commits (runs 007 and
 compares the rebuilt ones with it, and the ECO stage checks its grade's
 routed release DEF against it before it starts. ``release-1.4.sha256``
 holds the four release 1.4 DEFs as ``sha256sum`` wrote them from the
-layouts of run 018, and ``make release`` compares those too.
+layouts of run 018; the release 1.4 ``make release`` at ``d213be3``
+compares both lists. ``release-1.5.sha256`` holds the four release 1.5
+DEFs of run 022, and the current ``make release`` compares them.

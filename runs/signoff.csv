@@ -1,34 +1,34 @@
 name,figure,value
 psi,bench_cycles,21601
 psi,bench_line_cycles,2076
-psi,cell_area_um2,621828
+psi,cell_area_um2,640868
 psi,core_area_um2,3.06808e+06
 psi,die_area_um2,3.14985e+06
-psi,excepted_endpoints,1476
+psi,excepted_endpoints,1492
 psi,exceptions,14
-psi,hold_slack_ns,0.077767
+psi,hold_slack_ns,0.059877
 psi,max_delays_ns,8.7
 psi,period_ns,8.7
-psi,power_mw,25.819
-psi,setup_slack_ns,1.49333
-psi,synth_cells,32212
-psi,timed_endpoints,21236
-psi,wire_length_um,1.95046e+06
+psi,power_mw,36.9064
+psi,setup_slack_ns,1.10483
+psi,synth_cells,32748
+psi,timed_endpoints,21544
+psi,wire_length_um,2.03053e+06
 psi140,bench_cycles,21713
 psi140,bench_line_cycles,2076
-psi140,cell_area_um2,621269
+psi140,cell_area_um2,641419
 psi140,core_area_um2,3.06808e+06
 psi140,die_area_um2,3.14985e+06
-psi140,excepted_endpoints,1476
+psi140,excepted_endpoints,1492
 psi140,exceptions,14
-psi140,hold_slack_ns,0.060257
+psi140,hold_slack_ns,0.065855
 psi140,max_delays_ns,7.14
 psi140,period_ns,7.14
-psi140,power_mw,31.7032
-psi140,setup_slack_ns,0.131792
-psi140,synth_cells,32463
-psi140,timed_endpoints,21236
-psi140,wire_length_um,1.98765e+06
+psi140,power_mw,44.937
+psi140,setup_slack_ns,0.101204
+psi140,synth_cells,32745
+psi140,timed_endpoints,21544
+psi140,wire_length_um,1.9828e+06
 psi140_eco1,bench_cycles,21713
 psi140_eco1,bench_line_cycles,2076
 psi140_eco1,cell_area_um2,634966
@@ -91,19 +91,19 @@ psi140_eco2_fill,timed_endpoints,21252
 psi140_eco2_fill,wire_length_um,2.02465e+06
 psi140_fill,bench_cycles,21713
 psi140_fill,bench_line_cycles,2076
-psi140_fill,cell_area_um2,621296
+psi140_fill,cell_area_um2,641441
 psi140_fill,core_area_um2,3.06808e+06
 psi140_fill,die_area_um2,3.14985e+06
-psi140_fill,excepted_endpoints,1476
+psi140_fill,excepted_endpoints,1492
 psi140_fill,exceptions,14
-psi140_fill,hold_slack_ns,0.060257
+psi140_fill,hold_slack_ns,0.065855
 psi140_fill,max_delays_ns,7.14
 psi140_fill,period_ns,7.14
-psi140_fill,power_mw,31.7541
-psi140_fill,setup_slack_ns,0.131792
-psi140_fill,synth_cells,32463
-psi140_fill,timed_endpoints,21236
-psi140_fill,wire_length_um,1.98769e+06
+psi140_fill,power_mw,44.9869
+psi140_fill,setup_slack_ns,0.101204
+psi140_fill,synth_cells,32745
+psi140_fill,timed_endpoints,21544
+psi140_fill,wire_length_um,1.98285e+06
 psi_eco1,bench_cycles,21601
 psi_eco1,bench_line_cycles,2076
 psi_eco1,cell_area_um2,635421
@@ -166,16 +166,16 @@ psi_eco2_fill,timed_endpoints,21252
 psi_eco2_fill,wire_length_um,1.98642e+06
 psi_fill,bench_cycles,21601
 psi_fill,bench_line_cycles,2076
-psi_fill,cell_area_um2,621860
+psi_fill,cell_area_um2,640895
 psi_fill,core_area_um2,3.06808e+06
 psi_fill,die_area_um2,3.14985e+06
-psi_fill,excepted_endpoints,1476
+psi_fill,excepted_endpoints,1494
 psi_fill,exceptions,14
-psi_fill,hold_slack_ns,0.077767
+psi_fill,hold_slack_ns,0.059877
 psi_fill,max_delays_ns,8.7
 psi_fill,period_ns,8.7
-psi_fill,power_mw,25.8702
-psi_fill,setup_slack_ns,1.49333
-psi_fill,synth_cells,32212
-psi_fill,timed_endpoints,21236
-psi_fill,wire_length_um,1.95061e+06
+psi_fill,power_mw,36.9567
+psi_fill,setup_slack_ns,1.10483
+psi_fill,synth_cells,32748
+psi_fill,timed_endpoints,21545
+psi_fill,wire_length_um,2.03057e+06
