@@ -131,6 +131,18 @@ SRAM read paths, and those of ``u_sram2`` meet setup at the sign-off with
 Of the own checks, only the clock report failed on both 140 MHz layouts, as
 above; every other one passed.
 
+One change was tried after the sign-offs and left out. The tap that would
+give ``u_sram2`` its lead, ``clknet_4_0__f_clk`` (1.074 ns at its driver,
+65 um from the SRAM's clock pin, room for four more loads), already served
+``u_sram1``, and the tree stage gives each tap one SRAM. With two SRAMs
+allowed on a tap that has room for both, in the 140 MHz grade alone,
+``u_sram2`` reached 1.267 ns for its 1.290 ns target, but ``u_sram0`` took
+the same tap and ``u_sram1`` was left with a late one (1.396 ns for
+1.289 ns), and the clock report then failed on ``u_sram1`` at 0.489 ns.
+The change was reverted, and the layouts were built again to their hashes.
+Assigning the taps of all SRAMs together, rather than one SRAM after the
+other, is the next step.
+
 ``--record`` wrote the figures of ``psi``, ``psi_fill``, ``psi140`` (first
 run) and ``psi140_fill`` (second run) to ``runs/signoff.csv``; the second
 ``psi140`` run compared its figures with them and passed ``record``.
