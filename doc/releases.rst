@@ -182,8 +182,8 @@ configurations were not run, since their open rows fail a bar.
      - ``make scan-sim-final``
    * - spare cells
      - kept for metal changes
-     - 49 groups, 833 cells, all free
-     - 50 groups, 850 cells, all free
+     - 49 groups, 833 cells, inputs on their own ties, no load
+     - 50 groups, 850 cells, the same
      - ``build/GRADE/3_place_spares.txt``
    * - SRAM clock lead
      - 0.6 ns at 140 MHz, 0.55 ns at least

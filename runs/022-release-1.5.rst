@@ -93,6 +93,14 @@ router violations      0            0            0            0
 spare groups, cells    49, 833      --           50, 850      --
 =====================  ===========  ===========  ===========  ===========
 
+The spare groups were not counted by ``make spare-census``, whose sites
+come from the release 1.3 ECO. A script run in the session on the four
+final netlists found every spare cell's inputs on its own group's tie nets
+and no output with a load (833 and 850 cells, no problem; it named the
+input on a copy where one was moved to a logic net); it is not committed.
+``make check-revision`` gave ``REVISION PASS 0x0105`` on all four final
+netlists.
+
 The four DEFs were built again in a clean clone of ``223ad44`` (the CI
 clone, ``make GRADE=... layout layout-fill``) and equal those of the
 working build byte for byte; ``runs/release-1.5.sha256`` holds them.

@@ -22,8 +22,13 @@ both grades are laid out afresh and the chip top takes every mask again.
 
 The hand-off is release 1.5 (commit fee21d6). Each grade has a routed and a
 filled configuration, and a figure given once holds for both unless it says
-"filled". The figures come from run 022 (`runs/022-release-1.5.rst`); those
-of earlier releases are in [doc/releases.rst](doc/releases.rst).
+"filled". The figures come from run 022 (`runs/022-release-1.5.rst`), on
+the layouts that the flow of e2af3e9 builds, whose DEFs `make release`
+checks against `runs/release-1.5.sha256`: the 115 MHz sign-offs and the
+flow's figures on e2af3e9, the 140 MHz sign-offs, the release bars and the
+supply runs on the working tree of 46e37fc with the changes that fee21d6
+commits (the open rows, the supply configurations and the hash check). Those of
+earlier releases are in [doc/releases.rst](doc/releases.rst).
 
 | target | specification | 115 MHz (`psi`, `psi_fill`) | 140 MHz (`psi140`, `psi140_fill`) |
 |---|---|---|---|
@@ -37,7 +42,7 @@ of earlier releases are in [doc/releases.rst](doc/releases.rst).
 | final netlists against the RTL | equivalent | equivalent | equivalent |
 | bench, mutants, coverage | bit-exact, the sign-off's bars | 12 runs pass, 27 of 30 mutants (19 of 20 in control), lines 100% | the same |
 | scan | every chain, lengths recorded | 9 chains, 4,737 flops | the same |
-| spare cells | kept for metal changes | 49 groups, 833 cells, all free | 50 groups, 850 cells, all free |
+| spare cells | kept for metal changes | 49 groups, 833 cells, inputs on their own ties, no load | 50 groups, 850 cells, the same |
 | supply power, rows streaming | given to the top with breakdown and drop | 48.4 mW filled (sign-off alone 36.9 mW, 37.0 mW filled) | 58.9 mW filled (sign-off alone 44.9 mW, 45.0 mW filled) |
 | static IR drop | the block's 0.5% | 0.128%, 0.129% at the supply figure (judged at 0.5%) | 0.091%, 0.086% filled and at the supply figure |
 | DRC, LVS, antennas | clean | clean; filled only TM2.c (pending) | the same |
