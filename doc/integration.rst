@@ -717,10 +717,10 @@ grid and the clock structure are those of release 1.1.
 
 Spare and revision cells. The placement makes the spare groups of release
 1.3 anew on its 185 um grid: 49 groups (833 cells) in the 115 MHz grade and
-50 groups (850 cells) in the 140 MHz grade, every cell free (inputs on its group's tie cells, no load). Each group
-holds the 17 cells listed under "Spare cells and revision cells" above.
-The groups stand where the new placement has logic around a grid point,
-so their places differ from release 1.4's, and ``build/GRADE/3_place_spares.txt``
-lists them. The 16 revision pairs stand side by side, each with one cell
-that drives nothing, so every bit of ``revision`` can still change in the
-metal layers alone.
+50 groups (850 cells) in the 140 MHz grade, every cell free (inputs on its
+group's tie cells, no load). Each group holds the 17 cells listed under
+"Spare cells and revision cells" above. The groups stand where the new
+placement has logic around a grid point, so their places differ from
+release 1.4's, and ``build/GRADE/3_place_spares.txt`` lists them. The 16
+revision pairs stand side by side, each with one cell that drives nothing,
+so every bit of ``revision`` can still change in the metal layers alone.
