@@ -226,7 +226,8 @@ CI
 --
 
 CI from a clean clone of ``e4b02ee`` with an empty environment gave ``25
-passed, 0 failed`` in 386 s, alone on the machine. An earlier run on
+passed, 0 failed`` in 386 s, alone on the machine, and again on
+``918cd71``, after the review of the change, in 374 s. An earlier run on
 ``223ad44`` failed the revision check's self-test (24 passed, 1 failed),
 whose netlists give 0x0103 while the release moved to 0x0105; the
 self-test now expects its netlists' own value (``46e37fc``).

@@ -135,7 +135,7 @@ coverage and mutant checks, the flow of both grades through placement with
 the equivalence of the placed netlist and the early sign-off, the locked
 bench's record on the RTL, the proof of a mutant, and the self-tests of the
 own checks. It ends with a line `N passed, N failed`. The latest run, from
-a clean clone of e4b02ee with an empty environment, took 6 minutes (386 s)
+a clean clone of 918cd71 with an empty environment, took 6 minutes (374 s)
 and gave `25 passed, 0 failed` (run 022). The full list is in
 [doc/releases.rst](doc/releases.rst).
 
