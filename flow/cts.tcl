@@ -97,10 +97,17 @@ while {[llength $pending]} {
 }
 utl::report "SRAM taps: [llength $taps] tree nets with a load to spare"
 
-# Hangs an SRAM's buffer on the best of the sixteen taps whose arrival comes
-# nearest the target, trying each buffer size, and returns the tap
-proc hang_sram_clock {sram buffer target taps} {
-  global sram_clock_buffers
+# A late pin shortens the SRAM read, an early one only the write from the
+# registers, which has the whole cycle, so lateness counts twice.
+proc tap_cost {arrival target} {
+  set error [expr {$arrival - $target}]
+  expr {$error > 0 ? $error : -$error / 2.0}
+}
+
+# Choices of an SRAM: the taps whose arrival comes nearest its target, each
+# with the buffer size of least cost, measured with the other SRAMs hung
+proc sram_tap_choices {sram buffer target taps} {
+  global sram_clock_buffers sram_tap_candidates
   set block [ord::get_db_block]
   set sram_pin [sta::find_pin "[$sram getName]/A_CLK"]
   lassign [[$sram findITerm A_CLK] getAvgXY] found pin_x pin_y
@@ -117,28 +124,69 @@ proc hang_sram_clock {sram buffer target taps} {
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
     lappend ranked [list [expr {abs($tap_arrival + 0.15 - $target) + $distance / 2000.0}] $tap]
   }
-  set best ""
-  set best_error 1e30
+
   set input [$buffer findITerm A]
-  foreach entry [lrange [lsort -real -index 0 $ranked] 0 15] {
+  set hung [$input getNet]
+  set hung_size [[$buffer getMaster] getName]
+  set choices {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$sram_tap_candidates - 1}]] {
     set tap [lindex $entry 1]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $tap
+    set best {}
     foreach size $sram_clock_buffers {
       $buffer swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
-      set error [expr {abs([clock_arrival $sram_pin slow] - $target)}]
-      if {$error < $best_error} {
-        set best [list $tap $size]
-        set best_error $error
-      }
+      set arrival [clock_arrival $sram_pin slow]
+      set cost [tap_cost $arrival $target]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $tap $size $arrival] }
     }
+    lappend choices $best
   }
-  lassign $best tap size
-  $input disconnect
-  $input connect $tap
-  $buffer swapMaster [[ord::get_db] findMaster $size]
-  return $tap
+
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  if {$hung ne "NULL"} { $input connect $hung }
+  $buffer swapMaster [[ord::get_db] findMaster $hung_size]
+  return [lsort -real -index 0 $choices]
+}
+
+# Taps of all SRAMs together, one SRAM to a tap: the assignment whose worst
+# cost is least, and of those the one with the least total. Taken one SRAM
+# after the other, an early tap can go to an SRAM that had another, and the
+# next SRAM near it is left with a late one.
+proc assign_sram_taps {choices} {
+  global assign_best
+  set assign_best [list 1e30 1e30 {}]
+  set order [lsort -real -decreasing -index 2 [lmap {sram options} $choices {
+    list $sram $options [lindex $options 0 0]
+  }]]
+  assign_search $order {} 0 0 {}
+  return [lindex $assign_best 2]
+}
+
+proc assign_search {order taken worst total picked} {
+  global assign_best
+  lassign $assign_best best_worst best_total
+  if {$worst > $best_worst} return
+  if {![llength $order]} {
+    if {$worst < $best_worst || $total < $best_total} {
+      set assign_best [list $worst $total $picked]
+    }
+    return
+  }
+  set bound $total
+  foreach entry $order { set bound [expr {$bound + [lindex $entry 2]}] }
+  if {$worst == $best_worst && $bound >= $best_total} return
+
+  lassign [lindex $order 0] sram options
+  foreach option $options {
+    lassign $option cost tap
+    if {$cost > $best_worst} break
+    if {$tap in $taken} continue
+    assign_search [lrange $order 1 end] [concat $taken [list $tap]] [expr {max($worst, $cost)}] \
+      [expr {$total + $cost}] [concat $picked [list $sram $option]]
+    lassign $assign_best best_worst best_total
+  }
 }
 
 set buffer_master [[ord::get_db] findMaster [lindex $sram_clock_buffers 0]]
@@ -161,16 +209,24 @@ foreach sram $srams {
 detailed_placement
 
 # A buffer on an upper tree net delays the SRAMs whose taps lie below it,
-# so a second pass tunes each SRAM again with all the others hung.
-set used {}
+# so the choices are measured again with every SRAM hung.
 foreach pass {1 2} {
+  set choices {}
   foreach sram $srams {
+    dict set choices $sram [sram_tap_choices $sram [dict get $buffers $sram] [dict get $targets $sram] $taps]
+  }
+  set assignment [assign_sram_taps $choices]
+  if {[dict size $assignment] != [llength $srams]} {
+    utl::error FLW 8 "No tap assignment serves every SRAM with a tap of its own"
+  }
+  dict for {sram option} $assignment {
+    lassign $option cost tap size
     set buffer [dict get $buffers $sram]
-    set free $taps
-    dict for {other tap} $used {
-      if {$other ne $sram} { set free [lsearch -all -inline -not -exact $free $tap] }
-    }
-    dict set used $sram [hang_sram_clock $sram $buffer [dict get $targets $sram] $free]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $tap
+    $buffer swapMaster [[ord::get_db] findMaster $size]
+    dict set used $sram $tap
   }
 }
 

@@ -126,6 +126,7 @@ set cts_max_skew 0.15
 # the read path needs.
 set sram_clock_lead 0.3
 set sram_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sram_tap_candidates 16
 # Hold is repaired with a margin, for the SRAM inputs above all, whose hold
 # times reach 0.9 ns at the slow corner.
 set hold_margin 0.1
