@@ -88,14 +88,18 @@ puts $congestion "global_route congested_gcells [llength $boxes] $boxes"
 # Crowded gcells
 # The vias from the TopMetal1 straps down to the rails take about half the
 # vertical tracks of the gcells below them, and a crowded patch there can
-# still overflow. The cells in and around such a gcell get padding and are
-# legalized again, which spreads their pins, and the design is routed again.
+# still overflow on the pins of the cells in it. Such a gcell gets a
+# placement blockage, which moves its cells out, the cells around it get
+# padding, which spreads their pins, and the design is routed again. The
+# blockages stay until the last round, so no cell moves back.
 set spread_round 0
+set blockages {}
 while {[llength $boxes] > 0 && $spread_round < $spread_rounds} {
   incr spread_round
   set crowded {}
   foreach box $boxes {
     lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+    lappend blockages [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
     set reach [expr {round($spread_reach * $dbu)}]
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
@@ -106,13 +110,20 @@ while {[llength $boxes] > 0 && $spread_round < $spread_rounds} {
     }
   }
   set crowded [lsort -unique $crowded]
-  set_placement_padding -instances $crowded -left $spread_padding -right $spread_padding
+  if {[llength $crowded]} {
+    set_placement_padding -instances $crowded -left $spread_padding -right $spread_padding
+  }
   detailed_placement
-  set_placement_padding -instances $crowded -left 0 -right 0
+  if {[llength $crowded]} {
+    set_placement_padding -instances $crowded -left 0 -right 0
+  }
   clear_congestion $results/5_1_congestion.rpt
   global_route -congestion_report_file $results/5_1_congestion.rpt
   set boxes [congested_boxes $results/5_1_congestion.rpt]
   puts $congestion "spread_round $spread_round padded_cells [llength $crowded] congested_gcells [llength $boxes] $boxes"
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
 }
 estimate_parasitics -global_routing
 timing_report $results/5_1_global
