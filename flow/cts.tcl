@@ -97,11 +97,11 @@ while {[llength $pending]} {
 }
 utl::report "SRAM taps: [llength $taps] tree nets with a load to spare"
 
-# A late pin shortens the SRAM read, an early one only the write from the
-# registers, which has the whole cycle, so lateness counts twice.
+# Distance of an arrival from its target, an early one weighted
 proc tap_cost {arrival target} {
+  global sram_tap_early_weight
   set error [expr {$arrival - $target}]
-  expr {$error > 0 ? $error : -$error / 2.0}
+  expr {$error > 0 ? $error : -$error * $sram_tap_early_weight}
 }
 
 # Choices of an SRAM: the taps whose arrival comes nearest its target, each
@@ -151,9 +151,7 @@ proc sram_tap_choices {sram buffer target taps} {
 }
 
 # Taps of all SRAMs together, one SRAM to a tap: the assignment whose worst
-# cost is least, and of those the one with the least total. Taken one SRAM
-# after the other, an early tap can go to an SRAM that had another, and the
-# next SRAM near it is left with a late one.
+# cost is least, and of those the one with the least total
 proc assign_sram_taps {choices} {
   global assign_best
   set assign_best [list 1e30 1e30 {}]
@@ -208,25 +206,43 @@ foreach sram $srams {
 }
 detailed_placement
 
+proc hang_sram_clock {buffer tap size} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect $tap
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+}
+
 # A buffer on an upper tree net delays the SRAMs whose taps lie below it,
-# so the choices are measured again with every SRAM hung.
+# so a second pass measures the choices again with every SRAM hung. Taken
+# in turn, each SRAM gets the best of the taps that the others left free.
+set used {}
 foreach pass {1 2} {
-  set choices {}
-  foreach sram $srams {
-    dict set choices $sram [sram_tap_choices $sram [dict get $buffers $sram] [dict get $targets $sram] $taps]
-  }
-  set assignment [assign_sram_taps $choices]
-  if {[dict size $assignment] != [llength $srams]} {
-    utl::error FLW 8 "No tap assignment serves every SRAM with a tap of its own"
-  }
-  dict for {sram option} $assignment {
-    lassign $option cost tap size
-    set buffer [dict get $buffers $sram]
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect $tap
-    $buffer swapMaster [[ord::get_db] findMaster $size]
-    dict set used $sram $tap
+  if {$sram_tap_assignment eq "joint"} {
+    set choices {}
+    foreach sram $srams {
+      dict set choices $sram [sram_tap_choices $sram [dict get $buffers $sram] [dict get $targets $sram] $taps]
+    }
+    set assignment [assign_sram_taps $choices]
+    if {[dict size $assignment] != [llength $srams]} {
+      utl::error FLW 8 "No tap assignment serves every SRAM with a tap of its own"
+    }
+    dict for {sram option} $assignment {
+      lassign $option cost tap size
+      hang_sram_clock [dict get $buffers $sram] $tap $size
+      dict set used $sram $tap
+    }
+  } else {
+    foreach sram $srams {
+      set free $taps
+      dict for {other tap} $used {
+        if {$other ne $sram} { set free [lsearch -all -inline -not -exact $free $tap] }
+      }
+      set buffer [dict get $buffers $sram]
+      lassign [lindex [sram_tap_choices $sram $buffer [dict get $targets $sram] $free] 0] cost tap size
+      hang_sram_clock $buffer $tap $size
+      dict set used $sram $tap
+    }
   }
 }
 

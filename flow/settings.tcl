@@ -127,6 +127,11 @@ set cts_max_skew 0.15
 set sram_clock_lead 0.3
 set sram_clock_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sram_tap_candidates 16
+# Each SRAM takes the best tap left free in turn and on the plain distance
+# from its target, as the 115 MHz grade was signed off. The 140 MHz grade
+# assigns the taps jointly (flow/psi140.tcl).
+set sram_tap_assignment in_turn
+set sram_tap_early_weight 1.0
 # Hold is repaired with a margin, for the SRAM inputs above all, whose hold
 # times reach 0.9 ns at the slow corner.
 set hold_margin 0.1
