@@ -433,7 +433,6 @@ $(SIGNOFF_RUNS):
 
 signoff: layouts
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS)
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_RUNS)
 
 # The kit's antenna deck, read strictly: a diode counts only where it is
 # on the net below the metal in question. Any violation fails.
