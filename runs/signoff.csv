@@ -16,19 +16,19 @@ psi,timed_endpoints,21544
 psi,wire_length_um,2.03053e+06
 psi140,bench_cycles,21713
 psi140,bench_line_cycles,2076
-psi140,cell_area_um2,641419
+psi140,cell_area_um2,642049
 psi140,core_area_um2,3.06808e+06
 psi140,die_area_um2,3.14985e+06
 psi140,excepted_endpoints,1492
 psi140,exceptions,14
-psi140,hold_slack_ns,0.065855
+psi140,hold_slack_ns,0.05104
 psi140,max_delays_ns,7.14
 psi140,period_ns,7.14
-psi140,power_mw,44.937
-psi140,setup_slack_ns,0.101204
+psi140,power_mw,44.8955
+psi140,setup_slack_ns,0.023563
 psi140,synth_cells,32745
 psi140,timed_endpoints,21544
-psi140,wire_length_um,1.9828e+06
+psi140,wire_length_um,1.9811e+06
 psi140_eco1,bench_cycles,21713
 psi140_eco1,bench_line_cycles,2076
 psi140_eco1,cell_area_um2,634966
@@ -91,19 +91,19 @@ psi140_eco2_fill,timed_endpoints,21252
 psi140_eco2_fill,wire_length_um,2.02465e+06
 psi140_fill,bench_cycles,21713
 psi140_fill,bench_line_cycles,2076
-psi140_fill,cell_area_um2,641441
+psi140_fill,cell_area_um2,642071
 psi140_fill,core_area_um2,3.06808e+06
 psi140_fill,die_area_um2,3.14985e+06
 psi140_fill,excepted_endpoints,1492
 psi140_fill,exceptions,14
-psi140_fill,hold_slack_ns,0.065855
+psi140_fill,hold_slack_ns,0.05104
 psi140_fill,max_delays_ns,7.14
 psi140_fill,period_ns,7.14
-psi140_fill,power_mw,44.9869
-psi140_fill,setup_slack_ns,0.101204
+psi140_fill,power_mw,44.9453
+psi140_fill,setup_slack_ns,0.023563
 psi140_fill,synth_cells,32745
 psi140_fill,timed_endpoints,21544
-psi140_fill,wire_length_um,1.98285e+06
+psi140_fill,wire_length_um,1.98113e+06
 psi_eco1,bench_cycles,21601
 psi_eco1,bench_line_cycles,2076
 psi_eco1,cell_area_um2,635421
