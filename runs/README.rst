@@ -44,6 +44,8 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 022  adcca6e  1.5 route 115    +0.60   0.00    --        26 gcell  --     32,755      --          (stopped at global route)
 022  e2af3e9  1.5 final        +1.10   0.00    +0.060    0         0      32,748      640,868     +1.29, +1.25 with fill
 022  e2af3e9  1.5 final 140    +0.10   0.00    +0.066    0         0      32,745      641,419     +0.26, +0.22 with fill
+023  9b05eef  1.5 115, joint    +1.14   0.00    +0.060    0         0      32,748      640,120     +1.29 (Liberty check failed)
+023  9b05eef  1.5 final 140    +0.02   0.00    +0.051    0         0      32,745      642,049     +0.45, +0.41 with fill
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -133,6 +135,14 @@ Records
   ``021-sram-energy-GRADE.txt`` and ``021-power-by-unit-GRADE.txt`` the
   outputs of ``scripts/sram_energy.py`` and ``scripts/power_by_unit.py``.
 
+* ``023-sram-taps.rst``: the 140 MHz grade of release 1.5 laid out again
+  with its SRAM clock taps assigned jointly, the blockage on a crowded
+  gcell, the 115 MHz layout that the joint assignment moved and whose
+  Liberty check failed, the SRAM leads, the sign-offs and release bars of
+  the 140 MHz grade, and its supply figure. ``023-signoff-excerpt.txt``
+  holds the check lines, ``023-sram-energy-psi140.txt`` and
+  ``023-power-by-unit-psi140.txt`` the power scripts' outputs.
+
 * ``022-release-1.5.rst``: release 1.5, both grades laid out afresh: the
   two RTL faults, their tests and the mutant that asked for a better one;
   the layout runs and the four flow changes they led to; the whole
@@ -180,10 +190,13 @@ of the filled layouts, and the loop slack was not read. Rows 022 are
 release 1.5: the first layout of the 115 MHz grade, stopped at global
 routing (placement WNS and the congested gcells), and the sign-offs of the
 final layouts of both grades, whose DRC of the filled layouts counts TM2.c
-alone and whose loop slack is the flow's (``make port-slack``).
+alone and whose loop slack is the flow's (``make port-slack``). Rows 023
+are the 115 MHz layout with the joint SRAM tap assignment, signed off and
+discarded, and the 140 MHz grade's final layouts of release 1.5, with the
+flow's loop slack.
 
-``signoff.csv`` holds the main figures of run 022 for ``psi``,
-``psi_fill``, ``psi140`` and ``psi140_fill`` (release 1.5), of run 014 for
+``signoff.csv`` holds the main figures of run 022 for ``psi`` and
+``psi_fill`` and of run 023 for ``psi140`` and ``psi140_fill`` (release 1.5), of run 014 for
 the four release 1.3 configurations, and of run 017 for the four release
 1.4 configurations (the 115 MHz rows again from run 019, whose layouts they
 are, and ``power_mw`` of all four from run 021, over the window of rows 1
@@ -197,4 +210,5 @@ routed release DEF against it before it starts. ``release-1.4.sha256``
 holds the four release 1.4 DEFs as ``sha256sum`` wrote them from the
 layouts of run 018; the release 1.4 ``make release`` at ``d213be3``
 compares both lists. ``release-1.5.sha256`` holds the four release 1.5
-DEFs of run 022, and the current ``make release`` compares them.
+DEFs, the 115 MHz ones of run 022 and the 140 MHz ones of run 023, and the
+current ``make release`` compares them.
