@@ -190,8 +190,8 @@ figure                                           115 MHz     140 MHz
 ===============================================  ==========  ==========
 supply figure, rows streaming                    48.4 mW     58.9 mW
 supply current at 1.20 V                         40.3 mA     49.1 mA
-static drop at the supply figure, block's share  0.129%      0.086%
-the sign-off's own figure over the same window   37.0 mW     45.0 mW
+static drop at the supply figure, block's share  0.129%      0.091%
+the sign-off's own figure over the same window   37.0 mW     44.9 mW
 ===============================================  ==========  ==========
 
 The figures are at the typical corner (1.20 V, 25 C, cells and SRAMs). The
@@ -203,9 +203,9 @@ SRAMs' share counted from their accesses: the sign-off prices an SRAM's
 clock edge as if its three enables were independent and gives the SRAMs a
 third of their accesses (``signoff/pending``, ``sram_access_power``). The
 average over the whole workload run, which starts from empty with four
-lines that give no row, must not be used for the supply. Runs 021 and 022
-(``runs/021-steady-power.rst``, ``runs/022-release-1.5.rst``) hold the
-derivation.
+lines that give no row, must not be used for the supply. Runs 021, 022
+and 023 (``runs/021-steady-power.rst``, ``runs/022-release-1.5.rst``,
+``runs/023-sram-taps.rst``) hold the derivation.
 
 The supply figure at 115 MHz divides as follows (140 MHz in brackets):
 
@@ -215,18 +215,18 @@ part                                       mW
 SRAMs, 15,329 reads and 5,114 writes       17.4 (21.2)
 flops, clock pins included                 15.1 (18.3)
 logic                                      8.2 (9.9)
-clock buffers                              5.8 (7.3)
+clock buffers                              5.8 (7.2)
 hold and repair buffers                    1.5 (1.8)
 clock gates                                0.3 (0.4)
 decap, fill and tie cells (leakage)        0.05 (0.05)
 =========================================  =================
 
 Of the sign-off's own figure, 26.0 mW (31.7) is internal power, 10.9 mW
-(13.3) switching and 0.06 mW leakage. The supply figure replaces its SRAM
+(13.2) switching and 0.06 mW leakage. The supply figure replaces its SRAM
 share of 5.9 mW (7.2) by the counted 17.4 mW (21.2).
 
 The block's 0.5% rests on the drop at the supply figure, 0.129% (1.55 mV)
-at 115 MHz and 0.086% (1.04 mV) at 140 MHz. That figure assumes
+at 115 MHz and 0.091% (1.10 mV) at 140 MHz. That figure assumes
 TopMetal2 straps every 300 um across the block, the first 150 um above its
 lower edge, with TopVia2 on every crossing with a TopMetal1 strap (132 feed
 points a net, ``signoff/psi_sources.toml``). The margin covers the feed

@@ -392,8 +392,9 @@ Global routing must end without overflow before detailed routing starts,
 and a run that still overflows stops there. The via stacks from the
 TopMetal1 straps down to the rails take about half of the vertical tracks in
 the gcells below each strap. Where a crowded patch of cells meets such a
-column and a route exceeds the capacity, the cells within one gcell of it get
-two sites of padding on each side and are legalized again, and the design is
+column and a route exceeds the capacity, the gcell gets a placement
+blockage that moves its cells out, the cells within one gcell of it get two
+sites of padding on each side, all are legalized again, and the design is
 routed again. Hold is repaired after the clock tree and on the global routes
 with a margin of 0.1 ns, and the routed database still loses about 0.06 ns
 against the global-route estimate. So an ECO stage repairs hold once more on
@@ -441,7 +442,10 @@ The clock tree of ``clk`` brings the ``pix_`` and ``res_`` port registers,
 at opposite ends of the die, within 300 ps of the mean register arrival
 (500 ps allowing for the SRAMs). The SRAM clock pins run about 0.3 ns ahead
 of their read registers, which gives the read path (6.3 to 6.7 ns from clock
-to data at the slow corner) the margin it needs.
+to data at the slow corner) the margin it needs. Each SRAM clock pin has a
+buffer of its own, fed from a net of the tree that serves no other SRAM. In
+turn, each SRAM takes the free net and the buffer size that bring its pin
+nearest its lead.
 
 ``rst_n`` resets the core and ``ring_rst_n`` the ring side. Each is asserted
 asynchronously and released through a two-flop synchronizer in its own
@@ -545,6 +549,13 @@ ahead of the mean of their read registers, against 0.3 ns at 115 MHz.
 The SRAM inputs keep over 2 ns of setup, and their hold gains from the
 larger lead. ``make GRADE=psi140 clock-report`` fails when a lead at the
 slow corner is more than 50 ps short.
+
+Few nets of the tree come early enough for this lead, and taken in turn an
+SRAM can hold the only one near the next SRAM. So in this grade the nets
+and buffer sizes of the seven SRAMs are chosen together, one SRAM to a net,
+such that the SRAM furthest from its lead comes as near it as it can. A
+late pin counts twice as much as an early one, since an early pin only
+takes from the SRAM inputs' setup.
 
 Timing closure
 ~~~~~~~~~~~~~~

@@ -22,12 +22,14 @@ recorded in ``runs/`` (`table of runs <../runs/README.rst>`__).
      - what it is
    * - 1.5 (hand-off of both grades)
      - 115 and 140 MHz
-     - fee21d6
-     - 022
-     - ``psi``: ``SIGNOFF PASS``, 30 passed, own checks passed.
-       ``psi_fill``: ``SIGNOFF OPEN``, open ``drc`` ``rule/TM2.c``.
-       ``psi140``: ``SIGNOFF OPEN``, 31 passed, open the planted fault
-       ``sram_lead_short``; ``psi140_fill``: open that and ``drc``. At the release bars ``psi`` gives ``SIGNOFF PASS`` (31 passed) and ``psi_fill`` ``FAIL`` on TM2.c; those of the 140 MHz grade were not run.
+     - 7b19de5
+     - 022, 023
+     - ``psi``: ``SIGNOFF PASS``, 30 passed (run 022); ``psi140``:
+       ``SIGNOFF PASS``, 31 passed (run 023); own checks passed on both.
+       ``psi_fill``, ``psi140_fill``: ``SIGNOFF OPEN``, open only ``drc``
+       ``rule/TM2.c``. At the release bars ``psi`` and ``psi140`` give
+       ``SIGNOFF PASS`` (31 and 32 passed), ``psi_fill`` and
+       ``psi140_fill`` ``FAIL`` on TM2.c.
      - a new layout of both grades: a held row read from its own line, the
        status word kept in a core reset, revision 0x0105
    * - 1.4 (hand-off of both grades until 1.5)
@@ -80,11 +82,12 @@ recorded in ``runs/`` (`table of runs <../runs/README.rst>`__).
 Release 1.5
 -----------
 
-**Release 1.5, both grades, is commit fee21d6 (run 022).** It changes no rule
-of the interface. Its RTL reads the rest of a held row's newest line from
-that line's SRAM whatever newer line enters it, never loads the status word
-during a core reset, and gives ``revision`` 0x0105 (``plan.rst``,
-"Memories" and "Release 1.5"; ``interface.rst``, "Status transfer").
+**Release 1.5, both grades, is commit 7b19de5 (runs 022 and 023).** It
+changes no rule of the interface. Its RTL reads the rest of a held row's
+newest line from that line's SRAM whatever newer line enters it, never
+loads the status word during a core reset, and gives ``revision`` 0x0105
+(``plan.rst``, "Memories" and "Release 1.5"; ``interface.rst``, "Status
+transfer").
 
 The readers' new state and the status word's reset flop are new
 registers, so the change could not be made in metal. ``rtl/`` now holds
@@ -103,18 +106,20 @@ the middle tier, the die, core and pin order of release 1.1 for the
 each spare cell while it legalizes. A pin that setup repair leaves without
 its buffer gets it back in the hold ECO on the routed database.
 
-Run 022 ran the whole sign-off of the four configurations with their own
-checks. ``psi`` is ``SIGNOFF PASS psi: 30 passed`` with every own check
-passing, and ``psi_fill`` is ``SIGNOFF OPEN``, open only ``drc``
-``rule/TM2.c``. ``psi140`` is ``SIGNOFF OPEN psi140: 31 passed``, open only
-the planted fault ``sram_lead_short``, and ``psi140_fill`` is ``SIGNOFF
-OPEN``, open ``drc`` (TM2.c) and that fault: the clock report, an own
-check, finds the clock of ``u_linebuf.u_sram2`` 0.510 ns (filled 0.520 ns)
-ahead of its read registers where the grade asks for 0.6 ns, so it fails
-on the clean layout and the fault cannot be shown. That SRAM's read paths
-meet setup with +0.206 ns. At the release bars ``psi`` gives ``SIGNOFF PASS psi: 31 passed`` and
-``psi_fill`` ``FAIL`` on ``drc`` (TM2.c) alone. The bars of the 140 MHz
-configurations were not run, since their open rows fail a bar.
+The 115 MHz layouts are those of run 022, and the 140 MHz layouts those
+of run 023, whose clock tree stage assigns the SRAM clock taps of that
+grade jointly so that every SRAM gets its 0.6 ns lead (``plan.rst``,
+"SRAM clock lead"), and whose global routing clears a crowded gcell of its
+cells with a placement blockage (``plan.rst``, "Routing"). A top that took the 140 MHz views of commit
+``fee21d6`` takes them again; the 115 MHz views are unchanged.
+``runs/release-1.5.sha256`` holds the four DEFs.
+
+``psi`` is ``SIGNOFF PASS psi: 30 passed`` (run 022) and ``psi140``
+``SIGNOFF PASS psi140: 31 passed`` (run 023), each with every own check
+passing. ``psi_fill`` and ``psi140_fill`` are ``SIGNOFF OPEN``, open only
+``drc`` ``rule/TM2.c``. At the release bars ``psi`` gives ``SIGNOFF PASS
+psi: 31 passed`` and ``psi140`` ``SIGNOFF PASS psi140: 32 passed``;
+``psi_fill`` and ``psi140_fill`` give ``FAIL`` on ``drc`` (TM2.c) alone.
 
 .. list-table::
    :header-rows: 1
@@ -143,17 +148,17 @@ configurations were not run, since their open rows fail a bar.
    * - setup, slow corner
      - met
      - +1.105 ns; filled +1.007 ns (flow)
-     - +0.101 ns; filled +0.069 ns (flow)
+     - +0.024 ns; filled +0.048 ns (flow)
      - sign-off, flow
    * - hold, fast corner, both modes
      - met
      - +0.060 ns shift, +0.094 ns func
-     - +0.066 ns shift, +0.100 ns func
+     - +0.051 ns shift, +0.104 ns func
      - sign-off
    * - integration loop, no exception
      - met
      - +1.29 ns, filled +1.25 ns
-     - +0.26 ns, filled +0.22 ns
+     - +0.45 ns, filled +0.41 ns
      - ``make port-slack``
    * - revision register
      - 0x0105
@@ -188,17 +193,17 @@ configurations were not run, since their open rows fail a bar.
    * - SRAM clock lead
      - 0.6 ns at 140 MHz, 0.55 ns at least
      - (none asked)
-     - 0.510 ns at ``u_sram2`` (pending ``sram_clock_lead``), 0.581 ns or more elsewhere
+     - 0.577 ns or more, filled 0.584 ns or more
      - ``make clock-report``
    * - supply power, rows streaming (rows 1 to 5 of the workload)
      - given to the top with breakdown and drop
      - 48.4 mW filled with the SRAM accesses counted; the sign-off alone 36.9 mW, filled 37.0 mW
-     - 58.9 mW filled with the SRAM accesses counted; the sign-off alone 44.9 mW, filled 45.0 mW
+     - 58.9 mW filled with the SRAM accesses counted; the sign-off alone 44.9 mW, filled 44.9 mW
      - ``make power``, sign-off
    * - static IR drop
      - the block's 0.5%, judged at 0.5% in both grades
      - 0.128%; 0.129% at the supply figure
-     - 0.091%, filled 0.086%; 0.086% at the supply figure
+     - 0.097%, filled 0.091%; 0.091% at the supply figure
      - sign-off ir
    * - DRC, LVS, antennas
      - clean

@@ -16,42 +16,44 @@ both grades are laid out afresh and the chip top takes every mask again.
 
 ![Routed layout](doc/layout.png)
 
-*Routed layout of the 140 MHz grade (run 022), drawn by `flow/final_picture.tcl`.*
+*Routed layout of the 140 MHz grade (run 023), drawn by `flow/final_picture.tcl`.*
 
 ## Targets
 
-The hand-off is release 1.5 (commit fee21d6). Each grade has a routed and a
+The hand-off is release 1.5 (commit 7b19de5). Each grade has a routed and a
 filled configuration, and a figure given once holds for both unless it says
-"filled". The figures come from run 022 (`runs/022-release-1.5.rst`), on
-the layouts that the flow of e2af3e9 builds, whose DEFs `make release`
-checks against `runs/release-1.5.sha256`: the 115 MHz sign-offs and the
-flow's figures on e2af3e9, the 140 MHz sign-offs, the release bars and the
-supply runs on the working tree of 46e37fc with the changes that fee21d6
-commits (the open rows, the supply configurations and the hash check). Those of
-earlier releases are in [doc/releases.rst](doc/releases.rst).
+"filled". `make release` checks the four DEFs against
+`runs/release-1.5.sha256`. The 115 MHz figures come from run 022
+(`runs/022-release-1.5.rst`), on the layouts that the flow of e2af3e9
+builds and that 7b19de5 rebuilds byte for byte. The 140 MHz figures come
+from run 023 (`runs/023-sram-taps.rst`): its sign-offs on the working tree
+of 9b05eef, whose 140 MHz layouts 7b19de5 rebuilds byte for byte, and its
+release bars and supply run on 7b19de5. Those of earlier releases are in
+[doc/releases.rst](doc/releases.rst).
 
 | target | specification | 115 MHz (`psi`, `psi_fill`) | 140 MHz (`psi140`, `psi140_fill`) |
 |---|---|---|---|
 | throughput, 2,048-pixel lines | at most 2,100 cycles | 2,076 cycles | 2,076 cycles |
 | size | about 32,000 cells, at most 64,000 | 32,748 | 32,745 |
 | outline | 2:1 at 53%, at most 3,149,850 um2 | 2,509.92 x 1,254.96 um, pins in the order of release 1.1 | the same, frozen against the 115 MHz layout |
-| setup, slow corner | met | +1.105 ns; filled +1.007 ns (flow) | +0.101 ns; filled +0.069 ns (flow) |
-| hold, fast corner | met | +0.060 ns shift, +0.094 ns func | +0.066 ns shift, +0.100 ns func |
-| integration loop, no exception | met | +1.29 ns, filled +1.25 ns | +0.26 ns, filled +0.22 ns |
+| setup, slow corner | met | +1.105 ns; filled +1.007 ns (flow) | +0.024 ns; filled +0.048 ns (flow) |
+| hold, fast corner | met | +0.060 ns shift, +0.094 ns func | +0.051 ns shift, +0.104 ns func |
+| integration loop, no exception | met | +1.29 ns, filled +1.25 ns | +0.45 ns, filled +0.41 ns |
+| SRAM clock lead, slow corner | 0.3 ns and 0.6 ns, at most 0.05 ns short | 0.268 ns at least | 0.577 ns at least, filled 0.584 ns |
 | revision register | 0x0105 | `REVISION PASS 0x0105` | the same |
 | final netlists against the RTL | equivalent | equivalent | equivalent |
 | bench, mutants, coverage | bit-exact, the sign-off's bars | 12 runs pass, 27 of 30 mutants (19 of 20 in control), lines 100% | the same |
 | scan | every chain, lengths recorded | 9 chains, 4,737 flops | the same |
 | spare cells | kept for metal changes | 49 groups, 833 cells, inputs on their own ties, no load | 50 groups, 850 cells, the same |
-| supply power, rows streaming | given to the top with breakdown and drop | 48.4 mW filled (sign-off alone 36.9 mW, 37.0 mW filled) | 58.9 mW filled (sign-off alone 44.9 mW, 45.0 mW filled) |
-| static IR drop | the block's 0.5% | 0.128%, 0.129% at the supply figure (judged at 0.5%) | 0.091%, 0.086% filled and at the supply figure |
+| supply power, rows streaming | given to the top with breakdown and drop | 48.4 mW filled (sign-off alone 36.9 mW, 37.0 mW filled) | 58.9 mW filled (sign-off alone 44.9 mW, 44.9 mW filled) |
+| static IR drop | the block's 0.5% | 0.128%, 0.129% at the supply figure (judged at 0.5%) | 0.097%, 0.091% filled and at the supply figure |
 | DRC, LVS, antennas | clean | clean; filled only TM2.c (pending) | the same |
 
 ## Releases
 
 | release | grades | commit | verdict | runs | change |
 |---|---|---|---|---|---|
-| 1.5 (hand-off) | 115 and 140 MHz | fee21d6 | `psi` `SIGNOFF PASS`; `psi140` `SIGNOFF OPEN` (SRAM clock lead) | 022 | a new layout of both grades: a held row read from its own line, the status word kept in a core reset, revision 0x0105 |
+| 1.5 (hand-off) | 115 and 140 MHz | 7b19de5 | `psi`, `psi140` `SIGNOFF PASS`; filled `SIGNOFF OPEN` (TM2.c) | 022, 023 | a new layout of both grades: a held row read from its own line, the status word kept in a core reset, revision 0x0105 |
 | 1.4 | 115 and 140 MHz | d213be3 | `SIGNOFF OPEN`, `FAIL` at the release bars | 016, 018, 019, 020, 021 | metal-only ECO: status bit 8, revision 0x0104 |
 | 1.3 | 115 and 140 MHz | 40cb23c | routed `SIGNOFF PASS`; filled `SIGNOFF OPEN` (TM2.c) | 014, 015, 020 | height restart, revision register, spare cells |
 | 1.2 | 140 MHz | 61a0c81 | routed `SIGNOFF PASS`; filled `SIGNOFF OPEN` (TM2.c) | 013 | the 140 MHz grade, routed and filled |
@@ -69,25 +71,18 @@ targets are in [doc/releases.rst](doc/releases.rst).
 
 ## Status
 
-The 115 MHz routed configuration `psi` is `SIGNOFF PASS` with every own
-check passing (run 022). Its filled configuration `psi_fill` is `SIGNOFF
-OPEN` on TM2.c alone. At the release bars `psi` gives `SIGNOFF PASS` and
-`psi_fill` `FAIL` on that row. The 140 MHz configurations are `SIGNOFF
-OPEN` (`psi140` 31 passed, `psi140_fill` 29) on the planted fault of the
-clock report, and `psi140_fill` on TM2.c too. The clock report itself, an
-own check, fails on both 140 MHz layouts, and their release bars were not
-run. The rows of [signoff/pending](signoff/pending) that stay open for
-release 1.5 are these:
+Both routed configurations are `SIGNOFF PASS` with every own check
+passing: `psi` in run 022 and `psi140` in run 023. Both filled
+configurations are `SIGNOFF OPEN` on TM2.c alone, with every own check
+passing. At the release bars `psi` and `psi140` give `SIGNOFF PASS`, and
+`psi_fill` and `psi140_fill` `FAIL` on that row (runs 022 and 023). The
+rows of [signoff/pending](signoff/pending) that stay open for release 1.5
+are these:
 
 * `psi_fill` and `psi140_fill` on `drc:rule/TM2.c`, the TopMetal2 density,
   which belongs to the chip top.
 * `fill_extraction` (`tool:`). The sign-off's extraction does not see the
   fill, so the flow's extraction gives the filled slack.
-* `sram_clock_lead` and `psi140*:faults:sram_lead_short`. In the 140 MHz
-  grade the clock of `u_linebuf.u_sram2` leads its read registers by
-  0.510 ns at the slow corner, where the flow asks for 0.6 ns; its read
-  paths meet setup with +0.206 ns. The clock report fails on it, so the
-  planted fault of that check cannot be shown.
 * `spare_pitch`. The spare groups stand on a 185 um grid rather than about
   250 um.
 * `bench_length_set_wins` and `bench_restart_disarm`, two cases that the
