@@ -106,13 +106,13 @@ the middle tier, the die, core and pin order of release 1.1 for the
 each spare cell while it legalizes. A pin that setup repair leaves without
 its buffer gets it back in the hold ECO on the routed database.
 
-The 115 MHz layouts are those of run 022, and the 140 MHz layouts those
-of run 023, whose clock tree stage assigns the SRAM clock taps of that
-grade jointly so that every SRAM gets its 0.6 ns lead (``plan.rst``,
-"SRAM clock lead"), and whose global routing clears a crowded gcell of its
-cells with a placement blockage (``plan.rst``, "Routing"). A top that took the 140 MHz views of commit
-``fee21d6`` takes them again; the 115 MHz views are unchanged.
-``runs/release-1.5.sha256`` holds the four DEFs.
+The 115 MHz layouts are those of run 022, and the 140 MHz layouts those of
+run 023, whose clock tree stage assigns the SRAM clock taps of that grade
+jointly so that every SRAM gets its 0.6 ns lead (``plan.rst``, "SRAM clock
+lead"), and whose global routing clears a crowded gcell of its cells with a
+placement blockage (``plan.rst``, "Routing"). A top that took the 140 MHz
+views of commit ``fee21d6`` takes them again; the 115 MHz views are
+unchanged. ``runs/release-1.5.sha256`` holds the four DEFs.
 
 ``psi`` is ``SIGNOFF PASS psi: 30 passed`` (run 022) and ``psi140``
 ``SIGNOFF PASS psi140: 31 passed`` (run 023), each with every own check

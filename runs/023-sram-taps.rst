@@ -186,6 +186,13 @@ pointed at the sign-off folders; their outputs are
 ``023-sram-energy-psi140.txt`` and ``023-power-by-unit-psi140.txt``. The
 115 MHz supply figure of run 022 stands for the unchanged layouts.
 
+CI
+--
+
+CI from a clean clone of ``24b7e06`` with an empty environment gave ``25
+passed, 0 failed`` in 479 s, alone on the machine. ``make layouts`` on that
+commit rebuilt the four DEFs equal to ``runs/release-1.5.sha256``.
+
 Not run or still open
 ---------------------
 

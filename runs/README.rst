@@ -44,7 +44,7 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 022  adcca6e  1.5 route 115    +0.60   0.00    --        26 gcell  --     32,755      --          (stopped at global route)
 022  e2af3e9  1.5 final        +1.10   0.00    +0.060    0         0      32,748      640,868     +1.29, +1.25 with fill
 022  e2af3e9  1.5 final 140    +0.10   0.00    +0.066    0         0      32,745      641,419     +0.26, +0.22 with fill
-023  9b05eef  1.5 115, joint    +1.14   0.00    +0.060    0         0      32,748      640,120     +1.29 (Liberty check failed)
+023  9b05eef  1.5 115, joint   +1.14   0.00    +0.060    0         0      32,748      640,120     +1.29 (Liberty check failed)
 023  9b05eef  1.5 final 140    +0.02   0.00    +0.051    0         0      32,745      642,049     +0.45, +0.41 with fill
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 

@@ -25,7 +25,8 @@ filled configuration, and a figure given once holds for both unless it says
 "filled". `make release` checks the four DEFs against
 `runs/release-1.5.sha256`. The 115 MHz figures come from run 022
 (`runs/022-release-1.5.rst`), on the layouts that the flow of e2af3e9
-builds and that 7b19de5 rebuilds byte for byte. The 140 MHz figures come
+builds and that 7b19de5 rebuilds byte for byte (run 023 signed them off
+again on 7b19de5, and `record` held them to run 022). The 140 MHz figures come
 from run 023 (`runs/023-sram-taps.rst`): its sign-offs on the working tree
 of 9b05eef, whose 140 MHz layouts 7b19de5 rebuilds byte for byte, and its
 release bars and supply run on 7b19de5. Those of earlier releases are in
@@ -95,6 +96,13 @@ are these:
 The rows of the release 1.3 and 1.4 configurations (`psi*_eco1_fill`,
 `psi*_eco2*`) stay for those releases, which are built at d213be3.
 
+Two margins are thin. The 140 MHz grade meets setup by +0.024 ns at the
+sign-off, on the `res_ready` input budget into a clock gate. The 115 MHz
+grade's slow Liberty model gives `ring_clk` a minimum period 33 ps longer
+than the timer finds, where the own Liberty check allows 38 ps; a layout
+of that grade with other SRAM taps went 21 ps over at the fast corner
+(run 023).
+
 ## Layout of the repository
 
 | folder | contents |
@@ -130,8 +138,8 @@ coverage and mutant checks, the flow of both grades through placement with
 the equivalence of the placed netlist and the early sign-off, the locked
 bench's record on the RTL, the proof of a mutant, and the self-tests of the
 own checks. It ends with a line `N passed, N failed`. The latest run, from
-a clean clone of 918cd71 with an empty environment, took 6 minutes (374 s)
-and gave `25 passed, 0 failed` (run 022). The full list is in
+a clean clone of 24b7e06 with an empty environment, took 8 minutes (479 s)
+and gave `25 passed, 0 failed` (run 023). The full list is in
 [doc/releases.rst](doc/releases.rst).
 
 `build/` is not committed. A stage is rebuilt when the content of its
