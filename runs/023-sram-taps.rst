@@ -196,8 +196,17 @@ commit rebuilt the four DEFs equal to ``runs/release-1.5.sha256``.
 Not run or still open
 ---------------------
 
+* ``make release`` was not run as one command. Its parts were: the
+  sign-offs of the four configurations, the release bars of the 140 MHz
+  configurations and the hash check (``make layouts``, then ``sha256sum -c
+  runs/release-1.5.sha256``).
 * The 115 MHz grade's release bars and supply run were not run again: its
   DEFs equal those of run 022, whose results stand.
+* During the 140 MHz sign-offs, the flow's settings were edited for a few
+  minutes and put back. A make inside the sign-offs saw the changed inputs
+  and rebuilt the 140 MHz floorplan to global routing, with the same
+  databases, so the routed and filled layouts that the sign-offs read were
+  not rewritten (their DEFs kept their hashes and dates).
 * The sparser-strap drops of the integration notes were not run again.
 * No LEF of release 1.4 was built, so the abstracts were not compared with
   release 1.4's, as in run 022.

@@ -46,6 +46,7 @@ run  commit   stage reached    WNS ns  TNS ns  hold ns   overflow  DRC    cells 
 022  e2af3e9  1.5 final 140    +0.10   0.00    +0.066    0         0      32,745      641,419     +0.26, +0.22 with fill
 023  9b05eef  1.5 115, joint   +1.14   0.00    +0.060    0         0      32,748      640,120     +1.29 (Liberty check failed)
 023  9b05eef  1.5 final 140    +0.02   0.00    +0.051    0         0      32,745      642,049     +0.45, +0.41 with fill
+023  7b19de5  1.5 final again  +1.10   0.00    +0.060    0         0      32,748      640,868     +1.29, +1.25 with fill
 ===  =======  ===============  ======  ======  ========  ========  =====  ==========  ==========  ========================
 
 Records
@@ -192,8 +193,9 @@ routing (placement WNS and the congested gcells), and the sign-offs of the
 final layouts of both grades, whose DRC of the filled layouts counts TM2.c
 alone and whose loop slack is the flow's (``make port-slack``). Rows 023
 are the 115 MHz layout with the joint SRAM tap assignment, signed off and
-discarded, and the 140 MHz grade's final layouts of release 1.5, with the
-flow's loop slack.
+discarded, the 140 MHz grade's final layouts of release 1.5, and the
+115 MHz sign-offs again on the layouts of run 022, each with the flow's
+loop slack.
 
 ``signoff.csv`` holds the main figures of run 022 for ``psi`` and
 ``psi_fill`` and of run 023 for ``psi140`` and ``psi140_fill`` (release 1.5), of run 014 for
