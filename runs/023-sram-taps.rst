@@ -191,7 +191,8 @@ CI
 
 CI from a clean clone of ``24b7e06`` with an empty environment gave ``25
 passed, 0 failed`` in 479 s, alone on the machine. ``make layouts`` on that
-commit rebuilt the four DEFs equal to ``runs/release-1.5.sha256``.
+commit rebuilt the four DEFs equal to ``runs/release-1.5.sha256``. After the review of the change, a clean clone of ``a519b22`` gave ``25
+passed, 0 failed`` in 486 s.
 
 Not run or still open
 ---------------------

@@ -138,7 +138,7 @@ coverage and mutant checks, the flow of both grades through placement with
 the equivalence of the placed netlist and the early sign-off, the locked
 bench's record on the RTL, the proof of a mutant, and the self-tests of the
 own checks. It ends with a line `N passed, N failed`. The latest run, from
-a clean clone of 24b7e06 with an empty environment, took 8 minutes (479 s)
+a clean clone of a519b22 with an empty environment, took 8 minutes (486 s)
 and gave `25 passed, 0 failed` (run 023). The full list is in
 [doc/releases.rst](doc/releases.rst).
 
